@@ -1,0 +1,246 @@
+.. ==========================================================================
+.. plan.rst
+.. Specification of the Tulle-RDR renderer engine
+.. ==========================================================================
+
+==============================
+Tulle-RDR specification
+==============================
+
+1. Design
+=========
+
+Tulle-RDR renders the reference image of one strip of a mask inspection
+swath. Each output pixel is the sum over four shared 9x9 kernels of that
+kernel's convolution with the rasterized mask, weighted by the kernel's
+coefficient at the pixel. The coefficients are interpolated bilinearly
+from a 17x17 grid of nodes with 64-pixel spacing. The engine renders one
+output row of a strip per pass of 82 cycles.
+
+The design has two levels. The tile ``rdr_tile`` owns ``PIXELS`` adjacent
+output pixels and is hardened once and placed 16 times. The top
+``tulle_rdr`` holds the packet parser, the registers, the row buffer, the
+window aligner, the kernel and grid stores, the pass sequencer, the tap
+broadcast (spine), the output gather with its queue, the pass-through bus
+stages and the 16 tiles. ``PIXELS`` is set in ``rdr_pkg``, and the strip is
+``W`` = 16 x ``PIXELS`` pixels wide. The core clock ``clk`` runs at
+1.0625 GHz (0.941 ns) in functional mode and at 100 MHz in scan shift.
+
+The ports, packets, registers and the arithmetic are given in the
+Tulle-RDR interface document. This document gives the structure, the
+schedule and the implementation targets.
+
+2. Units
+========
+
+The top contains the units in the following table.
+
+=====================  ==================  ===============================================================
+Unit                   Module              Function
+=====================  ==================  ===============================================================
+Reset pipeline         ``rdr_reset``       Registers ``rst_n`` and fans it out
+Packet parser          ``rdr_parser``      Decodes the mask stream and holds barriers
+Registers              ``rdr_regs``        Configuration and status registers
+Row buffer             ``rdr_row_buffer``  Stages a row and writes it into three 64x256 macros
+Window aligner         ``rdr_aligner``     Shifts each row read into the 64-pixel window of every tap
+Kernel store           ``rdr_kernel_store`` Two kernel sets in one 256x64 macro
+Grid store             ``rdr_grid_store``  Grid nodes in two 256x64 macros, even and odd columns
+Pass sequencer         ``rdr_sequencer``   Starts passes, issues taps and node beats
+Tap broadcast          ``rdr_spine``       Registers between the centre and the tiles, both ways
+Output gather          ``rdr_gather``      Packs tile results into beats, CRC, merges responses
+Output queue           ``rdr_out_fifo``    128 x 128-bit queue in two 1R1W macros
+Bus stage              ``rdr_bus_stage``   One flop stage of the pass-through bus, placed twice
+=====================  ==================  ===============================================================
+
+Each tile contains the units in the following table.
+
+=====================  ==================  ===============================================================
+Unit                   Module              Function
+=====================  ==================  ===============================================================
+Input registers        ``rdr_tile``        Registers every tile input at the pins
+MAC array              ``rdr_mac_array``   4 x ``PIXELS`` multiply-accumulates and the holding bank
+Coefficient evaluator  ``rdr_coef_eval``   Node store and the bilinear interpolation of each row
+Weighting              ``rdr_weight``      One shared multiplier, shift, rounding and saturation
+Clock gate             ``rdr_clock_gate``  Wrapper of the kit's ICG cell
+=====================  ==================  ===============================================================
+
+SRAMs are reached only through the wrappers ``rdr_sram_64x256``,
+``rdr_sram_256x64`` and ``rdr_sram_128x64_1r1w``.
+
+3. Pass schedule
+================
+
+3.1 Tap order
+-------------
+
+Pass ``r`` renders output row ``y0`` + ``r`` from strip rows ``r`` to
+``r`` + 8. Tap ``n`` = 9 x ``i`` + ``j`` (0 to 80) is kernel row ``i`` and
+kernel column ``j``. The row buffer is read once for each kernel row, in
+the cycle ahead of tap 9 x ``i``, and the kernel store once for every tap.
+After tap 80 comes one cycle in which neither is read. A staged mask row
+is written into the row buffer in any cycle in which the row buffer is
+not read, and a pending kernel or grid word in any cycle in which its
+macro is not read, so loads also proceed while no pass runs.
+
+A pass starts when the strip's rows ``r`` to ``r`` + 8 have been
+received, fewer than ``H`` passes of the strip have started, and the
+output queue has room for the pass (section 6). Once started, a pass runs
+its 82 cycles without a stall.
+
+3.2 Tile port timing
+--------------------
+
+The tile sees a pass as the following sequence at its pins. ``T0`` is the
+cycle in which tap 0 is at the pins, and ``Tn`` the cycle ``n`` later.
+
+==================  ===============  ========================================================================
+Ports               Cycles           Contents
+==================  ===============  ========================================================================
+``tap_valid``       T0 to T80        1 for the 81 taps of a pass, 0 in every other cycle
+``tap_first``       T0               1 with tap 0 only
+``tap_last``        T80              1 with tap 80 only
+``tap_coef``        T0 to T80        Word ``n`` of the active kernel set at ``Tn``
+``win_pixels``      T0 to T80        Pixel ``p`` at ``[8p+7:8p]``: ``M(r+i, R + PIXELS x t + p + j)`` at ``Tn``
+``node_*``          T1 to T4         The four node beats of row ``y`` = ``y0`` + ``r``
+``pix_valid``       T80 + 40 latest  Results of the pass, held until ``pix_taken``
+``cfg_*``           T0 - 2 onwards   Static until the results are taken
+==================  ===============  ========================================================================
+
+``t`` is ``cfg_tile_index``. The next pass's ``T0`` is at the earliest
+``T82``. The node beats come in the order (``rho``, ``pi``) = (0, 0), (0,
+1), (1, 0), (1, 1). With ``gx0`` = ``X`` / 64 and ``gy`` = ``y`` / 64,
+beat (``rho``, ``pi``) carries node (``gx0`` + 2 ``pi``, ``gy`` + ``rho``)
+in ``node_data[63:0]`` and node (``gx0`` + 2 ``pi`` + 1, ``gy`` + ``rho``)
+in ``node_data[127:64]``. ``node_tag`` is {``rho``, ``pi``, last}, where
+last is 1 on the fourth beat, and ``node_fy`` is ``y`` mod 64. A node of
+a column beyond 16 is never used by a pixel and has no defined value.
+
+A tile pixel at ``x`` = ``X`` + ``PIXELS`` x ``t`` + ``p`` uses the nodes
+of columns ``x`` / 64 and ``x`` / 64 + 1, which are columns ``k`` and
+``k`` + 1 of the four beats' columns, with ``k`` = ``x`` / 64 - ``gx0``
+(0 to 2).
+
+The tile finishes the coefficients of row ``y`` before ``T80``. At
+``T80`` the accumulators hold the complete sums, which are copied into
+the holding bank, and the coefficients of row ``y`` become the weighting
+bank. The weighting unit then forms the ``PIXELS`` outputs and raises
+``pix_valid`` with ``pix_data`` (pixel ``p`` at ``[12p+11:12p]``) no
+later than ``T80`` + 40. ``pix_taken`` is a one-cycle pulse that the top
+gives only while ``pix_valid`` is 1. ``pix_valid`` falls within two
+cycles of the pulse at the pin. Because the top reserves queue room
+before a pass starts, it always takes the results before the next pass's
+``T80``, so the holding bank and the result registers are never
+overwritten before use.
+
+3.3 Top pipeline
+----------------
+
+The path from the sequencer to the tile pins is as follows. All
+broadcast signals (window, tap, node beats and controls) pass through the
+same number of stages, so each tile sees its window slice and the tap in
+the same cycle.
+
+=====================  ==================  =======
+Stage                  Where               Cycles
+=====================  ==================  =======
+Sequencer issue        top, centre         1
+SRAM read              macros, centre      1
+Row register           top, centre         1
+Window and tap         top, centre         1
+Spine register         top, spine          1
+Tile input register    tile                1
+Product register       tile                1
+Accumulator            tile                loop
+=====================  ==================  =======
+
+The row register holds the ``W`` + 8 pixels of the row that start at the
+row offset, so the window register needs only a 9-way shift by the tap
+column. The tile results return through one spine register to the gather,
+and ``pix_taken`` goes back through one.
+
+4. Memories
+===========
+
+All eight macros are in the top. The FakeRAM timing views are typical
+only, so every figure that rests on them is an estimate, and the
+constraints derate them by 10%.
+
+The memory map is given in the following table.
+
+===============  =======================  =====  ==================================================
+Memory           Macro                    Count  Word at address
+===============  =======================  =====  ==================================================
+Row buffer       ``fakeram7_64x256``      3      Strip row ``a`` at ``a`` mod 64, macro ``m`` holds pixels 32m to 32m + 31
+Kernel store     ``fakeram_256x64``       1      Word ``n`` of set ``s`` at 128 ``s`` + ``n``, bits ``[47:0]``
+Grid store even  ``fakeram_256x64``       1      Node (``gx``, ``gy``), ``gx`` even, at 9 ``gy`` + ``gx`` / 2
+Grid store odd   ``fakeram_256x64``       1      Node (``gx``, ``gy``), ``gx`` odd, at 8 ``gy`` + (``gx`` - 1) / 2
+Output queue     ``fakeregfile_128x64``   2      Entry: ``[95:0]`` data, ``[97:96]`` kind, ``[98]`` last
+===============  =======================  =====  ==================================================
+
+Every macro but the queue pair has one port. A macro's read data is used
+only in the cycle after its read, because a write cycle changes it. The
+queue pair is read and written in the same cycle, and a read of the entry
+that is written in that cycle returns old data. The queue therefore
+keeps an occupancy count, bypasses the macros only when it is empty,
+reads them otherwise, and accepts no write while full.
+
+5. Parser and barriers
+======================
+
+The parser accepts a beat only while the unit behind it can take it. A
+ROW's data beats go into the row buffer's staging register, which holds
+one row. A KERNEL or GRID word goes into a one-word pending register of
+its store. The parser stalls while the staging or pending register is
+full.
+
+A barrier (REG_WRITE, REG_READ, GRID, or KERNEL to the active set) waits
+until the sequencer is idle: no pass is running, the results of every
+started pass are in the queue, and no further pass can start from the
+rows received. A row is released for reuse once the pass that reads it
+last has read it, which is pass ``a`` for row ``a``.
+
+6. Output gather and queue
+==========================
+
+The gather takes the results of all 16 tiles at once, packs them into
+``W`` / 8 PIXELS beats and writes them into the queue, one a cycle. The
+CRC-32 of the interface document runs over these beats as they are
+written. After the last pass of a strip the gather writes the CRC beat.
+
+The queue has 128 entries. The gather keeps a count of reserved entries.
+A pass may start only while the entries that are neither occupied nor
+reserved number at least ``W`` / 8 + 1. At the start the pass reserves that
+many. Each PIXELS beat that is written uses one reserved entry. At the
+end of a pass that is not the strip's last, the spare entry is given
+back, and at the end of the last pass it takes the CRC beat. A response
+is written only into an entry that is neither occupied nor reserved, so
+no response can take the room of a pass.
+
+7. Clocks, reset, modes and scan
+================================
+
+One clock ``clk`` runs the whole design. The modes are listed in the
+following table.
+
+=========  ==========  ============  ====================================
+Mode       Period      ``scan_en``   Use
+=========  ==========  ============  ====================================
+``func``   0.941 ns    0             Functional operation
+``shift``  10 ns       1             Scan shift
+=========  ==========  ============  ====================================
+
+Both modes use 28 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation. Setup is met at SS (0.63 V, 100 C) and hold at FF and SS, with
+extracted parasitics.
+
+``rst_n`` is synchronous. It is registered in ``rdr_reset`` and once more
+in each tile. Every flop is reset synchronously except the bus stages,
+which repeat the bus through a reset. SRAM contents are kept.
+
+Every flop is a scan flop, and a chain holds at most 450 flops. Each tile
+has 7 chains between its own ``scan_in`` and ``scan_out`` pins, and the
+top has 17, so the top has 129 scan pairs on its west edge. The counts
+are sized for the largest design that the plan permits (``PIXELS`` = 5
+with one more spine stage), so neither option changes a port. Clock gates
+stop the tile's MAC array, holding bank, node store and coefficient
+banks while they have no work. Their test enable is ``scan_en``.

@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_256x64.v
+// Simulation model of the kernel and grid macro
+// ============================================================================
+
+// Read data is registered on the clock edge and is held while the macro is
+// not enabled. A write cycle returns the old contents of the written word.
+module fakeram_256x64 (
+  output reg  [63:0] rd_out,
+  input  wire [7:0]  addr_in,
+  input  wire        we_in,
+  input  wire [63:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
