@@ -16,7 +16,7 @@ on one 96-bit render stream. Both are valid/ready streams on the core clock
 This document gives everything that is seen at the ports, the packet
 formats, the registers and the outcome wherever two requests meet on one
 resource. Figures that depend on the tile width are given for ``PIXELS`` =
-4 with the general rule beside them. ``W`` = 16 x ``PIXELS`` is the strip
+3, the width of this design, with the general rule beside them. ``W`` = 16 x ``PIXELS`` is the strip
 width in pixels.
 
 2. Ports
@@ -170,7 +170,7 @@ Kind      Name      ``rnd_data`` fields
 ========  ========  ========================================================
 
 Bits that a kind does not name are 0. A pass of ``W`` pixels gives
-``W`` / 8 PIXELS beats (8 at ``PIXELS`` = 4). Beat ``b`` of a pass holds
+``W`` / 8 PIXELS beats (6 at ``PIXELS`` = 3). Beat ``b`` of a pass holds
 strip pixels 8b to 8b + 7, and ``rnd_last`` is 1 on the last beat of the
 pass. Every READ, ERROR and CRC beat has ``rnd_last`` = 1.
 
@@ -282,19 +282,23 @@ and ``K_k(i, j)`` tap (``i``, ``j``) of kernel ``k`` in the active set:
 A pass takes 82 cycles: 81 tap cycles and one cycle in which the row
 buffer is not read. Passes follow each other without a gap while rows
 and output queue room allow. A strip of ``H`` rows therefore renders
-``W`` x ``H`` pixels in about 82 x ``H`` cycles, which is 64 / 82 = 0.780
-pixels a cycle at ``PIXELS`` = 4.
+``W`` x ``H`` pixels in about 82 x ``H`` cycles, which is 48 / 82 = 0.585
+pixels a cycle at ``PIXELS`` = 3.
 
 7. Reset
 ========
 
 ``rst_n`` is sampled on the rising edge of ``clk``. Every flop of the
 engine is reset synchronously, except the pass-through bus flops. The
-reset is registered at the top and once more inside each tile, so the
-engine leaves reset two cycles after ``rst_n`` rises. While ``rst_n`` is
-low, and until every unit has left reset, ``msk_ready`` and ``rnd_valid``
-are 0, so neither stream transfers a beat. A beat presented in the first
-cycle in which ``msk_ready`` is 1 again is accepted as usual.
+reset is registered at the top and once more inside each tile, so it
+takes effect in the top's units one cycle after ``rst_n`` is first
+sampled low, and the engine leaves reset two cycles after ``rst_n`` is
+first sampled high. From the cycle in which the reset takes effect until
+every unit has left it, ``msk_ready`` and ``rnd_valid`` are 0, so neither
+stream transfers a beat into or out of logic that is in reset. A beat can
+still transfer in the cycle in which ``rst_n`` is first sampled low, and
+is then lost with the rest of the engine's state. A beat presented in the
+first cycle in which ``msk_ready`` is 1 again is accepted as usual.
 
 A reset ends the open strip, clears every register to its reset value,
 empties the row buffer and the output queue, and makes the parser wait for

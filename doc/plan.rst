@@ -111,8 +111,9 @@ Ports               Cycles           Contents
 1), (1, 0), (1, 1). With ``gx0`` = ``X`` / 64 and ``gy`` = ``y`` / 64,
 beat (``rho``, ``pi``) carries node (``gx0`` + 2 ``pi``, ``gy`` + ``rho``)
 in ``node_data[63:0]`` and node (``gx0`` + 2 ``pi`` + 1, ``gy`` + ``rho``)
-in ``node_data[127:64]``. ``node_tag`` is {``rho``, ``pi``, last}, where
-last is 1 on the fourth beat, and ``node_fy`` is ``y`` mod 64. A node of
+in ``node_data[127:64]``. ``node_tag[2]`` is ``rho``, ``node_tag[1]`` is
+``pi`` and ``node_tag[0]`` is 1 on the fourth beat only. ``node_fy`` is
+``y`` mod 64. A node of
 a column beyond 16 is never used by a pixel and has no defined value.
 
 A tile pixel at ``x`` = ``X`` + ``PIXELS`` x ``t`` + ``p`` uses the nodes
@@ -120,10 +121,10 @@ of columns ``x`` / 64 and ``x`` / 64 + 1, which are columns ``k`` and
 ``k`` + 1 of the four beats' columns, with ``k`` = ``x`` / 64 - ``gx0``
 (0 to 2).
 
-The tile finishes the coefficients of row ``y`` before ``T80``. At
-``T80`` the accumulators hold the complete sums, which are copied into
-the holding bank, and the coefficients of row ``y`` become the weighting
-bank. The weighting unit then forms the ``PIXELS`` outputs and raises
+The tile finishes the coefficients of row ``y`` before ``T80``. Once tap
+80 has passed the tile's input and product registers, the accumulators
+hold the complete sums, which are copied into the holding bank, and the
+coefficients of row ``y`` become the weighting bank. The weighting unit then forms the ``PIXELS`` outputs and raises
 ``pix_valid`` with ``pix_data`` (pixel ``p`` at ``[12p+11:12p]``) no
 later than ``T80`` + 40. ``pix_taken`` is a one-cycle pulse that the top
 gives only while ``pix_valid`` is 1. ``pix_valid`` falls within two
@@ -244,3 +245,45 @@ are sized for the largest design that the plan permits (``PIXELS`` = 5
 with one more spine stage), so neither option changes a port. Clock gates
 stop the tile's MAC array, holding bank, node store and coefficient
 banks while they have no work. Their test enable is ``scan_en``.
+
+8. Timing budgets
+=================
+
+Top port budgets count from the mean clock arrival at the registers, and
+each interface's figure applies to all its ports, the ready signals
+included. They are listed in the following table.
+
+==============================  ===============  ================  =========
+Ports                           Input max (ns)   Output max (ns)   Load (fF)
+==============================  ===============  ================  =========
+``msk_*``                       0.423            0.423             4
+``rnd_*``                       0.376            0.376             4
+``bus_*``                       0.470            0.470             10
+``rst_n``, ``scan_*`` (func)    0.470            0.470             4
+every port (shift)              4.0              4.0               as above
+==============================  ===============  ================  =========
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every minimum delay is
+0. The reset and scan ports come from distant controllers, so they take
+the bus figure. Every top port is registered next to its pin, except the
+scan ports in functional mode, where ``scan_en`` is held at 0.
+
+A register-to-register path has about 790 ps for logic and wire at SS
+after 28 ps of uncertainty, the flop's setup and clock-to-output and the
+5% derate. The accumulate loop of the MAC array is one cycle by
+architecture, because one pixel's taps arrive back to back, so it must
+close in one period with its product register ahead of it.
+
+9. Size, power and IR drop
+==========================
+
+The plan estimates about 24,000 cells per tile and 17,000 in the top,
+pass-through flops included. ``PIXELS`` is set within 3 to 5 after the
+first synthesis, to the value whose tile comes nearest 24,000 cells, and
+the throughput target follows as 16 x ``PIXELS`` / 82 pixels a cycle.
+
+Power is estimated at about 150 mW at TT, with 1.5 mW for each SRAM macro
+at full rate. The 3% static IR drop limit of each rail is shared as 1.0%
+inside the tile and 2.0% in the top, because the drops of the two levels
+add. SLVT cells are at most 28% of the cells at each level, and LVT is
+unrestricted.

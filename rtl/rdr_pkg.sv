@@ -6,7 +6,7 @@
 package rdr_pkg;
 
   // Tile width, set from the first synthesis
-  localparam int PIXELS = 4;
+  localparam int PIXELS = 3;
 
   // Strip and pass
   localparam int TILES         = 16;
@@ -19,6 +19,7 @@ package rdr_pkg;
   localparam int ROW_DEPTH     = 64;
   localparam int WINDOW_PIXELS = STRIP_PIXELS + KERNEL_SIZE - 1;
   localparam int MAX_OFFSET    = ROW_PIXELS - WINDOW_PIXELS;
+  localparam int OFFSET_BITS   = $clog2(MAX_OFFSET + 1);
 
   // Formats
   localparam int MASK_BITS   = 8;
