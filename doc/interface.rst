@@ -119,7 +119,12 @@ A packet is handled as follows when it does not follow section 3.1.
   of a truncated KERNEL or GRID packet that arrived before the new header
   are written, and the rest are not.
 * A beat with ``msk_first`` = 0 that arrives while a header is expected is
-  discarded without a response and counted in register ERRORS.
+  discarded without a response and counted in register ERRORS. The data
+  beats that follow a rejected header are discarded without being
+  counted.
+
+An ERROR beat carries the opcode and header bits ``[15:8]`` of the packet
+that it answers, which for TRUNCATED is the packet that was cut short.
 
 After reset the parser expects a header, so it discards beats until one
 has ``msk_first`` = 1. A packet that was cut by the reset is therefore

@@ -75,12 +75,14 @@ SRAMs are reached only through the wrappers ``rdr_sram_64x256``,
 
 Pass ``r`` renders output row ``y0`` + ``r`` from strip rows ``r`` to
 ``r`` + 8. Tap ``n`` = 9 x ``i`` + ``j`` (0 to 80) is kernel row ``i`` and
-kernel column ``j``. The row buffer is read once for each kernel row, in
-the cycle ahead of tap 9 x ``i``, and the kernel store once for every tap.
-After tap 80 comes one cycle in which neither is read. A staged mask row
-is written into the row buffer in any cycle in which the row buffer is
-not read, and a pending kernel or grid word in any cycle in which its
-macro is not read, so loads also proceed while no pass runs.
+kernel column ``j``. Counting the pass's 82 cycles from ``P0``, the row
+buffer is read at ``P0`` + 9 ``i`` for kernel row ``i``, and the kernel
+store at ``P1`` to ``P81`` for taps 0 to 80. The kernel store is therefore
+free at ``P0`` of every pass, and the row buffer in 73 of its 82 cycles.
+A staged mask row is written into the row buffer in any cycle in which
+the row buffer is not read, and a pending kernel or grid word in any
+cycle in which its macro is not read, so loads also proceed while no
+pass runs.
 
 A pass starts when the strip's rows ``r`` to ``r`` + 8 have been
 received, fewer than ``H`` passes of the strip have started, and the
