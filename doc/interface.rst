@@ -150,6 +150,15 @@ rules where they meet on one resource.
   be loaded while a strip renders. It takes effect when it is decoded.
   The active set is the value of register KERNEL_SET when the header is
   decoded.
+* An error response to a packet that is no barrier (BAD_OPCODE,
+  TRUNCATED, ROW_UNEXPECTED, or BAD_RANGE of a KERNEL packet to the
+  inactive set) is queued when the packet is decoded. It follows every
+  beat queued before it and lies between two passes, but where it falls
+  among the passes still in flight depends on timing, so the host must
+  not rely on it. An error response to a barrier follows the beats of
+  the passes that the barrier waited for.
+* A kernel or grid word that was accepted but not yet written into its
+  memory when a reset takes effect may be lost.
 * Because of these rules, each pass uses exactly the kernel set, grid,
   strip origin, row offset and shift that were written ahead of the last
   row that it needs, whatever the timing of the stream. A configuration
@@ -208,7 +217,7 @@ once the row buffer is full.
 4.3 Strip signature
 -------------------
 
-The CRC beat follows the last PIXELS beat of a strip. Its signature is
+The CRC beat immediately follows the last PIXELS beat of a strip. Its signature is
 CRC-32 with the reflected polynomial 0xEDB88320, initial value
 0xFFFFFFFF and final XOR 0xFFFFFFFF (the CRC of zlib and IEEE 802.3).
 It runs over the 12 bytes of ``rnd_data`` of every PIXELS beat of the

@@ -1,0 +1,41 @@
+# ============================================================================
+# rdr_tile.toml
+# Sign-off configuration of the hardened tile
+# ============================================================================
+
+include = "signoff/rdr_tile.limits.toml"
+design  = "designs/rdr_tile.json"
+
+[files]
+synth = "build/rdr_tile/1_synth.v"
+odb   = "build/rdr_tile/6_final.odb"
+gds   = "build/rdr_tile/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rdr_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rdr_tile.shift.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Macros of the top, which the top's testbench needs around the tile
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
