@@ -38,9 +38,11 @@ module rdr_row_buffer
   logic [ROW_BITS-1:0] staging;
   logic                write_now;
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      staging[beat_index*MASK_WIDTH +: MASK_WIDTH] <= beat_data;
+  for (genvar beat = 0; beat < ROW_BEATS; beat++) begin : g_staging
+    always_ff @(posedge clk) begin
+      if (beat_valid && beat_index == 3'(beat)) begin
+        staging[beat*MASK_WIDTH +: MASK_WIDTH] <= beat_data;
+      end
     end
   end
 
