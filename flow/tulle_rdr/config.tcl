@@ -1,0 +1,122 @@
+# ============================================================================
+# config.tcl
+# Flow settings of the tulle_rdr top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set top             tulle_rdr
+set rtl_files {
+  rtl/rdr_pkg.sv
+  rtl/rdr_sram_64x256.sv
+  rtl/rdr_sram_256x64.sv
+  rtl/rdr_sram_128x64_1r1w.sv
+  rtl/rdr_reset.sv
+  rtl/rdr_bus_stage.sv
+  rtl/rdr_parser.sv
+  rtl/rdr_regs.sv
+  rtl/rdr_sequencer.sv
+  rtl/rdr_row_buffer.sv
+  rtl/rdr_aligner.sv
+  rtl/rdr_kernel_store.sv
+  rtl/rdr_grid_store.sv
+  rtl/rdr_spine.sv
+  rtl/rdr_crc32.sv
+  rtl/rdr_gather.sv
+  rtl/rdr_out_fifo.sv
+  rtl/rdr_clock_gate.sv
+  rtl/rdr_mac_array.sv
+  rtl/rdr_coef_eval.sv
+  rtl/rdr_weight.sv
+  rtl/rdr_tile.sv
+  rtl/tulle_rdr.sv
+}
+set black_boxes     {rdr_tile}
+
+set kit_views       $::env(FLOW_HOME)/platforms/asap7
+set tile_views      build/rdr_tile/views
+set macro_lefs [list \
+  $kit_views/lef/fakeram7_64x256.lef \
+  $kit_views/lef/fakeram_256x64.lef \
+  $kit_views/lef/fakeregfile_128x64.lef \
+  $tile_views/rdr_tile.lef]
+# The SRAM views are typical only and serve every corner.
+set macro_libs [list \
+  $kit_views/lib/NLDM/fakeram7_64x256.lib \
+  $kit_views/lib/NLDM/fakeram_256x64.lib \
+  $kit_views/lib/NLDM/fakeregfile_128x64.lib \
+  $tile_views/rdr_tile_CORNER.lib]
+
+set func_sdc        constraints/tulle_rdr.func.sdc
+set shift_sdc       constraints/tulle_rdr.shift.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set synth_vts       {L}
+set place_vts       {L R SL}
+set slvt_max_share  0.28
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
+set synth_options   {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set die_aspect        2.0
+set core_margin       1.08
+set tile_channel      4.32
+set macro_halo        2.16
+set column_min_width  10.8
+set region_utilization 0.50
+set spine_min_height  24.0
+
+# Instances whose registers are fenced by name
+set aligner_instance  u_aligner
+set parser_instance   u_parser
+
+# Row buffer memories north of the spine, by the index in their name
+set row_buffers_north {0 1}
+
+set pin_layer_vertical   M7
+set pin_layer_horizontal M4
+set pin_depth            0.288
+set bus_pin_step         3
+set side_pin_step        4
+set tap_distance         25
+
+set min_routing       M2
+set min_clock_routing M4
+set max_routing       M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set supply_layer      M9
+set mesh_width        1.6
+set mesh_spacing      0.4
+set mesh_pitch        10.8
+set strap_m7_width    0.544
+set strap_m7_pitch    10.8
+set strap_m5_width    0.12
+set strap_m5_pitch    5.4
+set macro_strap_width 0.288
+set macro_strap_pitch 4.32
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.60
+set place_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set repair_max_utilization 75
+set setup_margin_ps  0
+
+set scan_chains      17
+set scan_chain_max   450
+
+set bus_repeater     BUFx4_ASAP7_75t_L

@@ -1,0 +1,84 @@
+# ============================================================================
+# pdn.tcl
+# Top level power grid from M1 to the M9 mesh
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The platform gives M8 and M9 no resistance, which stops the flow's own
+# drop analysis. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+
+# Cut pitches keep pdngen's via arrays inside the deck's cut spacing
+# (V5 to V7 at 45 nm, V8 at 57 nm), which its defaults break above M6.
+set cut_pitch_low  0.078
+set cut_pitch_high 0.114
+
+# ----------------------------------------------------------------------------
+# Core grid and mesh
+# ----------------------------------------------------------------------------
+
+# The M8 and M9 mesh covers the whole die, tiles included, and its M9
+# straps are the supply pins. VDD and VSS straps alternate at half the
+# pitch, which keeps wide-metal spacing between them.
+set mesh_offset [expr {$mesh_pitch / 4}]
+set mesh_gap    [expr {$mesh_pitch / 2 - $mesh_width}]
+
+define_pdn_grid -name top -voltage_domains CORE -pins $supply_layer
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width $strap_m5_width -spacing 0.072 \
+  -pitch $strap_m5_pitch -offset 1.08
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_gap \
+  -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_gap \
+  -pitch $mesh_pitch -offset $mesh_offset
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $cut_pitch_low
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_high
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# The tile's own grid ends in its M5 straps. Via stacks drop onto them
+# wherever an M8 strap crosses.
+define_pdn_grid -name tiles -macro -cells rdr_tile -voltage_domains CORE \
+  -halo [list $tile_channel $macro_halo $tile_channel $macro_halo]
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch $cut_pitch_low
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+# The memory supply pins run along the M4 rows of the LEF. Turned a
+# quarter they run north-south, so M6 straps cross them and M7 straps lead
+# up to the mesh.
+define_pdn_grid -name memories_turned -macro -orient {R90 R270 MXR90 MYR90} \
+  -cells {fakeram7_64x256 fakeram_256x64} \
+  -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid memories_turned -layer M6 -width $macro_strap_width \
+  -spacing 0.096 -pitch $macro_strap_pitch -offset 1.08
+add_pdn_stripe -grid memories_turned -layer M7 -width $strap_m7_width \
+  -spacing 0.096 -pitch $strap_m7_pitch -offset 2.16
+add_pdn_connect -grid memories_turned -layers {M4 M6}
+add_pdn_connect -grid memories_turned -layers {M6 M7} -cut_pitch $cut_pitch_low
+add_pdn_connect -grid memories_turned -layers {M7 M8} -cut_pitch $cut_pitch_low
+
+# Upright memories take M5 straps across their M4 rows.
+define_pdn_grid -name memories_upright -macro -orient {R0 R180 MX MY} -cells {fakeregfile_128x64} \
+  -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid memories_upright -layer M5 -width $strap_m5_width \
+  -spacing 0.072 -pitch [expr {$strap_m5_pitch / 2}] -offset 1.08
+add_pdn_connect -grid memories_upright -layers {M4 M5}
+add_pdn_connect -grid memories_upright -layers {M5 M8} -cut_pitch $cut_pitch_low
+
+pdngen
