@@ -45,7 +45,7 @@ set outputs [all_outputs]
 # Timing models are written without a driving cell, because the top times
 # its own driver into every arc.
 if {![info exists ::ideal_input_drive]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 $outputs
 

@@ -126,7 +126,8 @@ of columns ``x`` / 64 and ``x`` / 64 + 1, which are columns ``k`` and
 The tile finishes the coefficients of row ``y`` before ``T80``. Once tap
 80 has passed the tile's input and product registers, the accumulators
 hold the complete sums, which are copied into the holding bank, and the
-coefficients of row ``y`` become the weighting bank. The weighting unit then forms the ``PIXELS`` outputs and raises
+coefficients of row ``y`` become the weighting bank. The weighting unit
+then forms the ``PIXELS`` outputs and raises
 ``pix_valid`` with ``pix_data`` (pixel ``p`` at ``[12p+11:12p]``) no
 later than ``T80`` + 40. ``pix_taken`` is a one-cycle pulse that the top
 gives only while ``pix_valid`` is 1. ``pix_valid`` falls within two
@@ -248,7 +249,62 @@ with one more spine stage), so neither option changes a port. Clock gates
 stop the tile's MAC array, holding bank, node store and coefficient
 banks while they have no work. Their test enable is ``scan_en``.
 
-8. Timing budgets
+8. Floorplan
+============
+
+8.1 Tile
+--------
+
+The tile is sized from its own synthesized cell area at 58% starting
+utilization, with the scan flops swapped in first. Its aspect ratio is
+chosen so that the top comes out at 2:1: eight tiles and the fixed
+columns and channels make the top's width, and two tiles and the spine
+make its height. At ``PIXELS`` = 3 this gives a die of 46.224 x 125.820 um.
+Every signal pin lies on M5 along the tile's bottom edge, which faces the
+spine, in data-flow order (scan inputs, window, taps, clock and reset,
+node beats, configuration, results, scan outputs). The tile routes
+signals on M1 to M5. Its grid has M1 and M2 followpins and M5 straps,
+which are also its supply pins.
+
+8.2 Top
+-------
+
+The top is a 2:1 landscape rectangle of 555.66 x 277.83 um. Its regions
+are listed in the following table.
+
+==============  ==============  ==============================================================
+Region          Size (um)       Contents
+==============  ==============  ==============================================================
+Tile rows       2 x 8 tiles     Tiles 0 to 7 north (R0), 8 to 15 south (MX), pins facing the spine
+Spine           24.03 high      Spine registers, result return, broadcast copies
+Centre column   106.22 wide     Bus stage 1 at the north end, row buffer macros 0 and 1 north of
+                                the spine and macro 2 with the kernel store south of it, all
+                                turned to face the spine, the grid stores below them, the
+                                aligner and the bus repeater band at the spine, bus stage 2 at
+                                the south end
+West column     10.80 wide      Mask stream registers and parser, clock, reset and scan pins
+East column     23.49 wide      Output queue macros, gather tail and CRC, render pins
+Channels        4.32            Between tiles and columns, without rows or logic
+==============  ==============  ==============================================================
+
+The height is two tile heights, the spine and the core margins. The
+width follows from the 2:1 ratio, and the centre column takes what the
+tiles and the other columns leave, which is 102.24 um for the two row
+buffer macros abreast with their halos plus about 4 um. The grid stores
+face south into open rows, because facing north left a channel that the
+grid could not reach.
+
+The pass-through bus enters on the north edge and leaves on the south
+edge, on M7 at a 0.192 um pitch between x = 222.35 and 320.66 um, inside
+the middle third (185.22 to 370.44 um). Bit 0 is at the west end, the
+bits rise eastward and the valid follows bit 511, in the same order and
+at the same x on both edges. The top routes signals on M1 to M7 and
+crosses the tiles only on M6 and M7. Its grid has M1 and M2 followpins
+and M5 straps in its own cell areas, and an M8 and M9 mesh over the
+whole die, 1.6 um wide at a 10.8 um pitch, that is joined to each tile's
+M5 straps by via stacks.
+
+9. Timing budgets
 =================
 
 Top port budgets count from the mean clock arrival at the registers, and
@@ -265,9 +321,9 @@ Ports                           Input max (ns)   Output max (ns)   Load (fF)
 every port (shift)              4.0              4.0               as above
 ==============================  ===============  ================  =========
 
-Every input is driven by ``BUFx4_ASAP7_75t_R`` and every minimum delay is
-0. The reset and scan ports come from distant controllers, so they take
-the bus figure. Every top port is registered next to its pin, except the
+Every input is driven by ``BUFx4_ASAP7_75t_R``, and every minimum delay
+is 0. The reset and scan ports come from distant controllers, so they
+take the bus figure. Every top port is registered next to its pin, except the
 scan ports in functional mode, where ``scan_en`` is held at 0.
 
 A register-to-register path has about 790 ps for logic and wire at SS
@@ -276,8 +332,22 @@ after 28 ps of uncertainty, the flop's setup and clock-to-output and the
 architecture, because one pixel's taps arrive back to back, so it must
 close in one period with its product register ahead of it.
 
-9. Size, power and IR drop
-==========================
+The tile's own port budgets follow from the top floorplan. Every tile
+input is launched by a spine register in the top and every tile output
+is captured by one, with up to about 300 um of buffered wire between the
+register and the tile pin. The top's part of such a hop is the spine
+register's clock-to-output delay (about 70 ps at SS), the buffered wire
+(about 150 ps for 300 um), the 5% derate and the difference between the
+spine's and the tile's clock arrival, about 260 ps in all. Each tile port
+therefore gets 450 ps against the mean clock arrival, as input and as
+output delay, which leaves the top about 190 ps of margin. The tile keeps
+941 - 28 - 450 = 463 ps for its own part, which is one port buffer, the
+wire inside the tile and a register's setup time or clock-to-output
+delay. In shift mode both budgets are 40% of the period. Tile inputs are
+driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF.
+
+10. Size, power and IR drop
+===========================
 
 The plan estimates about 24,000 cells per tile and 17,000 in the top,
 pass-through flops included. ``PIXELS`` is set within 3 to 5 after the

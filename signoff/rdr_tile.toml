@@ -20,6 +20,24 @@ sdc  = ["constraints/rdr_tile.func.sdc"]
 name = "shift"
 sdc  = ["constraints/rdr_tile.shift.sdc"]
 
+# Port budgets, derived from the top floorplan in the specification
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
