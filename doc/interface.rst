@@ -158,7 +158,8 @@ rules where they meet on one resource.
   not rely on it. An error response to a barrier follows the beats of
   the passes that the barrier waited for.
 * A kernel or grid word that was accepted but not yet written into its
-  memory when a reset takes effect may be lost.
+  memory when a reset takes effect is lost. At most the last four words
+  of a KERNEL or GRID packet can be lost in this way.
 * Because of these rules, each pass uses exactly the kernel set, grid,
   strip origin, row offset and shift that were written ahead of the last
   row that it needs, whatever the timing of the stream. A configuration
@@ -212,7 +213,10 @@ entries that no pass has reserved.
 
 While ``rnd_ready`` is low, passes continue until the queue has no room
 for another pass. The engine then waits, and the mask stream backs up
-once the row buffer is full.
+once the row buffer is full. Because register accesses are barriers, a
+register access also holds the mask stream until the passes ahead of it
+have room, so only the error responses of packets that are no barrier
+compete with passes for queue entries.
 
 4.3 Strip signature
 -------------------
@@ -309,9 +313,10 @@ takes effect in the top's units one cycle after ``rst_n`` is first
 sampled low, and the engine leaves reset two cycles after ``rst_n`` is
 first sampled high. From the cycle in which the reset takes effect until
 every unit has left it, ``msk_ready`` and ``rnd_valid`` are 0, so neither
-stream transfers a beat into or out of logic that is in reset. A beat can
-still transfer in the cycle in which ``rst_n`` is first sampled low, and
-is then lost with the rest of the engine's state. A beat presented in the
+stream transfers a beat into or out of logic that is in reset. Because
+both come from registers, a beat can still transfer on the first two
+rising edges at which ``rst_n`` is sampled low. Such a beat is lost with
+the rest of the engine's state. A beat presented in the
 first cycle in which ``msk_ready`` is 1 again is accepted as usual.
 
 A reset ends the open strip, clears every register to its reset value,

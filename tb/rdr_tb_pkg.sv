@@ -37,6 +37,7 @@ package rdr_tb_pkg;
   localparam int MAX_ROW_OFFSET = 88 - W;
   localparam int NODE_COUNT     = GRID_NODES * GRID_NODES;
   localparam int ROW_BEATS      = 6;
+  localparam int QUEUE_BEATS    = 128;
 
   // ==========================================================================
   // Arithmetic

@@ -606,6 +606,9 @@ module tulle_rdr_tb;
   // ==========================================================================
 
   task automatic run_kernels();
+    int pixels_before_stall;
+    bit loaded;
+
     random_kernels(0);
     random_kernels(1);
     random_grid(12000, 8000);
@@ -646,6 +649,40 @@ module tulle_rdr_tb;
     send_random_rows(13);
     reg_read(REG_STATUS);
     drain();
+
+    // Inactive set loaded while passes wait for queue room. The rows allow
+    // 24 passes and the queue takes 18, and a barrier would hold msk_ready
+    // low until rnd_ready returns.
+    ready_mode = READY_NEVER;
+    pixels_before_stall = beats_by_kind[KIND_PIXELS];
+    reg_write(REG_KERNEL_SET, 0);
+    strip_start(random_range(0, 900), 30);
+    send_random_rows(32);
+    idle(2500);
+    if (beats_by_kind[KIND_PIXELS] != pixels_before_stall)
+      fail("render beats left while rnd_ready was low");
+    random_kernels(1);
+    loaded = 0;
+    fork
+      begin
+        send_kernel(1, 0, TAPS);
+        loaded = 1;
+      end
+      begin
+        for (int waited = 0; !loaded; waited++) begin
+          @(negedge clk);
+          if (waited > 3 * TAPS)
+            fail("kernel load to the inactive set waited for the render stream");
+        end
+      end
+    join
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    send_random_rows(6);
+    reg_write(REG_KERNEL_SET, 1);
+    strip_start(random_range(0, 900), 4);
+    send_random_rows(12);
+    drain();
   endtask
 
   // ==========================================================================
@@ -653,6 +690,10 @@ module tulle_rdr_tb;
   // ==========================================================================
 
   task automatic run_grid();
+    int gx;
+    int gy;
+    int node;
+
     random_kernels(0);
     random_kernels(1);
     random_grid(12000, 12000);
@@ -703,6 +744,24 @@ module tulle_rdr_tb;
     reg_write(REG_STRIP_X, random_range(0, MAX_STRIP_X));
     strip_start(random_range(100, 200), 24);
     send_random_rows(32);
+
+    // Loads that end on an odd grid column that the next passes read: one
+    // node, a run of nodes, and a run cut short by the next header
+    reg_write(REG_ROW_OFFSET, random_range(0, MAX_ROW_OFFSET));
+    for (int n = 0; n < 3; n++) begin
+      gx   = 2 * random_range(0, 7);
+      gy   = random_range(2, 14);
+      node = GRID_NODES * gy + gx + 1;
+      random_grid(-6000, 20000);
+      case (n)
+        0:       send_grid(node, 1);
+        1:       send_grid(node - GRID_NODES - 3, GRID_NODES + 4);
+        default: send_grid(node - 5, 10, 6);
+      endcase
+      reg_write(REG_STRIP_X, 64 * gx + random_range(0, 64 - W));
+      strip_start(64 * gy + random_range(0, 56), 5);
+      send_random_rows(13);
+    end
     drain();
   endtask
 
@@ -794,6 +853,10 @@ module tulle_rdr_tb;
   // ==========================================================================
 
   task automatic run_backpressure();
+    int waiting;
+    int stalled;
+    int transfers;
+
     random_kernels(0);
     random_kernels(1);
     random_grid(12000, 8000);
@@ -832,6 +895,67 @@ module tulle_rdr_tb;
       end
     end
     drain();
+
+    // Next strip configured right behind the last row, with most passes of
+    // the first strip still waiting for the render stream
+    ready_percent = 4;
+    reg_write(REG_KERNEL_SET, 1);
+    strip_start(random_range(0, 900), 24);
+    send_random_rows(32);
+    random_kernels(0);
+    send_kernel(0, 0, TAPS);
+    random_grid(-4000, 20000);
+    send_grid(0, NODE_COUNT - 3);
+    reg_write(REG_STRIP_X, random_range(0, MAX_STRIP_X));
+    reg_write(REG_ROW_OFFSET, random_range(0, MAX_ROW_OFFSET));
+    reg_write(REG_SHIFT, random_range(22, 28));
+    reg_write(REG_KERNEL_SET, 0);
+    strip_start(random_range(0, 900), 10);
+    send_random_rows(18);
+    ready_percent = 50;
+    drain();
+
+    // Error responses and register reads between rows while the queue
+    // fills, some right behind the last row, so that responses compete with
+    // passes for the last free entries
+    for (int round = 0; round < 3; round++) begin
+      ready_mode = READY_NEVER;
+      waiting = beats_by_kind[KIND_PIXELS] + beats_by_kind[KIND_READ]
+              + beats_by_kind[KIND_ERROR] + beats_by_kind[KIND_CRC];
+      strip_start(random_range(0, 900), 20);
+      fork
+        begin
+          for (int a = 0; a < 28; a++) begin
+            send_row(random_row());
+            repeat (round + 1)
+              send_beat(1'b1, {$urandom, $urandom, $urandom, 16'($urandom), 12'($urandom), 4'd9});
+            if (a % 4 == 3)
+              reg_read(REG_STATUS);
+          end
+          repeat (4 * round + 2)
+            send_beat(1'b1, {$urandom, $urandom, $urandom, 16'($urandom), 12'($urandom), 4'd14});
+          reg_read(REG_ERRORS);
+        end
+        begin
+          stalled = 0;
+          transfers = mask_transfers;
+          while (stalled < 600) begin
+            @(negedge clk);
+            stalled = mask_transfers == transfers ? stalled + 1 : 0;
+            transfers = mask_transfers;
+          end
+          if (beats_by_kind[KIND_PIXELS] + beats_by_kind[KIND_READ] + beats_by_kind[KIND_ERROR]
+              + beats_by_kind[KIND_CRC] != waiting)
+            fail("render beats left while rnd_ready was low");
+          if (model.fixed_beats.size() + model.floating_beats.size() < QUEUE_BEATS)
+            fail($sformatf("only %0d beats were waiting when rnd_ready returned",
+                           model.fixed_beats.size() + model.floating_beats.size()));
+          ready_mode = READY_RANDOM;
+          ready_percent = 40;
+        end
+      join
+      drain();
+    end
   endtask
 
   // ==========================================================================
@@ -884,9 +1008,31 @@ module tulle_rdr_tb;
   // Run 7: reset in mid-traffic
   // ==========================================================================
 
+  // The held beat is raised once the reset has taken effect, because a
+  // data beat taken in the cycle in which rst_n is first sampled low may or
+  // may not reach a memory. cycles is at least 2.
+  task automatic reset_holding(logic [127:0] held, int cycles);
+    int start;
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    msk_first = 1'b0;
+    msk_data  = held;
+    msk_valid = 1'b1;
+    repeat (cycles - 2) @(negedge clk);
+    rst_n = 1'b1;
+    start = mask_transfers;
+    while (mask_transfers == start)
+      @(negedge clk);
+    msk_valid = 1'b0;
+  endtask
+
   task automatic run_reset();
     logic [8 * ROW_PIXELS - 1:0] pixels;
     int base;
+    int gx;
+    int gy;
+    int node;
+    int sweeps;
 
     random_kernels(0);
     random_kernels(1);
@@ -957,8 +1103,53 @@ module tulle_rdr_tb;
     strip_start(random_range(0, 900), 6);
     send_random_rows(14);
     drain();
-    if (reset_count != 3)
-      fail($sformatf("expected 3 resets after power-up, saw %0d", reset_count));
+
+    // Kernel and grid loads cut by a reset. Each held data beat reads as a
+    // register write header (STRIP_START, then SHIFT), so the register
+    // reads show a parser that decodes it, and the pixels show a word that
+    // reaches a memory.
+    gx   = 2 * random_range(0, 7);
+    gy   = random_range(2, 14);
+    node = GRID_NODES * gy + gx;
+    random_kernels(0);
+    random_grid(-6000, 20000);
+    reg_write(REG_KERNEL_SET, 1);
+    send_kernel(0, 10, 40, 15);
+    reset_holding({32'($urandom), 32'($urandom), {5'd0, 11'd8, 6'd0, 10'd100}, 16'd0,
+                   REG_STRIP_START, 4'd0, OP_REG_WRITE}, 4);
+    send_grid(node - 20, 40, 20);
+    reset_holding({64'($urandom), 32'd17, 16'd0, REG_SHIFT, 4'd0, OP_REG_WRITE}, 2);
+    for (int address = 0; address < 8; address++)
+      reg_read(8'(address));
+
+    // Words still in flight at a reset may be lost, so they are sent again
+    send_kernel(0, 21, 4);
+    send_grid(node - 4, 4);
+    reg_write(REG_STRIP_X, 64 * gx + random_range(0, 64 - W));
+    reg_write(REG_SHIFT, 26);
+    strip_start(64 * gy + random_range(0, 56), 3);
+    send_random_rows(11);
+    drain();
+
+    // Resets at steps across a pass, its coefficients and its results
+    sweeps = 0;
+    for (int delay = 0; delay < 200; delay += 13) begin
+      reg_write(REG_STRIP_X, random_range(0, MAX_STRIP_X));
+      reg_write(REG_SHIFT, 26);
+      strip_start(random_range(0, 900), 2);
+      send_random_rows(9);
+      idle(delay);
+      apply_reset(2);
+      sweeps++;
+    end
+    reg_write(REG_STRIP_X, random_range(0, MAX_STRIP_X));
+    reg_write(REG_SHIFT, 26);
+    strip_start(random_range(0, 900), 3);
+    send_random_rows(11);
+    drain();
+
+    if (reset_count != 5 + sweeps)
+      fail($sformatf("expected %0d resets after power-up, saw %0d", 5 + sweeps, reset_count));
   endtask
 
   // ==========================================================================
@@ -1024,12 +1215,52 @@ module tulle_rdr_tb;
     end
     drain();
 
+    run_saturation();
+
     expect_events("a positive coefficient tie", events.coef_tie_positive);
     expect_events("a negative coefficient tie", events.coef_tie_negative);
     expect_events("an output tie to the lower even value", events.out_tie_down);
     expect_events("an output tie to the upper even value", events.out_tie_up);
     expect_events("saturation at 4095", events.saturate_high);
     expect_events("saturation at 0", events.saturate_low);
+  endtask
+
+  // Kernels 0 and 1 take -2048 on the 8 x 8 taps of kernel rows and
+  // columns 0 to 7, and kernel 3 takes 1 on the centre tap. With flat rows
+  // of 128 and nodes of -32768 for kernels 0 and 1, V is exactly 2^40 plus
+  // 128 times the kernel 3 node, so pass r with SHIFT r has a quotient whose
+  // only bit at 2^12 or above is 2^(40 - r).
+  task automatic run_saturation();
+    logic [15:0] small_nodes [4] = '{16'd0, 16'd1, 16'd3, 16'h7FFF};
+    logic [15:0] large_node;
+
+    for (int t = 0; t < TAPS; t++) begin
+      kernel_image[0][t] = '0;
+      if (t / KERNEL_SIZE < 8 && t % KERNEL_SIZE < 8)
+        kernel_image[0][t][23:0] = {12'h800, 12'h800};
+      if (t == TAPS / 2)
+        kernel_image[0][t][47:36] = 12'd1;
+    end
+    send_kernel(0, 0, TAPS);
+    reg_write(REG_KERNEL_SET, 0);
+    reg_write(REG_STRIP_X, random_range(0, MAX_STRIP_X));
+    reg_write(REG_ROW_OFFSET, random_range(0, MAX_ROW_OFFSET));
+
+    // Positive quotients 2^40 down to 2^12, exact and with small additions,
+    // then negative sums from -2^39
+    for (int variant = 0; variant < 5; variant++) begin
+      large_node = variant < 4 ? 16'h8000 : 16'h4000;
+      for (int n = 0; n < NODE_COUNT; n++)
+        grid_image[n] = {small_nodes[variant % 4], 16'd0, large_node, large_node};
+      send_grid(0, NODE_COUNT);
+      strip_start(random_range(0, 990), 29);
+      for (int a = 0; a < 37; a++) begin
+        if (a >= 8)
+          reg_write(REG_SHIFT, a - 8);
+        send_row(flat_row(8'd128));
+      end
+    end
+    drain();
   endtask
 
   // ==========================================================================
@@ -1228,10 +1459,10 @@ module tulle_rdr_tb;
       "kernels":      begin cycle_limit = 60000;  run_kernels();      end
       "grid":         begin cycle_limit = 40000;  run_grid();         end
       "registers":    begin cycle_limit = 30000;  run_registers();    end
-      "backpressure": begin cycle_limit = 60000;  run_backpressure(); end
+      "backpressure": begin cycle_limit = 50000;  run_backpressure(); end
       "pauses":       begin cycle_limit = 40000;  run_pauses();       end
       "reset":        begin cycle_limit = 40000;  run_reset();        end
-      "limits":       begin cycle_limit = 40000;  run_limits();       end
+      "limits":       begin cycle_limit = 50000;  run_limits();       end
       "malformed":    begin cycle_limit = 30000;  run_malformed();    end
       "vectors":      begin cycle_limit = 40000;  run_vectors();      end
       default:        fail({"unknown test ", test_name});
