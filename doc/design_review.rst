@@ -49,7 +49,7 @@ table.
 =====  ========  ==============================================================  ==============================================================  ==========================
 No.    Severity  Failing case                                                    Fix                                                             Covered by
 =====  ========  ==============================================================  ==============================================================  ==========================
-S1     high      Grid, origin and shift of the next strip, sent right after      Register accesses, grid loads and kernel loads to the active    ``registers``
+S1     high      Grid, origin and shift of the next strip, sent right after      Register accesses, grid loads and kernel loads to the active    ``backpressure``
                  the last row, take effect while about 50 rows of the strip      set are barriers (interface, section 3.3)
                  still wait to be rendered
 S2     high      With ``rnd_ready`` low, responses take the queue entries that   Queue room for a whole pass is reserved before it starts, and   ``backpressure``
