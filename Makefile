@@ -165,3 +165,5 @@ check-cases: $(BUILD)/rdr_tile/4_1_global.odb
 	  if [ $$status -ne 0 ] && grep -q "FAIL   routing layers" $(BUILD)/rdr_tile/logs/check_m6.log; then \
 	    echo "rdr_tile_m6: caught"; else echo "rdr_tile_m6: not caught"; exit 1; fi
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+include mk/test.mk

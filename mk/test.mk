@@ -1,0 +1,46 @@
+# ============================================================================
+# test.mk
+# Checks that every landing runs
+# ============================================================================
+
+SIGNOFF_JOBS ?= 4
+CI_OUT       := $(BUILD)/ci
+
+.PHONY: test test-model test-signoff-top test-signoff-tile test-flow
+
+test: test-model
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory -j 3 test-signoff-top test-signoff-tile test-flow
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+
+test-model:
+	python3 -m pytest -q model
+
+# ----------------------------------------------------------------------------
+# Sign-off groups on the sources
+# ----------------------------------------------------------------------------
+
+test-signoff-top:
+	signoff run signoff/tulle_rdr.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tulle_rdr > $(CI_OUT)/tulle_rdr.log 2>&1; \
+	  status=$$?; cat $(CI_OUT)/tulle_rdr.log; exit $$status
+
+test-signoff-tile:
+	signoff run signoff/rdr_tile.toml --only lock,design,bench,mutants \
+	  -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rdr_tile > $(CI_OUT)/rdr_tile.log 2>&1; \
+	  status=$$?; cat $(CI_OUT)/rdr_tile.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Flow through placement and the early constraint checks
+# ----------------------------------------------------------------------------
+
+test-flow:
+	$(MAKE) --no-print-directory rdr_tile-global check-cases
+	signoff run signoff/rdr_tile.toml --early $(BUILD)/rdr_tile/4_1_global.odb \
+	  --out $(CI_OUT)/rdr_tile.early
+	$(MAKE) --no-print-directory rdr_tile-place rdr_tile-check tulle_rdr-synth
+	signoff run signoff/tulle_rdr.toml --early $(BUILD)/tulle_rdr/1_synth.v \
+	  --out $(CI_OUT)/tulle_rdr.early
