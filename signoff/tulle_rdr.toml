@@ -46,3 +46,13 @@ name = "rdr_tile"
 lef  = "build/rdr_tile/views/rdr_tile.lef"
 gds  = "build/rdr_tile/6_final.gds"
 lib  = { slow = "build/rdr_tile/views/rdr_tile_SS.lib", typical = "build/rdr_tile/views/rdr_tile_TT.lib", fast = "build/rdr_tile/views/rdr_tile_FF.lib" }
+
+# Throughput at the chosen tile width, PIXELS = 3: 48 pixels in 82 cycles
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min    = 585
+
+# Planted faults
+[[fault]]
+patch = "tests/faults/slow_pass.patch"
+fails = "bench:run/test=workload"
