@@ -16,7 +16,8 @@ export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
 .PHONY: help FORCE $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-pdn \
-  $(level)-global $(level)-place $(level)-views $(level)-check clean-$(level)) check-cases
+  $(level)-global $(level)-place $(level)-views $(level)-check $(level)-image clean-$(level)) \
+  check-cases tulle_rdr-bus
 
 help:
 	@echo "Targets, for LEVEL in $(LEVELS):"
@@ -27,6 +28,8 @@ help:
 	@echo "  LEVEL-place       repair, detailed place    build/LEVEL/4_place.odb"
 	@echo "  LEVEL-views       abstract LEF, Liberty     build/LEVEL/views/"
 	@echo "  LEVEL-check       floorplan and scan check of the placed level"
+	@echo "  LEVEL-image       layout picture            build/LEVEL/reports/LEVEL.png"
+	@echo "  tulle_rdr-bus     bus stage and pin order check, on the placed top and its bad case"
 	@echo "  check-cases       shows that the check catches each bad case"
 	@echo "  clean-LEVEL       removes build/LEVEL"
 	@echo "Variables: THREADS=$(THREADS)"
@@ -95,7 +98,8 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_STAMPS)/synth
 	$$(call run_stage,$(1),synth,$(YOSYS) flow/common/synth.tcl)
 
 $$($(1)_STAMPS)/floorplan: FORCE $$($(1)_DIR)/1_synth.v flow/common/floorplan.tcl \
-  flow/$(1)/floorplan.tcl scripts/scan.tcl $$($(1)_SETUP) $$(call sdc_files,$(1)) $$($(1)_BLOCK_VIEWS)
+  flow/$(1)/floorplan.tcl scripts/scan.tcl $$($(1)_SETUP) $$(call sdc_files,$(1)) $$($(1)_BLOCK_VIEWS) \
+  $$($(1)_FLOORPLAN_FILES)
 	$$(call hash_inputs,$(1),Power grid)
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_STAMPS)/floorplan
 	$$(call run_stage,$(1),floorplan,$(OPENROAD) flow/common/floorplan.tcl)
@@ -106,7 +110,7 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_STAMPS)/pdn
 	$$(call run_stage,$(1),pdn,$(OPENROAD) flow/common/pdn.tcl)
 
 $$($(1)_STAMPS)/global: FORCE $$($(1)_DIR)/3_pdn.odb flow/common/global_place.tcl scripts/scan.tcl \
-  $$($(1)_SETUP) $$(call sdc_files,$(1))
+  $$($(1)_SETUP) $$(call sdc_files,$(1)) $$($(1)_GLOBAL_FILES)
 	$$(call hash_inputs,$(1),end)
 $$($(1)_DIR)/4_1_global.odb: $$($(1)_STAMPS)/global
 	$$(call run_stage,$(1),global,$(OPENROAD) flow/common/global_place.tcl)
@@ -129,6 +133,9 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_STAMPS)/views
 
 $$(foreach corner,SS TT FF,$$($(1)_DIR)/views/$(1)_$$(corner).lib): $$($(1)_DIR)/views/$(1).lef ;
 
+$(1)-image: $$($(1)_DIR)/4_place.odb flow/common/image.tcl flow/common/image.py
+	$$(call run_stage,$(1),image,$(OPENROAD) flow/common/image.tcl)
+
 $(1)-check: $$($(1)_DIR)/4_place.odb
 	CHECK_ARGS='-placed $$< -floorplan $$($(1)_DIR)/2_floorplan.odb -config flow/$(1)/config.tcl $$($(1)_CHECK)' \
 	  $(OPENROAD) scripts/check_floorplan.tcl
@@ -145,12 +152,30 @@ endef
 rdr_tile_CHECK := -utilization 0.58 -pin_side {* bottom} -top_layer M5 -supply_layer M5 \
   -chains 7 -chain_max 450 -slvt_max 0.28
 
+# Plain channels between neighbouring tiles, x and y ranges in um, which
+# must hold no cell
+tulle_rdr_CHANNELS := 62.448:66.768 112.992:117.312 163.536:167.856 \
+  375.168:379.488 425.712:430.032 476.256:480.576
+tulle_rdr_TILE_ROWS := 1.080:126.900 150.930:276.750
+range_ends = $(word $(2),$(subst :, ,$(1)))
+tulle_rdr_KEEPOUTS := $(foreach x,$(tulle_rdr_CHANNELS),$(foreach y,$(tulle_rdr_TILE_ROWS), \
+  -keepout {$(call range_ends,$(x),1) $(call range_ends,$(y),1) $(call range_ends,$(x),2) $(call range_ends,$(y),2)}))
+
+# The top counts only its own chains, because each tile's chains are
+# held to the limit at the tile. North tiles stand upright and south
+# tiles mirrored.
 tulle_rdr_CHECK := -pin_side {clk west} -pin_side {rst_n west} -pin_side {msk_* west} \
   -pin_side {scan_* west} -pin_side {rnd_* east} -pin_side {bus_in_* north} \
-  -pin_side {bus_out_* south} -top_layer M7 -supply_layer M9 -chains 129 -chain_max 450 \
-  -slvt_max 0.28 -macro_orient {*u_tile {R0 MX}}
+  -pin_side {bus_out_* south} -top_layer M7 -supply_layer M9 -chains 17 -chain_max 450 \
+  -slvt_max 0.28 -macro_orient {{*tile?\[[0-7]?\]?u_tile} R0} -macro_orient {*u_tile MX} \
+  $(tulle_rdr_KEEPOUTS)
 
 tulle_rdr_BLOCKS := rdr_tile
+
+# Level scripts that the stages source beside their own
+tulle_rdr_FLOORPLAN_FILES := flow/tulle_rdr/query.tcl flow/tulle_rdr/pins.tcl
+tulle_rdr_GLOBAL_FILES    := flow/tulle_rdr/query.tcl flow/tulle_rdr/pre_global.tcl \
+  flow/tulle_rdr/post_global.tcl
 
 # ----------------------------------------------------------------------------
 # Bad cases
@@ -164,6 +189,22 @@ check-cases: $(BUILD)/rdr_tile/4_1_global.odb
 	  status=$$?; grep "FAIL   routing layers" $(BUILD)/rdr_tile/logs/check_m6.log; \
 	  if [ $$status -ne 0 ] && grep -q "FAIL   routing layers" $(BUILD)/rdr_tile/logs/check_m6.log; then \
 	    echo "rdr_tile_m6: caught"; else echo "rdr_tile_m6: not caught"; exit 1; fi
+# The placed top must pass the bus check and its bad case must fail it on
+# both planted faults.
+BUS_BAD := $(BUILD)/tulle_rdr/bus_bad.odb
+tulle_rdr-bus: $(BUILD)/tulle_rdr/4_place.odb
+	@BUS_CHECK_ARGS='-layout $<' $(OPENROAD) scripts/check_bus.tcl \
+	  > $(BUILD)/tulle_rdr/logs/check_bus.log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL) |BUS CHECK" $(BUILD)/tulle_rdr/logs/check_bus.log; exit $$status
+	@BUS_BAD_IN=$< BUS_BAD_OUT=$(BUS_BAD) $(OPENROAD) tests/cases/tulle_rdr_bus_bad.tcl \
+	  > $(BUILD)/tulle_rdr/logs/bus_bad.log 2>&1 || { tail -3 $(BUILD)/tulle_rdr/logs/bus_bad.log; exit 1; }
+	@BUS_CHECK_ARGS='-layout $(BUS_BAD)' $(OPENROAD) scripts/check_bus.tcl \
+	  > $(BUILD)/tulle_rdr/logs/check_bus_bad.log 2>&1; status=$$?; \
+	  grep "^FAIL " $(BUILD)/tulle_rdr/logs/check_bus_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL   two flop stages" $(BUILD)/tulle_rdr/logs/check_bus_bad.log \
+	    && grep -q "^FAIL   bus_in order" $(BUILD)/tulle_rdr/logs/check_bus_bad.log; then \
+	    echo "tulle_rdr_bus_bad: caught"; else echo "tulle_rdr_bus_bad: not caught"; exit 1; fi
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include mk/test.mk

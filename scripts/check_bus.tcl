@@ -63,14 +63,17 @@ set die   [$block getDieArea]
 # Flop stages
 # ----------------------------------------------------------------------------
 
-# Loads that carry data, leaving out the scan inputs of registers, which
-# the chains may hang on any register output
+# Loads that carry data, leaving out the scan inputs of registers and the
+# scan_out ports, which the chains may hang on any register output
 proc data_loads {net} {
   set found {}
   foreach load [loads_through_repeaters $net] {
     lassign $load object inversions
     if {[string match *dbITerm* $object] && [is_register [$object getInst]]
         && [[$object getMTerm] getName] in {SI SE}} {
+      continue
+    }
+    if {[string match *dbBTerm* $object] && [string match scan_out* [$object getName]]} {
       continue
     }
     lappend found $load

@@ -65,16 +65,30 @@ proc scan_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Split the flops into vertical stripes of nearly equal count, one a chain,
-# and run each chain up the west half of its stripe and down the east half,
-# so that it starts and ends near the pin edge at the bottom.
-proc scan_stitch {chains max_length report} {
+# Position of a point along the pin edge and its distance into the core
+proc scan_edge_frame {edge x y} {
+  switch -- $edge {
+    bottom  { return [list $x $y] }
+    top     { return [list $x [expr {-$y}]] }
+    west    { return [list $y $x] }
+    east    { return [list $y [expr {-$x}]] }
+    default { fail "scan_stitch: unknown edge $edge" }
+  }
+}
+
+# Split the flops into stripes across the pin edge of nearly equal count,
+# one a chain, and run each chain into the core along one half of its
+# stripe and back along the other, so that it starts and ends near the
+# pin edge. Stripes go to the chains in the order of their scan_in pins
+# along that edge.
+proc scan_stitch {chains max_length edge ports report} {
+  lassign $ports in_port out_port
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lassign [scan_centre $inst] x y
-      lappend flops [list $inst $x $y]
+      lappend flops [list $inst {*}[scan_edge_frame $edge $x $y]]
     }
   }
   set count [llength $flops]
@@ -85,24 +99,36 @@ proc scan_stitch {chains max_length report} {
     fail "scan_stitch: $count flops do not fit $chains chains of $max_length"
   }
 
+  set pins {}
+  for {set k 0} {$k < $chains} {incr k} {
+    set bterm [$block findBTerm "$in_port\[$k\]"]
+    if {$bterm eq "NULL" || [$block findBTerm "$out_port\[$k\]"] eq "NULL"} {
+      fail "scan_stitch: chain $k has no $in_port or $out_port port"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend pins [list $k [lindex [scan_edge_frame $edge [$box xMin] [$box yMin]] 0]]
+  }
+  set pins [lsort -integer -index 1 $pins]
+
   set flops [lsort -integer -index 1 $flops]
   set handle [open $report w]
   puts $handle [format "%-6s %7s  %-40s %s" chain length first last]
   set start 0
-  for {set k 0} {$k < $chains} {incr k} {
-    set length [expr {($count * ($k + 1)) / $chains - ($count * $k) / $chains}]
+  for {set stripe_index 0} {$stripe_index < $chains} {incr stripe_index} {
+    set k [lindex $pins $stripe_index 0]
+    set length [expr {($count * ($stripe_index + 1)) / $chains - ($count * $stripe_index) / $chains}]
     set stripe [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
 
     set half [expr {($length + 1) / 2}]
-    set up   [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+    set inward  [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+    set outward [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
     set order {}
-    foreach flop [concat $up $down] {
+    foreach flop [concat $inward $outward] {
       lappend order [lindex $flop 0]
     }
 
-    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set net [[$block findBTerm "$in_port\[$k\]"] getNet]
     foreach inst $order {
       [$inst findITerm SI] connect $net
       set output [$inst findITerm QN]
@@ -112,7 +138,7 @@ proc scan_stitch {chains max_length report} {
         $output connect $net
       }
     }
-    scan_drive_port "scan_out\[$k\]" $net
+    scan_drive_port "$out_port\[$k\]" $net
 
     set first [string map {\\ ""} [[lindex $order 0] getName]]
     set last  [string map {\\ ""} [[lindex $order end] getName]]

@@ -18,13 +18,30 @@ set_dont_use $place_dont_use
 # Global placement
 # ----------------------------------------------------------------------------
 
+# A level may place cells of its own before global placement and edit the
+# placed netlist after it, in pre_global.tcl and post_global.tcl.
+if {[file exists flow/$level/pre_global.tcl]} {
+  source flow/$level/pre_global.tcl
+}
+
 global_placement -timing_driven -density $place_density
+
+if {[file exists flow/$level/post_global.tcl]} {
+  source flow/$level/post_global.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
-scan_stitch $scan_chains $scan_chain_max $build/reports/scan_chains.txt
+# Chains start and end at the bottom edge unless the level names another.
+if {![info exists scan_edge]} {
+  set scan_edge bottom
+}
+if {![info exists scan_ports]} {
+  set scan_ports {scan_in scan_out}
+}
+scan_stitch $scan_chains $scan_chain_max $scan_edge $scan_ports $build/reports/scan_chains.txt
 
 check_constrained $build/reports/global_check_setup.txt
 estimate_parasitics -placement

@@ -74,12 +74,16 @@ set column_min_width  10.8
 set region_utilization 0.50
 set spine_min_height  24.0
 
-# Instances whose registers are fenced by name
+# Instances whose registers size the aligner band and the west column
 set aligner_instance  u_aligner
 set parser_instance   u_parser
 
 # Row buffer memories north of the spine, by the index in their name
 set row_buffers_north {0 1}
+
+# One repeater per bus bit, in a band where the centre column crosses
+# the spine
+set bus_repeater      BUFx4_ASAP7_75t_L
 
 set pin_layer_vertical   M7
 set pin_layer_horizontal M4
@@ -116,7 +120,12 @@ set place_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set repair_max_utilization 75
 set setup_margin_ps  0
 
+# The top's own chains run in from the west pins and back.
 set scan_chains      17
 set scan_chain_max   450
+set scan_edge        west
+set scan_ports       {scan_in scan_out}
 
-set bus_repeater     BUFx4_ASAP7_75t_L
+# Bus stage flops fill their rows to this share, so that each stands
+# within a few sites of its pin.
+set bus_stage_density 0.60

@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Top outline, tile array, macros, pins and regions
+# Top outline, tile array, macros, pins and bands
 # ============================================================================
 
 source flow/tulle_rdr/query.tcl
@@ -8,7 +8,7 @@ source flow/tulle_rdr/query.tcl
 set block [ord::get_db_block]
 
 # Adds every combinational cell whose loads all lie in the group already,
-# so that a fence holds its registers together with their own logic
+# so that a group's area counts its registers with their own logic
 proc absorb_cones {members} {
   set inside {}
   foreach inst $members {
@@ -52,7 +52,7 @@ proc absorb_cones {members} {
         }
       }
       # Each net is looked at once, so a cell whose last load joins later
-      # stays outside, which only leaves the fence a little smaller.
+      # stays outside, which only leaves the group a little smaller.
       if {$owned} {
         dict set inside $inst 1
         foreach iterm [$inst getITerms] {
@@ -112,7 +112,7 @@ lassign [footprint $kernel_macro]           store_height      store_width
 lassign [footprint [lindex $fifo_macros 0]] fifo_width        fifo_height
 
 # ----------------------------------------------------------------------------
-# Fence members
+# Groups that size the columns
 # ----------------------------------------------------------------------------
 
 proc port_bits {pattern} {
@@ -123,24 +123,6 @@ proc port_bits {pattern} {
     }
   }
   return $found
-}
-
-# Bus stages, found from the bus pins
-set bus_north {}
-foreach bterm [port_bits bus_in_*] {
-  foreach load [loads_through_repeaters [$bterm getNet]] {
-    set object [lindex $load 0]
-    if {[string match *dbITerm* $object] && [is_register [$object getInst]]} {
-      lappend bus_north [$object getInst]
-    }
-  }
-}
-set bus_south {}
-foreach bterm [port_bits bus_out_*] {
-  set object [lindex [driver_through_repeaters [$bterm getNet]] 0]
-  if {[string match *dbITerm* $object] && [is_register [$object getInst]]} {
-    lappend bus_south [$object getInst]
-  }
 }
 
 # Spine registers launch every tile input and capture every tile output.
@@ -193,20 +175,18 @@ foreach bterm [port_bits msk_*] {
   }
 }
 
-set bus_north [absorb_cones [unique $bus_north]]
-set bus_south [absorb_cones [unique $bus_south]]
 set spine     [absorb_cones [unique $spine]]
 set aligner   [absorb_cones [unique $aligner]]
 set parser    [absorb_cones [unique $parser]]
-foreach group {bus_north bus_south spine aligner parser} {
+foreach group {spine aligner parser} {
   if {![llength [set $group]]} {
-    fail "no cells found for the $group region"
+    fail "no cells found for the $group group"
   }
 }
 
 # A register that two groups claim stays with the first of them.
 set claimed {}
-foreach group {bus_north bus_south spine aligner parser} {
+foreach group {spine aligner parser} {
   set kept {}
   foreach inst [set $group] {
     if {![dict exists $claimed $inst]} {
@@ -293,7 +273,7 @@ foreach tile $tiles {
 }
 
 # ----------------------------------------------------------------------------
-# Centre column regions
+# Centre column bands
 # ----------------------------------------------------------------------------
 
 set inner_left  [expr {$centre_left + $macro_halo}]
@@ -304,9 +284,6 @@ proc band_height {area width} {
   global region_utilization row_height
   return [expr {max(2 * $row_height, [on_grid [expr {$area / $region_utilization / $width}] $row_height])}]
 }
-
-set bus_north_height [band_height [cell_area $bus_north] $inner_width]
-set bus_south_height [band_height [cell_area $bus_south] $inner_width]
 
 # The repeater band holds one repeater per bus bit, inserted after global
 # placement, at the crossing of the centre column and the spine.
@@ -393,55 +370,25 @@ foreach row_bottom [list $margin $spine_top] {
 }
 
 # ----------------------------------------------------------------------------
-# Fences
+# Bands
 # ----------------------------------------------------------------------------
 
-proc fence {name boxes members} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  foreach box $boxes {
-    lassign $box x_low y_low x_high y_high
-    odb::dbBox_create $region [to_dbu $x_low] [to_dbu $y_low] [to_dbu $x_high] [to_dbu $y_high]
-  }
-  # The placer diverges on an empty group, so a fence that is filled
-  # later gets its group then.
-  if {![llength $members]} {
-    return
-  }
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-}
+# The bus stage flops are fixed under their pins before global placement,
+# and the rest of the logic is left to timing-driven placement. Only the
+# repeater band is fenced, and its group is made when the repeaters
+# exist, because the placer diverges on an empty group.
+set repeater_band [odb::dbRegion_create $block bus_repeaters]
+$repeater_band setRegionType EXCLUSIVE
+odb::dbBox_create $repeater_band [to_dbu $inner_left] [to_dbu $repeater_bottom] \
+  [to_dbu $inner_right] [to_dbu $repeater_top]
 
-set core_top [expr {$die_height - $margin}]
-fence bus_north [list [list $inner_left [expr {$core_top - $bus_north_height}] $inner_right $core_top]] \
-  $bus_north
-fence bus_south [list [list $inner_left $margin $inner_right [expr {$margin + $bus_south_height}]]] \
-  $bus_south
-fence bus_repeaters [list [list $inner_left $repeater_bottom $inner_right $repeater_top]] {}
-fence aligner [list \
-  [list $inner_left $centre_bottom $inner_right $repeater_bottom] \
-  [list $inner_left $repeater_top $inner_right $centre_top]] $aligner
-
-# Spine registers lie in a band along the spine centre line on either side
-# of the centre column.
+# Spine registers must fit a band along the spine centre line on either
+# side of the centre column.
 set spine_length [expr {$centre_left - $west_right + $east_left - $centre_right}]
 set spine_band [band_height [cell_area $spine] $spine_length]
 if {$spine_band > $spine_height} {
   fail "spine registers need a band of $spine_band um, the spine is $spine_height um"
 }
-set band_bottom [on_grid [expr {$spine_centre - $spine_band / 2}] $row_height]
-set band_top    [expr {$band_bottom + $spine_band}]
-fence spine [list \
-  [list $west_right $band_bottom $centre_left $band_top] \
-  [list $centre_right $band_bottom $east_left $band_top]] $spine
-
-set parser_height [band_height [cell_area $parser] $west_width]
-set parser_bottom [on_grid [expr {$spine_centre - $parser_height / 2}] $row_height]
-fence parser [list [list $margin $parser_bottom $west_right [expr {$parser_bottom + $parser_height}]]] \
-  $parser
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -462,12 +409,9 @@ puts $handle [format "%-24s %9.3f um" "east column" $east_width]
 puts $handle [format "%-24s %9.3f um" "tile channel" $tile_channel]
 puts $handle [format "%-24s %9.3f um" spine $spine_height]
 foreach {name height members} [list \
-    "bus north band" $bus_north_height $bus_north \
-    "bus south band" $bus_south_height $bus_south \
     "repeater band" $repeater_height {} \
     "aligner band" [expr {2 * $aligner_half}] $aligner \
-    "spine band" $spine_band $spine \
-    "parser band" $parser_height $parser] {
+    "spine band" $spine_band $spine] {
   puts $handle [format "%-24s %9.3f um  %6d cells %9.1f um2" $name $height \
     [llength $members] [cell_area $members]]
 }

@@ -10,17 +10,28 @@
 read_db $::env(BUS_BAD_IN)
 set block [ord::get_db_block]
 
-# Stage 2 of bit 5 left out
+# Stage 2 of bit 5 left out. Stage 1 is found through the port buffer
+# that placement puts at the pin.
 set out_pin   [$block findBTerm "bus_out_data\[5\]"]
 set in_pin    [$block findBTerm "bus_in_data\[5\]"]
 set stage_one ""
-foreach iterm [[$in_pin getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "D"} {
-    set stage_one [$iterm getInst]
+set net [$in_pin getNet]
+while {$stage_one eq "" && $net ne "NULL"} {
+  set next "NULL"
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      set stage_one [$iterm getInst]
+    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
   }
+  set net $next
 }
 if {$stage_one eq ""} {
-  puts "bus_in_data\[5\] does not reach a register directly"
+  puts "bus_in_data\[5\] does not reach a register"
   exit 1
 }
 foreach iterm [$stage_one getITerms] {

@@ -1,10 +1,7 @@
 # ============================================================================
-# bus_repeaters.tcl
+# post_global.tcl
 # One repeater per bus bit where the spine is crossed
 # ============================================================================
-
-# Sourced after global placement, with the netlist and the fences of
-# floorplan.tcl in the database
 
 source flow/tulle_rdr/query.tcl
 
@@ -15,7 +12,7 @@ if {$region eq "NULL"} {
 }
 set group [odb::dbGroup_create $region bus_repeaters]
 set band [lindex [$region getBoundaries] 0]
-set band_y [$band yMin]
+set band_rows [expr {[$band getDY] / [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 set master [[ord::get_db] findMaster $bus_repeater]
 if {$master eq "NULL"} {
@@ -81,8 +78,11 @@ foreach name [bus_pin_order out] {
       SIGNAL,OUTPUT { $iterm connect $out_net }
     }
   }
+  # Bits take the band rows in turn, so that legalization moves each
+  # repeater only a few sites from under its pin.
   set pin_box [lindex [[lindex [$pin getBPins] 0] getBoxes] 0]
-  $repeater setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}] $band_y
+  set row_y [expr {[$band yMin] + ($inserted % $band_rows) * ([$band getDY] / $band_rows)}]
+  $repeater setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}] $row_y
   $repeater setPlacementStatus PLACED
   $group addInst $repeater
   incr inserted

@@ -1,0 +1,232 @@
+# ============================================================================
+# pre_global.tcl
+# Bus stage flops placed under their own pins
+# ============================================================================
+
+source flow/tulle_rdr/query.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Stage registers by bit
+# ----------------------------------------------------------------------------
+
+# Stage 1 is the register that each north pin reaches on its data pin,
+# stage 2 the register that drives each south pin.
+set stage_one {}
+foreach name [bus_pin_order in] {
+  set pin [$block findBTerm $name]
+  set found {}
+  foreach load [loads_through_repeaters [$pin getNet]] {
+    set object [lindex $load 0]
+    if {[string match *dbITerm* $object] && [is_register [$object getInst]]
+        && [[$object getMTerm] getName] eq "D"} {
+      lappend found [$object getInst]
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "$name reaches [llength $found] stage 1 registers"
+  }
+  lappend stage_one [list $pin [lindex $found 0]]
+}
+
+set stage_two {}
+foreach name [bus_pin_order out] {
+  set pin [$block findBTerm $name]
+  set object [lindex [driver_through_repeaters [$pin getNet]] 0]
+  if {![string match *dbITerm* $object] || ![is_register [$object getInst]]} {
+    fail "$name is not driven by a register"
+  }
+  lappend stage_two [list $pin [$object getInst]]
+}
+
+# ----------------------------------------------------------------------------
+# Bands
+# ----------------------------------------------------------------------------
+
+proc pin_centre {pin} {
+  set box [[lindex [$pin getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Rows that reach across the whole pin span, from the given end of the core
+proc band_rows {from_top x_low x_high} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x_low && [$box xMax] >= $x_high} {
+      lappend rows [list $row [$box yMin]]
+    }
+  }
+  if {$from_top} {
+    return [lsort -integer -decreasing -index 1 $rows]
+  }
+  return [lsort -integer -index 1 $rows]
+}
+
+# Every bit takes one flop width on one of the stage rows. The rows are
+# filled round robin in bit order, so that each flop stands within a few
+# sites of its own pin and the bus runs straight between the stages.
+set flop_width [[[lindex $stage_one 0 1] getMaster] getWidth]
+set pin_pitch  [expr {[pin_centre [lindex $stage_one 1 0]] - [pin_centre [lindex $stage_one 0 0]]}]
+set stage_rows [expr {int(ceil($flop_width / ($pin_pitch * $bus_stage_density)))}]
+set span_low   [expr {[pin_centre [lindex $stage_one 0 0]] - $flop_width}]
+set span_high  [expr {[pin_centre [lindex $stage_one end 0]] + 2 * $flop_width}]
+
+# Tap and end cells that already stand in a row, as sorted intervals
+proc row_blockages {row} {
+  set box [$row getBBox]
+  set taken {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]
+        && [$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]} {
+      lappend taken [list [$cell xMin] [$cell xMax]]
+    }
+  }
+  return [lsort -integer -index 0 $taken]
+}
+
+# Places each {pin flop} pair of a stage on its band and fixes it there,
+# and returns the largest offset of a flop from its pin in um
+proc place_stage {pairs rows} {
+  global stage_rows flop_width
+  set site [[[lindex $rows 0 0] getSite] getWidth]
+  set worst 0
+  for {set index 0} {$index < $stage_rows} {incr index} {
+    set row [lindex $rows $index 0]
+    set box [$row getBBox]
+    set taken [row_blockages $row]
+    set cursor [$box xMin]
+    for {set bit $index} {$bit < [llength $pairs]} {incr bit $stage_rows} {
+      lassign [lindex $pairs $bit] pin flop
+      set wanted [expr {[pin_centre $pin] - $flop_width / 2}]
+      set x [expr {[$box xMin] + round(($wanted - [$box xMin]) / double($site)) * $site}]
+      set x [expr {max($x, $cursor)}]
+      foreach interval $taken {
+        lassign $interval low high
+        if {$x < $high && $x + $flop_width > $low} {
+          set x [expr {[$box xMin] + int(ceil(($high - [$box xMin]) / double($site))) * $site}]
+        }
+      }
+      if {$x + $flop_width > [$box xMax]} {
+        fail "bus flop [$flop getName] does not fit its band row"
+      }
+      $flop setOrient [$row getOrient]
+      $flop setLocation $x [$box yMin]
+      $flop setPlacementStatus FIRM
+      set cursor [expr {$x + $flop_width}]
+      set worst [expr {max($worst, abs($x - $wanted))}]
+    }
+  }
+  return [to_um $worst]
+}
+
+set north_rows [band_rows 1 $span_low $span_high]
+set south_rows [band_rows 0 $span_low $span_high]
+if {[llength $north_rows] < $stage_rows || [llength $south_rows] < $stage_rows} {
+  fail "the centre column has no $stage_rows rows across the bus pins"
+}
+set north_offset [place_stage $stage_one $north_rows]
+set south_offset [place_stage $stage_two $south_rows]
+
+# ----------------------------------------------------------------------------
+# Mask entry registers
+# ----------------------------------------------------------------------------
+
+# The mask inputs spend their whole budget outside, and msk_valid enables
+# every entry register. Registers that take a mask input through at most
+# two cells are therefore fixed in the west column beside that input's
+# pin, packed from the west edge, and only the rest of the parser is left
+# to the placer.
+proc registers_behind {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_register $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {$depth > 0} {
+      set next [output_net $inst]
+      if {$next ne "NULL" && [llength [$next getITerms]] <= 4} {
+        lappend found {*}[registers_behind $next [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_middle {pin} {
+  set box [[lindex [$pin getBPins] 0] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set core [$block getCoreArea]
+set column_limit [expr {[$core xMin] + [to_dbu $column_min_width]}]
+set west_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] xMin] == [$core xMin]} {
+    lappend west_rows $row
+  }
+}
+
+set entry_count 0
+set entry_offset 0
+foreach pin [$block getBTerms] {
+  if {![string match msk_* [$pin getName]] || [$pin getIoType] ne "INPUT"} {
+    continue
+  }
+  set pin_y [pin_middle $pin]
+  set by_distance [lsort -integer -index 1 [lmap row $west_rows {
+    list $row [expr {abs([[$row getBBox] yMin] + [[$row getBBox] dy] / 2 - $pin_y)}]
+  }]]
+  foreach flop [lsort -unique [registers_behind [$pin getNet] 2]] {
+    if {[$flop getPlacementStatus] ne "NONE"} {
+      continue
+    }
+    set width [[$flop getMaster] getWidth]
+    foreach candidate $by_distance {
+      set row [lindex $candidate 0]
+      if {![info exists row_cursor($row)]} {
+        set row_cursor($row) [[$row getBBox] xMin]
+        set row_taken($row) [row_blockages $row]
+      }
+      set site [[$row getSite] getWidth]
+      set x $row_cursor($row)
+      foreach interval $row_taken($row) {
+        lassign $interval low high
+        if {$x < $high && $x + $width > $low} {
+          set x [expr {[[$row getBBox] xMin] + int(ceil(($high - [[$row getBBox] xMin]) / double($site))) * $site}]
+        }
+      }
+      if {$x + $width > $column_limit} {
+        continue
+      }
+      $flop setOrient [$row getOrient]
+      $flop setLocation $x [[$row getBBox] yMin]
+      $flop setPlacementStatus FIRM
+      set row_cursor($row) [expr {$x + $width}]
+      set entry_offset [expr {max($entry_offset, [lindex $candidate 1])}]
+      incr entry_count
+      break
+    }
+    if {[$flop getPlacementStatus] eq "NONE"} {
+      fail "mask entry register [$flop getName] finds no room in the west column"
+    }
+  }
+}
+
+puts [format "bus stages: %d + %d flops fixed on %d rows each, at most %.3f and %.3f um off their pins" \
+  [llength $stage_one] [llength $stage_two] $stage_rows $north_offset $south_offset]
+puts [format "mask entry registers: %d fixed in the west column, at most %.3f um from their pin's row" \
+  $entry_count [to_um $entry_offset]]
