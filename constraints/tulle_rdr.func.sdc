@@ -31,10 +31,24 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfi
 
 # Scan enable is held low in functional mode. The implementation flow sets
 # free_scan_enable to leave it unconstrained, so that repair also sees the
-# shift paths.
+# shift paths. It then times scan_en over ten cycles, as the tile does,
+# because scan_en changes only between shift and capture.
 if {![info exists ::free_scan_enable] || !$::free_scan_enable} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
+
+# Scan ports carry no functional data. Each scan_in port feeds only the SI
+# pin of its chain's first flop, and each scan_out port is driven only by
+# its chain's last flop (the floorplan check confirms both ends of every
+# chain), so with scan_en at 0 no flop captures scan_in and nothing reads
+# scan_out. The tile timing models keep their scan_in arcs whatever
+# scan_en holds, so these paths are cut here, and the shift constraints
+# time them in full.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Port groups
