@@ -1,0 +1,22 @@
+.. ==========================================================================
+.. index.rst
+.. Table of implementation runs
+.. ==========================================================================
+
+=================
+Tulle-RDR runs
+=================
+
+Each run that decided something has a record beside this table. Slack is
+at SS in ``func`` with ideal clocks until a clock tree is built, and
+overflow and DRC counts are given only where routing was run.
+
+The runs are listed in the following table.
+
+=====  =========  ==================  ========  ========  =========  ========  =====  ============  ======================
+Run    Level      Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)    Record
+=====  =========  ==================  ========  ========  =========  ========  =====  ============  ======================
+R01    rdr_tile   synthesis           --        --        --         --        --     2,964 cells   r01_tile_width.rst
+R02    rdr_tile   detailed placement  +16.2     0         +12.6 SS   --        --     5,816 die     r02_tile_placement.rst
+R03    tulle_rdr  detailed placement  +3.5      0         -10.8 FF   --        --     154,379 die   r03_top_placement.rst
+=====  =========  ==================  ========  ========  =========  ========  =====  ============  ======================
