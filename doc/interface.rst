@@ -145,7 +145,8 @@ rules where they meet on one resource.
   received ahead of it allow is rendered, and the pixel beats of those
   passes are in the output queue. The barrier's response, if any,
   follows those beats on the render stream. While a barrier waits,
-  ``msk_ready`` is low.
+  ``msk_ready`` is low, although the one beat that follows the barrier's
+  header can still be accepted before it falls.
 * A KERNEL packet to the inactive set is no barrier, so a kernel set can
   be loaded while a strip renders. It takes effect when it is decoded.
   The active set is the value of register KERNEL_SET when the header is

@@ -88,58 +88,89 @@ module rdr_parser
   } parse_state_t;
 
   // --------------------------------------------------------------------------
-  // Input queue
+  // Pin registers
   // --------------------------------------------------------------------------
-  // Two entries behind the registered msk_ready, so the stream runs at one
-  // beat a cycle while ready is decided a cycle ahead. Each entry carries a
-  // flag that marks a barrier header, decoded as the beat arrives, so that
-  // ready falls in the cycle after a barrier is accepted.
-  logic [MASK_WIDTH-1:0] entry_data [2];
-  logic [1:0]            entry_first;
-  logic [1:0]            entry_barrier;
-  logic [1:0]            count;
+  // These load every cycle with nothing on D, so they can sit beside the
+  // west-edge pins. A beat was transferred when the captured valid met the
+  // ready driven in that same cycle, which msk_ready_last keeps.
+  logic [MASK_WIDTH-1:0] msk_data_pin;
+  logic                  msk_first_pin;
+  logic                  msk_valid_pin;
+  logic                  msk_ready_last;
   logic                  push;
-  logic                  pop;
-  logic                  incoming_barrier;
-  logic [3:0]            incoming_opcode;
 
-  assign push            = msk_valid && msk_ready;
-  assign incoming_opcode = msk_data[3:0];
+  always_ff @(posedge clk) begin
+    msk_data_pin  <= msk_data;
+    msk_first_pin <= msk_first;
+  end
 
-  always_comb begin
-    incoming_barrier = 1'b0;
-    if (msk_first) begin
-      case (incoming_opcode)
-        OP_KERNEL:    incoming_barrier = (msk_data[4] == kernel_set);
-        OP_GRID:      incoming_barrier = 1'b1;
-        OP_REG_WRITE: incoming_barrier = 1'b1;
-        OP_REG_READ:  incoming_barrier = 1'b1;
-        default:      incoming_barrier = 1'b0;
-      endcase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      msk_valid_pin  <= 1'b0;
+      msk_ready_last <= 1'b0;
+    end else begin
+      msk_valid_pin  <= msk_valid;
+      msk_ready_last <= msk_ready;
     end
   end
 
-  logic [1:0] count_kept;
-  logic [1:0] count_next;
-  logic [1:0] barrier_next;
-  logic [1:0] first_next;
+  assign push = msk_valid_pin && msk_ready_last;
 
-  // Ready is only ever high with room for one more beat, so a beat that
-  // arrives always lands in the first entry left after this cycle's pop.
+  // --------------------------------------------------------------------------
+  // Input queue
+  // --------------------------------------------------------------------------
+  // Three entries, because a beat reaches the queue one cycle after the pin
+  // register and ready is decided a cycle ahead of that. Each entry carries
+  // the header flags that the ready hold needs.
+  localparam int QUEUE_DEPTH = 3;
+
+  logic [MASK_WIDTH-1:0]  entry_data [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_first;
+  logic [QUEUE_DEPTH-1:0] entry_barrier;
+  logic [QUEUE_DEPTH-1:0] entry_kernel;
+  logic [QUEUE_DEPTH-1:0] entry_set;
+  logic [1:0]             count;
+  logic                   pop;
+  logic [3:0]             incoming_opcode;
+  logic                   incoming_barrier;
+  logic                   incoming_kernel;
+
+  // Incoming header
+  assign incoming_opcode  = msk_data_pin[3:0];
+  assign incoming_kernel  = msk_first_pin && (incoming_opcode == OP_KERNEL);
+  assign incoming_barrier = msk_first_pin && (incoming_opcode == OP_GRID
+                                              || incoming_opcode == OP_REG_WRITE
+                                              || incoming_opcode == OP_REG_READ);
+
+  logic [1:0]             count_kept;
+  logic [1:0]             count_next;
+  logic [QUEUE_DEPTH-1:0] first_next;
+  logic [QUEUE_DEPTH-1:0] barrier_next;
+  logic [QUEUE_DEPTH-1:0] kernel_next;
+  logic [QUEUE_DEPTH-1:0] set_next;
+
+  // Ready only admits a beat with room for it, so a pushed beat always
+  // lands in the first entry left after this cycle's pop.
   assign count_kept = count - 2'(pop);
 
   always_comb begin
     count_next   = count_kept;
-    barrier_next = entry_barrier;
     first_next   = entry_first;
+    barrier_next = entry_barrier;
+    kernel_next  = entry_kernel;
+    set_next     = entry_set;
     if (pop) begin
-      barrier_next = {1'b0, entry_barrier[1]};
-      first_next   = {1'b0, entry_first[1]};
+      first_next   = entry_first >> 1;
+      barrier_next = entry_barrier >> 1;
+      kernel_next  = entry_kernel >> 1;
+      set_next     = entry_set >> 1;
     end
     if (push) begin
-      barrier_next[count_kept[0]] = incoming_barrier;
-      first_next[count_kept[0]]   = msk_first;
-      count_next                  = count_kept + 2'd1;
+      first_next[count_kept]   = msk_first_pin;
+      barrier_next[count_kept] = incoming_barrier;
+      kernel_next[count_kept]  = incoming_kernel;
+      set_next[count_kept]     = msk_data_pin[4];
+      count_next               = count_kept + 2'd1;
     end
   end
 
@@ -148,23 +179,28 @@ module rdr_parser
       count         <= '0;
       entry_first   <= '0;
       entry_barrier <= '0;
+      entry_kernel  <= '0;
+      entry_set     <= '0;
     end else begin
       count         <= count_next;
       entry_first   <= first_next;
       entry_barrier <= barrier_next;
+      entry_kernel  <= kernel_next;
+      entry_set     <= set_next;
     end
   end
 
   // Entry data is qualified by count
   always_ff @(posedge clk) begin
-    if (pop) begin
-      entry_data[0] <= entry_data[1];
+    for (int k = 0; k < QUEUE_DEPTH - 1; k++) begin
+      if (pop) begin
+        entry_data[k] <= entry_data[k + 1];
+      end
     end
-    if (push && count_kept == 2'd0) begin
-      entry_data[0] <= msk_data;
-    end
-    if (push && count_kept == 2'd1) begin
-      entry_data[1] <= msk_data;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (push && count_kept == 2'(k)) begin
+        entry_data[k] <= msk_data_pin;
+      end
     end
   end
 
@@ -173,10 +209,28 @@ module rdr_parser
   // --------------------------------------------------------------------------
   // Ready rises one cycle after the unit reset ends, when the tiles, which
   // register the reset once more, have left reset too.
-  logic awake;
-  logic hold_next;
+  logic                   awake;
+  logic                   set_changing;
+  logic [QUEUE_DEPTH-1:0] entry_holds;
+  logic                   hold_next;
+  logic [2:0]             committed;
 
-  assign hold_next = (count_next != 2'd0 && barrier_next[0]) || (count_next == 2'd2 && barrier_next[1]);
+  // A register write may change kernel_set at this edge, so every queued
+  // KERNEL header holds ready for that one cycle.
+  assign set_changing = reg_access && reg_write;
+
+  always_comb begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      entry_holds[k] = (count_next > 2'(k))
+                       && (barrier_next[k] || (kernel_next[k] && (set_changing || set_next[k] == kernel_set)));
+    end
+  end
+
+  assign hold_next = |entry_holds;
+
+  // Entries after this edge plus the beat that the present ready can still
+  // admit into the pin register
+  assign committed = 3'(count_next) + 3'(msk_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,13 +244,14 @@ module rdr_parser
     if (!rst_n) begin
       msk_ready <= 1'b0;
     end else begin
-      msk_ready <= awake && (count_next < 2'd2) && !hold_next && !buffer_full_next;
+      msk_ready <= awake && (committed < 3'(QUEUE_DEPTH)) && !hold_next && !buffer_full_next;
     end
   end
 
   // --------------------------------------------------------------------------
   // Header fields
   // --------------------------------------------------------------------------
+  logic                  settling;
   logic                  head_valid;
   logic [MASK_WIDTH-1:0] head_data;
   logic                  head_first;
@@ -212,7 +267,7 @@ module rdr_parser
   logic [4:0]            grid_first_column;
   logic                  row_legal;
 
-  assign head_valid = count != 2'd0;
+  assign head_valid = (count != 2'd0) && !settling;
   assign head_data  = entry_data[0];
   assign head_first = entry_first[0];
   assign opcode     = head_data[3:0];
@@ -421,6 +476,17 @@ module rdr_parser
   // --------------------------------------------------------------------------
   // Packet state
   // --------------------------------------------------------------------------
+  // The beat behind a barrier can already wait in the queue, but the
+  // barrier's effect reaches strip_open and rows_received only a cycle after
+  // it is taken. Decoding pauses for that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settling <= 1'b0;
+    end else begin
+      settling <= take_header && header_barrier;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state          <= EXPECT_HEADER;

@@ -137,11 +137,10 @@ set south_offset [place_stage $stage_two $south_rows]
 # Mask entry registers
 # ----------------------------------------------------------------------------
 
-# The mask inputs spend their whole budget outside, and msk_valid enables
-# every entry register. Registers that take a mask input through at most
-# two cells are therefore fixed in the west column beside that input's
-# pin, packed from the west edge, and only the rest of the parser is left
-# to the placer.
+# The mask inputs spend most of their budget outside the block. Registers
+# that take a mask input through at most two cells (the landing registers)
+# are therefore fixed in the west column beside that input's pin, packed
+# from the west edge, and the rest of the parser is left to the placer.
 proc registers_behind {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
