@@ -45,10 +45,13 @@ if {![info exists ::free_scan_enable] || !$::free_scan_enable} {
 # its chain's last flop (the floorplan check confirms both ends of every
 # chain), so with scan_en at 0 no flop captures scan_in and nothing reads
 # scan_out. The tile timing models keep their scan_in arcs whatever
-# scan_en holds, so these paths are cut here, and the shift constraints
+# scan_en holds, so these paths get ten cycles here rather than a cut,
+# which would leave the tile pins unconstrained. The shift constraints
 # time them in full.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+set_multicycle_path -setup 10 -from [get_ports scan_in*]
+set_multicycle_path -hold 9 -from [get_ports scan_in*]
+set_multicycle_path -setup 10 -to [get_ports scan_out*]
+set_multicycle_path -hold 9 -to [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Port groups

@@ -346,6 +346,22 @@ wire inside the tile and a register's setup time or clock-to-output
 delay. In shift mode both budgets are 40% of the period. Tile inputs are
 driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF.
 
+The constraints hold two timing exceptions, both inside ``clk``. In
+functional mode the paths from ``scan_in`` and to ``scan_out`` of the top
+get ten cycles. ``scan_en`` is held at 0 in that mode, every ``scan_in`` port
+feeds only the SI pin of its chain's first flop and every ``scan_out``
+port is driven only by its chain's last flop, which the floorplan check
+confirms for every chain, so neither carries functional data and any
+relaxation is safe. It is needed because the tile's timing model keeps
+its ``scan_in`` arcs whatever ``scan_en`` holds, and a multicycle path
+rather than a cut keeps the tile pins constrained. The shift mode times
+these ports in full.
+Second, the implementation flow, and only the flow, leaves ``scan_en``
+free so that the shift paths get hold repair, and it times ``scan_en``
+over ten cycles. Neither sign-off mode contains that multicycle path.
+It rests on the scan protocol, in which ``scan_en`` is changed at least
+ten cycles before the first shift or capture edge that depends on it.
+
 10. Size, power and IR drop
 ===========================
 
@@ -353,9 +369,70 @@ The plan estimates about 24,000 cells per tile and 17,000 in the top,
 pass-through flops included. ``PIXELS`` is set within 3 to 5 after the
 first synthesis, to the value whose tile comes nearest 24,000 cells, and
 the throughput target follows as 16 x ``PIXELS`` / 82 pixels a cycle.
+The first synthesis gave 23,828 cells at 3, 28,514 at 4 and 32,837 at 5,
+so ``PIXELS`` is 3 and the throughput target is 0.585 pixels a cycle. At
+5 the tile would also have held 3,474 flops, more than its 7 chains of
+450 can take. The top's own logic synthesized to about 30,000 cells,
+over the plan's estimate because of the aligner's offset shifter, the
+per-group broadcast copies and the CRC.
 
 Power is estimated at about 150 mW at TT, with 1.5 mW for each SRAM macro
 at full rate. The 3% static IR drop limit of each rail is shared as 1.0%
 inside the tile and 2.0% in the top, because the drops of the two levels
 add. SLVT cells are at most 28% of the cells at each level, and LVT is
 unrestricted.
+
+11. Verification and sign-off
+=============================
+
+11.1 Reference model and testbench
+----------------------------------
+
+The Python reference model renders mask-stream packets into render
+beats, bit-exact in every format, with the barrier order, the errors,
+the registers, the CRC-32 and the reset. Its unit tests cover the
+arithmetic, the rounding ties and the CRC check value. The self-checking
+top-level testbench was written from this specification, separately from
+the RTL. It checks every render beat against its own transcription of
+the arithmetic and checks the pass-through bus in every cycle. Its runs
+are listed in the following table.
+
+================  ==========================================================================
+Run               Stimulus
+================  ==========================================================================
+``workload``      Sustained rendering of 64 passes in steady state, with the throughput figure
+``kernels``       Strip from an empty row buffer, a kernel set loaded during a strip and
+                  switched, a load to the inactive set while the render stream is held
+``grid``          Grids whose rows differ, rows 64, 65 and 127, the largest legal origin and
+                  one above it, loads that end on an odd-column node used by the next pass
+``registers``     Every register, illegal values and addresses, accesses between rows
+``backpressure``  Render stream held until the queue fills, responses racing passes for the
+                  last entries, the next strip's configuration right behind the last row
+``pauses``        Mask stream pauses within rows and packets
+``reset``         Reset in mid-packet and mid-pass, a held beat that reads as a header, an
+                  access in the first cycle after reset, the bus through reset
+``limits``        Saturation through every quotient bit, rounding ties, extreme shifts,
+                  offsets and origins
+``malformed``     Bad opcodes, truncated packets of each kind, ranges out of bounds, stray beats
+``vectors``       Replay of vectors that the Python model generates
+================  ==========================================================================
+
+The workload prints ``FIGURE pixels_per_kcycle N``, where ``N`` is the
+pixels of 64 passes in steady state times 1,000, divided by the cycles
+from the first beat of the first of those passes to the first beat of
+the pass after the last. A planted fault that stretches every pass to 83
+cycles fails that run.
+
+11.2 Sign-off
+-------------
+
+Sign-off is the ``signoff`` command, configured in ``signoff/`` for the
+tile and the top. Every landing runs the groups that need only the
+sources (lock, design, bench, coverage, mutants, goals and faults), the
+tile flow through placement, and the early constraint checks of both
+levels. The project's own scripts cover what the command does not: the
+floorplan and scan check of each level (utilization, pin sides, keep-outs,
+macro orientation, routing layers, chain length and ends, SLVT share) and
+the bus check (two flop stages per bit in the top level, pin order and
+the middle third of both edges). Each of them has a bad case that it is
+seen to reject.
