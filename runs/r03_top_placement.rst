@@ -26,7 +26,10 @@ Run    WNS (ps)            TNS (ps)     Cause found and fix for the next run
                                         away, and ``msk_valid`` enables the parser's entry registers,
                                         which the placer had put 213 um from the pins. The scan ports
                                         were relaxed and the entry registers fixed beside their pins.
-3      +3.5                0            None left at this stage
+3      +3.5                0            The parser's entry registers close only because they are fixed
+                                        beside the pins. The mask inputs now land in flops straight from
+                                        the pins, with a third queue entry for the extra cycle.
+4      +2.6                0            None left at this stage
 =====  ==================  ===========  ===================================================================
 
 Region fences for the bus stage bands, the aligner, the spine band and
@@ -39,24 +42,24 @@ spine. After run 3 the scan port relaxation was rewritten as a cut path
 in functional mode, with its reason, because ``scan_en`` is 0 there and
 the ports carry no functional data. Setup slack is the same either way.
 
-The figures of run 3 are given in the following table.
+The figures of runs 3 and 4 are given in the following table.
 
-==================================  ==============================
-Figure                              Run 3
-==================================  ==============================
-Die                                 555.66 x 277.83 um
-Synthesized cells (top's own)       29,807
-Placed cells (top's own)            35,913
-Flops                               5,827
-SLVT share                          0.1%
-Top chains                          17, of 342 or 343 flops
-Bus repeaters                       513
-Worst setup slack (SS)              +3.5 ps
-Hold slack (SS, ideal clocks)       +10.5 ps
-Hold slack (FF, ideal clocks)       -10.8 ps
-==================================  ==============================
+==================================  ======================  ======================
+Figure                              Run 3                   Run 4
+==================================  ======================  ======================
+Die                                 555.66 x 277.83 um      555.66 x 277.83 um
+Synthesized cells (top's own)       29,807                  30,774
+Placed cells (top's own)            35,913                  36,396
+Flops on chains                     5,827                   6,095
+SLVT share                          0.1%                    0.0%
+Top chains                          17, of 342 or 343       17, of 358 or 359
+Bus repeaters                       513                     513
+Worst setup slack (SS)              +3.5 ps                 +2.6 ps
+Hold slack (SS, ideal clocks)       +10.5 ps                +9.2 ps
+Hold slack (FF, ideal clocks)       -10.8 ps                -11.6 ps
+==================================  ======================  ======================
 
-The worst endpoints at SS::
+The worst endpoints at SS in run 3::
 
     resp_data[9]$_SDFFE_PN0P_/D              883.72  880.25    3.47 (MET)
     u_aligner.row_held[59]$_DFF_P_/D         889.65  886.00    3.64 (MET)
@@ -68,6 +71,6 @@ data pins, the SRAM hold that the clock tree stage must repair. None of
 the worst paths has margin left for clock insertion, so the tree and
 the repair after it must keep skew small. The spine and window paths to
 the far tiles and the gather's path from the west tiles do not appear
-among the worst paths. The parser's entry registers close only because
-they are fixed beside the pins, so the mask inputs are to be registered
-at the pins in the RTL.
+among the worst paths. In run 4 the worst endpoint is the aligner's row
+register (``u_aligner.row_held[99]``, +2.6 ps), loaded through the row
+offset shifter from the row buffer macros.
