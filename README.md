@@ -48,7 +48,12 @@ Closed:
 - RTL of every unit at full size, `PIXELS` = 3 (run R01).
 - Self-checking testbench of ten runs from the specification, passing
   on the RTL, with the Python reference model's vectors replayed.
-- `signoff run --only lock,design,bench` passes at both levels.
+- `signoff run --only lock,design,bench` passes at both levels, and so do
+  coverage (99.8% of lines, 99.4% of branches), mutants (top 27 of 30 and
+  20 of 20, tile within its bars) and the planted slow-pass fault.
+- `signoff run --early` passes on the placed tile and on the synthesized
+  and placed top. The floorplan and scan check passes at both levels, and
+  the bus check on the placed top, each also seen to reject its bad case.
 
 Open:
 - The locked throughput goal of 780 pixels a kilocycle is the figure for
@@ -57,7 +62,15 @@ Open:
 - Clock tree, routing, GDS, hand-off views after routing, and the full
   sign-off at both levels.
 - The project's own scripts for scan shift simulation, four-state reset
-  simulation, flat timing and IR split.
+  simulation, flat timing and IR split. The flow's ten-cycle timing of
+  `scan_en` rests on the scan protocol in the interface document, which
+  the scan shift simulation is to assert.
+- Hold at FF misses by 11.6 ps at placement on the row buffer SRAM data
+  pins, for the clock tree stage to repair.
+- Three mutants of the top's draw survive: a `pix_taken` copy stuck at 1
+  and two resets in the coefficient evaluator. None of them changes what
+  the ports show, because the tiles run in lockstep and every pass
+  reloads the evaluator, but no proof of that was run.
 
 ## Building
 
