@@ -65,6 +65,10 @@ Open:
   simulation, flat timing and IR split. The flow's ten-cycle timing of
   `scan_en` rests on the scan protocol in the interface document, which
   the scan shift simulation is to assert.
+- The ten-cycle paths of the scan ports in functional mode rest on a
+  written structural argument and the chain-end check, which the early
+  sign-off run notes as in need of the project's proof. No formal proof
+  or testbench assertion of them exists yet.
 - Hold at FF misses by 11.6 ps at placement on the row buffer SRAM data
   pins, for the clock tree stage to repair.
 - Three mutants of the top's draw survive: a `pix_taken` copy stuck at 1
