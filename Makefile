@@ -189,6 +189,11 @@ check-cases: $(BUILD)/rdr_tile/4_1_global.odb
 	  status=$$?; grep "FAIL   routing layers" $(BUILD)/rdr_tile/logs/check_m6.log; \
 	  if [ $$status -ne 0 ] && grep -q "FAIL   routing layers" $(BUILD)/rdr_tile/logs/check_m6.log; then \
 	    echo "rdr_tile_m6: caught"; else echo "rdr_tile_m6: not caught"; exit 1; fi
+	@CHECK_ARGS='-placed $< -config flow/rdr_tile/config.tcl -plant tests/cases/rdr_tile_scan_load.tcl $(rdr_tile_CHECK)' \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/rdr_tile/logs/check_scan_load.log 2>&1; \
+	  status=$$?; grep "FAIL   scan ports" $(BUILD)/rdr_tile/logs/check_scan_load.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL   scan ports" $(BUILD)/rdr_tile/logs/check_scan_load.log; then \
+	    echo "rdr_tile_scan_load: caught"; else echo "rdr_tile_scan_load: not caught"; exit 1; fi
 # The placed top must pass the bus check and its bad case must fail it on
 # both planted faults.
 BUS_BAD := $(BUILD)/tulle_rdr/bus_bad.odb

@@ -42,8 +42,9 @@ if {![info exists ::free_scan_enable] || !$::free_scan_enable} {
 
 # Scan ports carry no functional data. Each scan_in port feeds only the SI
 # pin of its chain's first flop, and each scan_out port is driven only by
-# its chain's last flop (the floorplan check confirms both ends of every
-# chain), so with scan_en at 0 no flop captures scan_in and nothing reads
+# its chain's last flop (the floorplan check's scan port rule confirms
+# both on the placed netlist), so with scan_en at 0 no flop captures
+# scan_in and nothing reads
 # scan_out. The tile timing models keep their scan_in arcs whatever
 # scan_en holds, so these paths get ten cycles here rather than a cut,
 # which would leave the tile pins unconstrained. The shift constraints

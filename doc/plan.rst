@@ -350,8 +350,10 @@ The constraints hold two timing exceptions, both inside ``clk``. In
 functional mode the paths from ``scan_in`` and to ``scan_out`` of the top
 get ten cycles. ``scan_en`` is held at 0 in that mode, every ``scan_in`` port
 feeds only the SI pin of its chain's first flop and every ``scan_out``
-port is driven only by its chain's last flop, which the floorplan check
-confirms for every chain, so neither carries functional data and any
+port is driven only by its chain's last flop, which the floorplan check's
+scan port rule confirms on the placed netlist of each level (it follows
+buffers and inverters and accepts only SI loads, QN drivers and the
+tiles' scan pins), so neither carries functional data and any
 relaxation is safe. It is needed because the tile's timing model keeps
 its ``scan_in`` arcs whatever ``scan_en`` holds, and a multicycle path
 rather than a cut keeps the tile pins constrained. The shift mode times

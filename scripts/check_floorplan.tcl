@@ -13,6 +13,8 @@
 #   -slvt_max SHARE
 #   -macro_orient {PATTERN {ORIENT ...}}   repeatable
 #   -keepout {XL YL XH YH}            repeatable, in um
+#   -plant FILE                       Tcl that changes the database first,
+#                                     for a bad case
 
 set options {
   -utilization_tolerance 0.01
@@ -112,6 +114,9 @@ if {[dict exists $options -floorplan] && [dict exists $options -utilization]} {
 
 read_db [dict get $options -placed]
 set block [ord::get_db_block]
+if {[dict exists $options -plant]} {
+  source [dict get $options -plant]
+}
 set die   [$block getDieArea]
 
 proc pin_side {box die} {
@@ -278,6 +283,79 @@ if {[dict exists $options -chains]} {
     }
   }
   verdict [expr {$total == $flops}] "every flop on a chain" "$total of $flops"
+}
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# The functional constraints relax the scan ports' paths, which is safe
+# only while they carry no functional data: every load of a scan_in port
+# must be an SI pin or a block's scan_in pin, and every scan_out port must
+# be driven by a flop's QN or a block's scan_out pin, through buffers or
+# inverters at most.
+proc port_loads {net depth} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
+      lappend loads {*}[port_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    } else {
+      lappend loads [list $inst [[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
+proc port_driver {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
+      return [port_driver [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+    }
+    return [list $inst [[$iterm getMTerm] getName]]
+  }
+  return {}
+}
+
+if {[dict exists $options -chains]} {
+  lassign [dict get $options -chain_prefix] in_prefix out_prefix
+  set in_tag  "$in_prefix\["
+  set out_tag "$out_prefix\["
+  set stray {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[string equal -length [string length $in_tag] $in_tag $name]} {
+      foreach load [port_loads $net 0] {
+        lassign $load inst pin
+        set macro [[$inst getMaster] isBlock]
+        if {!($pin eq "SI" || ($macro && [string match {scan_in\[*} $pin]))} {
+          lappend stray "$name -> [$inst getName]/$pin"
+        }
+      }
+    } elseif {[string equal -length [string length $out_tag] $out_tag $name]} {
+      lassign [port_driver $net 0] inst pin
+      if {$inst eq ""} {
+        lappend stray "$name has no driver"
+      } elseif {!($pin eq "QN" || ([[$inst getMaster] isBlock] && [string match {scan_out\[*} $pin]))} {
+        lappend stray "[$inst getName]/$pin -> $name"
+      }
+    }
+  }
+  verdict [expr {[llength $stray] == 0}] "scan ports" \
+    [expr {[llength $stray] ? "[llength $stray] functional connections, first: [lindex $stray 0]" : "only SI loads and QN drivers"}]
 }
 
 # ----------------------------------------------------------------------------
