@@ -213,3 +213,4 @@ tulle_rdr-bus: $(BUILD)/tulle_rdr/4_place.odb
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include mk/test.mk
+include mk/checks.mk

@@ -310,8 +310,10 @@ pixels a cycle at ``PIXELS`` = 3.
 7. Reset
 ========
 
-``rst_n`` is sampled on the rising edge of ``clk``. Every flop of the
-engine is reset synchronously, except the pass-through bus flops. The
+``rst_n`` is sampled on the rising edge of ``clk``. Every control flop of
+the engine is reset synchronously. Wide data registers whose contents are
+never used before they are loaded again have no reset, and neither have
+the pass-through bus flops. The
 reset is registered at the top and once more inside each tile, so it
 takes effect in the top's units one cycle after ``rst_n`` is first
 sampled low, and the engine leaves reset two cycles after ``rst_n`` is

@@ -238,8 +238,14 @@ variation. Setup is met at SS (0.63 V, 100 C) and hold at FF and SS, with
 extracted parasitics.
 
 ``rst_n`` is synchronous. It is registered in ``rdr_reset`` and once more
-in each tile. Every flop is reset synchronously except the bus stages,
-which repeat the bus through a reset. SRAM contents are kept.
+in each tile. Every control flop is reset synchronously. The bus stages
+have no reset, so they repeat the bus through a reset, and neither have
+the wide data registers whose contents are never used before they are
+loaded again (the mask landing registers, the row staging, row and
+window registers, the tap and node words, the spine's data copies, the
+result data and the pending load words). SRAM contents are kept. A
+four-state simulation of the whole top from unknown flops checks that no
+control output is unknown once the reset has taken effect.
 
 Every flop is a scan flop, and a chain holds at most 450 flops. Each tile
 has 7 chains between its own ``scan_in`` and ``scan_out`` pins, and the

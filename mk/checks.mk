@@ -1,0 +1,60 @@
+# ============================================================================
+# checks.mk
+# Scan shift and reset simulations with their bad cases
+# ============================================================================
+
+CHECKS_OUT := $(BUILD)/checks
+CASES_OUT  := $(CHECKS_OUT)/cases
+
+.PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-top check-reset-x check-own-cases
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+check-scan-shift: check-scan-shift-tile check-scan-shift-top
+
+check-scan-shift-tile: $(BUILD)/rdr_tile/4_place.odb
+	BUILD=$(BUILD) scripts/scan_shift.sh rdr_tile
+
+# The top's tile chains run through a stand-in of the tile's chain lengths.
+check-scan-shift-top: $(BUILD)/tulle_rdr/4_place.odb $(BUILD)/rdr_tile/4_place.odb
+	BUILD=$(BUILD) scripts/scan_shift.sh tulle_rdr
+
+# ----------------------------------------------------------------------------
+# Four-state reset of the top RTL
+# ----------------------------------------------------------------------------
+
+check-reset-x:
+	BUILD=$(BUILD) scripts/reset_x.sh
+
+# ----------------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------------
+
+# Each case must fail its check for the planted reason and no other.
+# scan_en_early changes scan_en five cycles before the first shift edge.
+SCAN_SKIP_ODB := $(CASES_OUT)/rdr_tile_scan_skip.odb
+
+check-own-cases: $(BUILD)/rdr_tile/4_place.odb
+	@mkdir -p $(CASES_OUT)
+	@SCAN_BAD_IN=$< SCAN_BAD_OUT=$(SCAN_SKIP_ODB) openroad -no_init -no_splash -threads 1 -exit \
+	  tests/cases/rdr_tile_scan_skip.tcl > $(CASES_OUT)/scan_skip_edit.log 2>&1 \
+	  || { tail -3 $(CASES_OUT)/scan_skip_edit.log; exit 1; }
+	@BUILD=$(BUILD) SCAN_ODB=$(SCAN_SKIP_ODB) SCAN_OUT=$(CASES_OUT)/scan_skip \
+	  scripts/scan_shift.sh rdr_tile > $(CASES_OUT)/scan_skip.log 2>&1; status=$$?; \
+	  grep -E "FAIL" $(CASES_OUT)/scan_skip.log; \
+	  if [ $$status -ne 0 ] && [ "$$(grep -c ' FAIL first' $(CASES_OUT)/scan_skip.log)" -eq 1 ] \
+	    && grep -q '^3 .* FAIL first' $(CASES_OUT)/scan_skip.log; then \
+	    echo "rdr_tile_scan_skip: caught"; else echo "rdr_tile_scan_skip: not caught"; exit 1; fi
+	@BUILD=$(BUILD) SCAN_OUT=$(CASES_OUT)/scan_en_early SCAN_PLUSARGS=+scan_en_settle=5 \
+	  scripts/scan_shift.sh rdr_tile > $(CASES_OUT)/scan_en_early.log 2>&1; status=$$?; \
+	  grep -E "^PROTOCOL|FAIL" $(CASES_OUT)/scan_en_early.log | head -3; \
+	  if [ $$status -ne 0 ] && grep -q '^PROTOCOL' $(CASES_OUT)/scan_en_early.log \
+	    && ! grep -q ' FAIL first' $(CASES_OUT)/scan_en_early.log; then \
+	    echo "scan_en_early: caught"; else echo "scan_en_early: not caught"; exit 1; fi
+	@BUILD=$(BUILD) RESET_OUT=$(CASES_OUT)/reset_x RESET_PATCH=tests/cases/tulle_rdr_reset_x.patch \
+	  scripts/reset_x.sh > $(CASES_OUT)/reset_x.log 2>&1; status=$$?; \
+	  grep -E "FAIL" $(CASES_OUT)/reset_x.log; \
+	  if [ $$status -ne 0 ] && grep -q '^rnd_valid .* FAIL' $(CASES_OUT)/reset_x.log; then \
+	    echo "tulle_rdr_reset_x: caught"; else echo "tulle_rdr_reset_x: not caught"; exit 1; fi
