@@ -54,6 +54,11 @@ Closed:
 - `signoff run --early` passes on the placed tile and on the synthesized
   and placed top. The floorplan and scan check passes at both levels, and
   the bus check on the placed top, each also seen to reject its bad case.
+- The scan shift simulation passes through the tile's 7 chains and the
+  top's 17 on the placed netlists (the top's tile chains through a
+  stand-in of their lengths), and the four-state reset simulation finds
+  every control output of the top known from cycle 2. Each was seen to
+  fail on its bad case.
 
 Open:
 - The locked throughput goal of 780 pixels a kilocycle is the figure for
@@ -61,14 +66,14 @@ Open:
   so the item stands in `signoff/pending` until the limits follow.
 - Clock tree, routing, GDS, hand-off views after routing, and the full
   sign-off at both levels.
-- The project's own scripts for scan shift simulation, four-state reset
-  simulation, flat timing and IR split. The flow's ten-cycle timing of
-  `scan_en` rests on the scan protocol in the interface document, which
-  the scan shift simulation is to assert.
-- The ten-cycle paths of the scan ports in functional mode rest on a
-  written structural argument and the chain-end check, which the early
-  sign-off run notes as in need of the project's proof. No formal proof
-  or testbench assertion of them exists yet.
+- The project's own scripts for flat timing across the hierarchy and the
+  IR split. The flow's ten-cycle timing of `scan_en` rests on the scan
+  protocol in the interface document, which the scan shift simulation
+  asserts in its own stimulus only.
+- The ten-cycle paths of the scan ports in functional mode, which the
+  early sign-off run notes as in need of the project's proof, rest on the
+  floorplan check's scan port rule (only SI loads and QN drivers, through
+  buffers) on the placed netlist. No formal equivalence proof was run.
 - Hold at FF misses by 11.6 ps at placement on the row buffer SRAM data
   pins, for the clock tree stage to repair.
 - Three mutants of the top's draw survive: a `pix_taken` copy stuck at 1
