@@ -29,6 +29,11 @@ help:
 	@echo "  LEVEL-views       abstract LEF, Liberty     build/LEVEL/views/"
 	@echo "  LEVEL-check       floorplan and scan check of the placed level"
 	@echo "  LEVEL-image       layout picture            build/LEVEL/reports/LEVEL.png"
+	@echo "  rdr_tile-cts      clock tree and repair     build/rdr_tile/5_cts.odb"
+	@echo "  rdr_tile-grt      global route and repair   build/rdr_tile/6_1_grt.odb"
+	@echo "  rdr_tile-route    detailed route            build/rdr_tile/6_route.odb"
+	@echo "  rdr_tile-final    fill, extraction, GDS     build/rdr_tile/6_final.{odb,gds,v,spef}"
+	@echo "  rdr_tile-final_views  routed LEF, Liberty    build/rdr_tile/final_views/"
 	@echo "  tulle_rdr-bus     bus stage and pin order check, on the placed top and its bad case"
 	@echo "  check-cases       shows that the check catches each bad case"
 	@echo "  clean-LEVEL       removes build/LEVEL"
@@ -111,20 +116,20 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_STAMPS)/pdn
 
 $$($(1)_STAMPS)/global: FORCE $$($(1)_DIR)/3_pdn.odb flow/common/global_place.tcl scripts/scan.tcl \
   $$($(1)_SETUP) $$(call sdc_files,$(1)) $$($(1)_GLOBAL_FILES)
-	$$(call hash_inputs,$(1),end)
+	$$(call hash_inputs,$(1),Clock tree)
 $$($(1)_DIR)/4_1_global.odb: $$($(1)_STAMPS)/global
 	$$(call run_stage,$(1),global,$(OPENROAD) flow/common/global_place.tcl)
 
 $$($(1)_STAMPS)/place: FORCE $$($(1)_DIR)/4_1_global.odb flow/common/place.tcl \
   $$($(1)_SETUP) $$(call sdc_files,$(1))
-	$$(call hash_inputs,$(1),end)
+	$$(call hash_inputs,$(1),Clock tree)
 $$($(1)_DIR)/4_place.odb: $$($(1)_STAMPS)/place
 	$$(call run_stage,$(1),place,$(OPENROAD) flow/common/place.tcl)
 
 # One session a corner, so that no view takes another corner's delays
 $$($(1)_STAMPS)/views: FORCE $$($(1)_DIR)/4_place.odb flow/common/views.tcl \
   $$($(1)_SETUP) $$(call sdc_files,$(1))
-	$$(call hash_inputs,$(1),end)
+	$$(call hash_inputs,$(1),Clock tree)
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_STAMPS)/views
 	@mkdir -p $$($(1)_DIR)/views
 	$$(call run_stage,$(1),views_SS,$(OPENROAD) flow/common/views.tcl,CORNER=SS)
@@ -213,4 +218,63 @@ tulle_rdr-bus: $(BUILD)/tulle_rdr/4_place.odb
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include mk/test.mk
+
+# ----------------------------------------------------------------------------
+# Clock tree to GDS
+# ----------------------------------------------------------------------------
+
+# Levels that go past placement
+ROUTED_LEVELS := rdr_tile
+
+define routed_rules
+$(1)_CORNERS := flow/common/corners.tcl $$($(1)_SETUP)
+
+$(1)-cts:         $$($(1)_DIR)/5_cts.odb
+$(1)-grt:         $$($(1)_DIR)/6_1_grt.odb
+$(1)-route:       $$($(1)_DIR)/6_route.odb
+$(1)-final:       $$($(1)_DIR)/6_final.odb
+$(1)-final_views: $$($(1)_DIR)/final_views/$(1).lef
+
+$$($(1)_STAMPS)/cts: FORCE $$($(1)_DIR)/4_place.odb flow/common/cts.tcl $$($(1)_CORNERS) \
+  $$(call sdc_files,$(1))
+	$$(call hash_inputs,$(1),Global routing)
+$$($(1)_DIR)/5_cts.odb: $$($(1)_STAMPS)/cts
+	$$(call run_stage,$(1),cts,$(OPENROAD) flow/common/cts.tcl)
+
+$$($(1)_STAMPS)/grt: FORCE $$($(1)_DIR)/5_cts.odb flow/common/global_route.tcl $$($(1)_CORNERS) \
+  $$(call sdc_files,$(1))
+	$$(call hash_inputs,$(1),Detailed routing)
+$$($(1)_DIR)/6_1_grt.odb: $$($(1)_STAMPS)/grt
+	$$(call run_stage,$(1),grt,$(OPENROAD) flow/common/global_route.tcl)
+
+$$($(1)_STAMPS)/route: FORCE $$($(1)_DIR)/6_1_grt.odb flow/common/route.tcl $$($(1)_SETUP)
+	$$(call hash_inputs,$(1),Finish)
+$$($(1)_DIR)/6_route.odb: $$($(1)_STAMPS)/route
+	$$(call run_stage,$(1),route,$(OPENROAD) flow/common/route.tcl)
+
+$$($(1)_STAMPS)/final: FORCE $$($(1)_DIR)/6_route.odb flow/common/finish.tcl $$($(1)_CORNERS) \
+  $$(call sdc_files,$(1))
+	$$(call hash_inputs,$(1),end)
+$$($(1)_DIR)/6_final.odb: $$($(1)_STAMPS)/final
+	$$(call run_stage,$(1),final,$(OPENROAD) flow/common/finish.tcl)
+
+$$(foreach file,6_final.gds 6_final.v 6_final.spef,$$($(1)_DIR)/$$(file)): $$($(1)_DIR)/6_final.odb ;
+
+# Routed views for the level above, one session a corner as for the placed ones
+$$($(1)_STAMPS)/final_views: FORCE $$($(1)_DIR)/6_final.odb flow/common/final_views.tcl \
+  $$($(1)_SETUP) $$(call sdc_files,$(1))
+	$$(call hash_inputs,$(1),end)
+$$($(1)_DIR)/final_views/$(1).lef: $$($(1)_STAMPS)/final_views
+	@mkdir -p $$($(1)_DIR)/final_views
+	$$(call run_stage,$(1),final_views_SS,$(OPENROAD) flow/common/final_views.tcl,CORNER=SS)
+	$$(call run_stage,$(1),final_views_TT,$(OPENROAD) flow/common/final_views.tcl,CORNER=TT)
+	$$(call run_stage,$(1),final_views_FF,$(OPENROAD) flow/common/final_views.tcl,CORNER=FF)
+
+$$(foreach corner,SS TT FF,$$($(1)_DIR)/final_views/$(1)_$$(corner).lib): \
+  $$($(1)_DIR)/final_views/$(1).lef ;
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-final_views
+endef
+
+$(foreach level,$(ROUTED_LEVELS),$(eval $(call routed_rules,$(level))))
 include mk/checks.mk

@@ -79,3 +79,45 @@ set setup_margin_ps  15
 
 set scan_chains      7
 set scan_chain_max   450
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The clock pin sits on the bottom edge at x = 16.4 um, and the farthest
+# flop is about 125 um above it. A BUFx12 root drives a trunk up the tall
+# tile on M5, whose resistance is a third of the platform's clock estimate,
+# and BUFx4 and BUFx8 leaves serve clusters of about 20 flops within 15 um.
+# Levels are balanced, because 9 ICGx1 gates each start a branch of 130 to
+# 350 flops beside the free clock. The gates therefore take the clock about
+# 120 ps ahead of the flops, and their enable paths lose that much.
+set clock_wire_layer        M5
+set cts_root_buffer         BUFx12_ASAP7_75t_L
+set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts_cluster_size        20
+set cts_cluster_diameter    15
+
+# Hold is repaired 6 ps past zero, because flat timing across the two
+# levels reads hold inside a block a few ps worse than the block alone.
+set hold_margin_ps          6
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks that the global router holds back for the
+# detailed router's vias and pin access
+set route_adjustments       {M2 0.4 M3 0.3 M4 0.25 M5 0.25}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set route_iterations        64
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Decaps come first, so that the gaps take capacitance where they can.
+set fill_cells              {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}

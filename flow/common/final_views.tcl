@@ -1,0 +1,26 @@
+# ============================================================================
+# final_views.tcl
+# Abstract and timing model of the routed level
+# ============================================================================
+
+source flow/common/setup.tcl
+
+read_db $build/6_final.odb
+
+# As for the placed views, scan_en stays free and the inputs are ideal. The
+# tree is built, so the model carries the clock latency that the top must
+# balance against.
+set ::free_scan_enable  1
+set ::ideal_input_drive 1
+set ::clock_tree_built  1
+read_sdc_strict $func_sdc
+read_spef $build/6_final.spef
+
+set views $build/final_views
+file mkdir $views
+write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  write_verilog $views/$top.v
+}
