@@ -20,4 +20,5 @@ R01    rdr_tile   synthesis           --        --        --         --        -
 R02    rdr_tile   detailed placement  +16.2     0         +12.6 SS   --        --     5,816 die     r02_tile_placement.rst
 R03    tulle_rdr  detailed placement  +3.5      0         -10.8 FF   --        --     154,379 die   r03_top_placement.rst
 R03/4  tulle_rdr  detailed placement  +2.6      0         -11.6 FF   --        --     154,379 die   r03_top_placement.rst
+R04    rdr_tile   GDS                 +4.0      0         +3.3 FF    0         0      5,816 die     r04_tile_route.rst
 =====  =========  ==================  ========  ========  =========  ========  =====  ============  ======================

@@ -21,9 +21,11 @@ something are recorded in [runs/](runs/index.rst).
 ## Status
 
 The design is **not signed off**. It has been taken through placement at
-full size at both levels. Clock trees, routing, extraction and the full
-`signoff run` have not been run yet, so every timing figure below is an
-estimate at placement with ideal clocks.
+full size at both levels, and the tile also through its clock tree,
+routing and GDS (run R04: +4.0 ps setup at SS, +3.3 ps hold at FF,
+extracted by the flow, no routing violations). The top's clock tree and
+routing and the full `signoff run` have not been run yet, so the top's
+figures below are estimates at placement with ideal clocks.
 
 The targets and the measured results are given in the following table.
 The figures come from the runs named in the last column, built from
@@ -64,8 +66,8 @@ Open:
 - The locked throughput goal of 780 pixels a kilocycle is the figure for
   `PIXELS` = 4. The tile width is 3 (run R01), whose requirement is 585,
   so the item stands in `signoff/pending` until the limits follow.
-- Clock tree, routing, GDS, hand-off views after routing, and the full
-  sign-off at both levels.
+- The top's clock tree, routing and GDS on the routed tile's views, the
+  full sign-off at both levels, and KLayout DRC and LVS of the tile's GDS.
 - The project's own scripts for flat timing across the hierarchy and the
   IR split. The flow's ten-cycle timing of `scan_en` rests on the scan
   protocol in the interface document, which the scan shift simulation
