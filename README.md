@@ -29,7 +29,8 @@ figures below are estimates at placement with ideal clocks.
 
 The targets and the measured results are given in the following table.
 The figures come from the runs named in the last column, built from
-commit `d8213db` (the top's placement, run R03 run 4) and `fd0493c` (the tile's, R02).
+commits `fd0493c` (the tile's placement, R02), `d8213db` (the top's
+placement, R03 run 4) and `b4fda96` (the tile's routing, R04).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
