@@ -36,6 +36,8 @@ placement, R03 run 4) and `b4fda96` (the tile's routing, R04).
 |---|---|---|---|
 | Tile setup slack at placement | no worse than -47 ps | +16.2 ps | R02 |
 | Top setup slack at placement | no worse than -47 ps | +2.6 ps | R03 |
+| Tile setup, routed, flow's extraction | met at SS | +4.0 ps | R04 |
+| Tile hold, routed, flow's extraction | met at SS and FF | SS +18.0 ps, FF +3.3 ps | R04 |
 | Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | bench, workload |
 | Tile size | about 24,000 cells | 23,828 synthesized, 27,441 placed | R01, R02 |
 | Top size (own cells) | about 17,000 estimated; limit 34,000, synthesis may hold 1.5 times | 30,774 synthesized, 36,396 placed | R03 |
