@@ -35,22 +35,23 @@ schedule and the implementation targets.
 
 The top contains the units in the following table.
 
-=====================  ==================  ===============================================================
-Unit                   Module              Function
-=====================  ==================  ===============================================================
-Reset pipeline         ``rdr_reset``       Registers ``rst_n`` and fans it out
-Packet parser          ``rdr_parser``      Decodes the mask stream and holds barriers
-Registers              ``rdr_regs``        Configuration and status registers
-Row buffer             ``rdr_row_buffer``  Stages a row and writes it into three 64x256 macros
-Window aligner         ``rdr_aligner``     Shifts each row read into the 64-pixel window of every tap
-Kernel store           ``rdr_kernel_store`` Two kernel sets in one 256x64 macro
-Grid store             ``rdr_grid_store``  Grid nodes in two 256x64 macros, even and odd columns
-Pass sequencer         ``rdr_sequencer``   Starts passes, issues taps and node beats
-Tap broadcast          ``rdr_spine``       Registers between the centre and the tiles, both ways
-Output gather          ``rdr_gather``      Packs tile results into beats, CRC, merges responses
-Output queue           ``rdr_out_fifo``    128 x 128-bit queue in two 1R1W macros
-Bus stage              ``rdr_bus_stage``   One flop stage of the pass-through bus, placed twice
-=====================  ==================  ===============================================================
+======================  ======================  ==========================================================
+Unit                    Module                  Function
+======================  ======================  ==========================================================
+Reset pipeline          ``rdr_reset``           Registers ``rst_n`` and fans it out
+Packet parser           ``rdr_parser``          Lands the mask stream, decodes it and holds barriers
+Registers               ``rdr_regs``            Configuration and status registers
+Row buffer              ``rdr_row_buffer``      Stages a row and writes it into three 64x256 macros
+Window aligner          ``rdr_aligner``         Shifts each row read into the window of every tap
+Kernel store            ``rdr_kernel_store``    Two kernel sets in one 256x64 macro
+Grid store              ``rdr_grid_store``      Grid nodes in two 256x64 macros, even and odd columns
+Pass sequencer          ``rdr_sequencer``       Starts passes, issues taps and node beats
+Tap broadcast           ``rdr_spine``           Registers between the centre and the tiles, both ways
+Output gather           ``rdr_gather``          Packs tile results into beats, merges responses
+Strip signature         ``rdr_crc32``           CRC-32 step over one 96-bit beat
+Output queue            ``rdr_out_fifo``        128 x 128-bit queue in two 1R1W macros
+Bus stage               ``rdr_bus_stage``       One flop stage of the pass-through bus, placed twice
+======================  ======================  ==========================================================
 
 Each tile contains the units in the following table.
 
