@@ -3,9 +3,9 @@
 .. Run record: first tile synthesis and the choice of PIXELS
 .. ==========================================================================
 
-==========================================
+===========================================
 R01: first tile synthesis, choice of PIXELS
-==========================================
+===========================================
 
 The tile was synthesized with the flow's own script (LVT mapping, Kogge-Stone
 carry lookahead, no full-adder cells, ABC delay script, SS Liberty) at each

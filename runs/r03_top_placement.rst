@@ -3,9 +3,9 @@
 .. Run record: top level through detailed placement at 0.941 ns
 .. ==========================================================================
 
-========================================
+=========================================
 R03: top level through detailed placement
-========================================
+=========================================
 
 The top was placed at full size on the placed tile's abstract and its
 Liberty model at SS, with the 16 tiles and eight SRAM macros fixed by
