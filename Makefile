@@ -135,7 +135,7 @@ $$($(1)_DIR)/4_place.odb: $$($(1)_STAMPS)/place
 	$$(call run_stage,$(1),place,$(call level_openroad,$(1)) flow/common/place.tcl)
 
 # One session a corner, so that no view takes another corner's delays
-$$($(1)_STAMPS)/views: FORCE $$($(1)_DIR)/4_place.odb flow/common/views.tcl \
+$$($(1)_STAMPS)/views: FORCE $$($(1)_DIR)/4_place.odb flow/common/views.tcl scripts/lef_pin_access.py \
   $$($(1)_SETUP) $$(call sdc_files,$(1))
 	$$(call hash_inputs,$(1),Clock tree)
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_STAMPS)/views
@@ -274,7 +274,7 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_STAMPS)/final
 $$(foreach file,6_final.gds 6_final.v 6_final.spef,$$($(1)_DIR)/$$(file)): $$($(1)_DIR)/6_final.odb ;
 
 # Routed views for the level above, one session a corner as for the placed ones
-$$($(1)_STAMPS)/final_views: FORCE $$($(1)_DIR)/6_final.odb flow/common/final_views.tcl \
+$$($(1)_STAMPS)/final_views: FORCE $$($(1)_DIR)/6_final.odb flow/common/final_views.tcl scripts/lef_pin_access.py \
   $$($(1)_SETUP) $$(call sdc_files,$(1))
 	$$(call hash_inputs,$(1),end)
 $$($(1)_DIR)/final_views/$(1).lef: $$($(1)_STAMPS)/final_views

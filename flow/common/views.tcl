@@ -23,5 +23,8 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$c
 # Corner-free views come from the slow session alone.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  if {[info exists abstract_pin_access]} {
+    puts [exec python3 scripts/lef_pin_access.py $views/$top.lef {*}$abstract_pin_access]
+  }
   write_verilog $views/$top.v
 }

@@ -50,6 +50,10 @@ set core_margin      {1.08 1.08 1.08 1.08}
 set pin_layer        M5
 set pin_depth        0.288
 set pin_track_step   2
+# The abstract for the top opens each pin in the pin layer's obstruction,
+# one spacing (24 nm on M5) either side, so that the top runs onto the pins
+# along M5 (scripts/lef_pin_access.py).
+set abstract_pin_access {M5 0.024}
 set tap_distance     25
 
 set min_routing       M2
@@ -97,9 +101,11 @@ set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts_cluster_size        20
 set cts_cluster_diameter    15
 
-# Hold is repaired 6 ps past zero, because flat timing across the two
-# levels reads hold inside a block a few ps worse than the block alone.
-set hold_margin_ps          6
+# Hold is repaired 10 ps past zero, because flat timing across the two
+# levels read hold inside the tile 6.6 ps worse than the tile alone (run
+# R05's tile under the R06 top), and the routed tile kept only 2.6 ps of
+# the 6 ps margin it was repaired to.
+set hold_margin_ps          10
 
 # ----------------------------------------------------------------------------
 # Global routing
