@@ -23,7 +23,7 @@ export TMPDIR := /tmp
 .DELETE_ON_ERROR:
 .PHONY: help FORCE $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-pdn \
   $(level)-global $(level)-place $(level)-views $(level)-check $(level)-image clean-$(level)) \
-  check-cases tulle_rdr-bus tulle_rdr-check-cases
+  check-cases check-lef-case tulle_rdr-bus tulle_rdr-check-cases
 
 help:
 	@echo "Targets, for LEVEL in $(LEVELS):"
@@ -208,6 +208,14 @@ tulle_rdr-check-cases: $(BUILD)/tulle_rdr/4_place.odb
 	  if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL' $(BUILD)/tulle_rdr/logs/check_channel_cell.log)" -eq 1 ] \
 	    && grep -q "FAIL   keep-out" $(BUILD)/tulle_rdr/logs/check_channel_cell.log; then \
 	    echo "tulle_rdr_channel_cell: caught"; else echo "tulle_rdr_channel_cell: not caught"; exit 1; fi
+
+# A pin away from the block edge must stop the abstract's pin opening.
+check-lef-case:
+	@mkdir -p $(BUILD)/cases
+	@cp tests/cases/lef_pin_inside.lef $(BUILD)/cases/lef_pin_inside.lef
+	@if python3 scripts/lef_pin_access.py $(BUILD)/cases/lef_pin_inside.lef M5 0.024 \
+	    > $(BUILD)/cases/lef_pin_inside.log 2>&1; then echo "lef_pin_inside: not caught"; exit 1; fi
+	@grep "FAIL pin b does not touch" $(BUILD)/cases/lef_pin_inside.log && echo "lef_pin_inside: caught"
 
 # The placed top must pass the bus check and its bad case must fail it on
 # both planted faults.

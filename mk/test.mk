@@ -38,7 +38,7 @@ test-signoff-tile:
 # ----------------------------------------------------------------------------
 
 test-flow:
-	$(MAKE) --no-print-directory rdr_tile-global check-cases
+	$(MAKE) --no-print-directory rdr_tile-global check-cases check-lef-case
 	signoff run signoff/rdr_tile.toml --early $(BUILD)/rdr_tile/4_1_global.odb \
 	  --out $(CI_OUT)/rdr_tile.early
 	$(MAKE) --no-print-directory rdr_tile-place rdr_tile-check check-scan-shift-tile check-reset-x tulle_rdr-synth
