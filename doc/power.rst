@@ -41,34 +41,34 @@ so its figures for the mesh run about 15% higher.
 
 The chip's bumps stand above the engine, so the top is fed at bump
 positions only and never along its pin straps. Bumps are taken at a 54 um
-pitch with 16 um pads. The pitch is five mesh pitches, so that every bump
-meets the mesh in the same way. A pad covers a whole strap of its own net
-wherever it lies once it is wider than 12.4 um (the net's strap pitch and
-width), and 16 um keeps that with margin while leaving 38 um between
-pads.
+pitch with 20 um pads. The pitch is five mesh pitches, so that every bump
+meets the mesh in the same way, and the array, centred on the die, is
+moved to the nearest point that lies midway between a VDD and a VSS strap
+in both directions. Each pad then covers two M9 straps and two M8 straps
+of its own net, 2.7 and 8.1 um from its centre, whichever net it carries.
 
-The bump array on the outline of run R06 (555.66 x 277.83 um) is listed
-in the following table. On the outline of run R07 (588.06 x 294.03 um)
-the same rules give 11 columns by 6 rows, 33 bumps of each net, and four
-feed points a VDD bump against one a VSS bump.
+Centred on the die alone, every pad of the first plan (16 um pads) sat on
+a VSS strap, between two VDD straps, so that a VDD bump fed four points
+and a VSS bump one, and the top's VSS drop was the larger (section 5).
+
+The bump array on the outline of run R07 (588.06 x 294.03 um) is listed
+in the following table.
 
 ===============================  ==========================================
 Item                             Value
 ===============================  ==========================================
 Pitch                            54 um in x and y
-Pad                              16 x 16 um
-Array                            10 columns by 5 rows, centred on the die
-First bump centre                x = 34.83 um, y = 30.915 um
+Pad                              20 x 20 um
+Array                            11 columns by 6 rows
+First bump centre                x = 22.68 um, y = 11.88 um
 Nets                             VDD where column + row is even, else VSS
-Bumps                            25 VDD and 25 VSS
-Feed points                      2 a bump, 50 a net
+Bumps                            33 VDD and 33 VSS
+Feed points                      4 a bump, 132 a net
 ===============================  ==========================================
 
 A feed point is a point on an M9 strap of the bump's net that lies wholly
 under the pad, where that strap crosses an M8 strap of the same net. The
-current enters the mesh through those vias. Every pad of the array lies
-over two VDD straps and one VSS strap, so a VDD pad feeds two straps at
-one crossing each and a VSS pad feeds one strap at two crossings.
+current enters the mesh through those vias.
 
 ``scripts/power_sources.py`` reads the routed top's DEF and writes the
 points as the ``sources`` of the ``[power]`` table in the top's sign-off
@@ -152,8 +152,8 @@ tulle_rdr  VSS   6.12        0.87       Memory pins (output queue)
 
 The tile meets its share. The top fails its share on two rails by far
 and in the middle of the spine by 0.09 mV. The tiles and the memories are
-well inside it. VSS comes closer to the limit than VDD because a VSS pad
-feeds one strap of its net and a VDD pad two.
+well inside it. VSS came closer to the limit than VDD because, on that
+first feed plan, a VSS pad fed one strap of its net and a VDD pad two.
 
 The two failing rails lie on the edges of the 2.16 um halo in which the
 tiles' grid ends the top's M5 straps, the VDD rail below the north tiles

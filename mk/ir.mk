@@ -28,7 +28,7 @@ IR_TOP_ARGS  = -layout $(BUILD)/tulle_rdr/6_final.odb -spef $(BUILD)/tulle_rdr/6
 # Feed plan
 # ----------------------------------------------------------------------------
 
-# Bumps at a 54 um pitch with 16 um pads over the routed top. The fragment
+# Bumps at a 54 um pitch with 20 um pads over the routed top. The fragment
 # is the [power] sources of the top's sign-off configuration.
 $(IR_OUT)/power_sources.toml: scripts/power_sources.py $(BUILD)/tulle_rdr/6_final.odb
 	@mkdir -p $(@D)

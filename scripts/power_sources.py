@@ -59,13 +59,40 @@ def read_def(path):
 # Bumps and feed points
 # ----------------------------------------------------------------------------
 
-def bump_array(die_box, pitch, pad):
-    # The array is centred on the die, with every pad wholly on it.
+def strap_lines(wires, nets, layers, vertical):
+    # Centre lines of the nets' straps in one direction, with the net of each
+    lines = set()
+    for net in nets:
+        for layer in layers:
+            for (x1, y1), (x2, y2), _ in wires.get((net, layer), []):
+                if (x1 == x2) == vertical:
+                    lines.add((x1 if vertical else y1, net))
+    return sorted(lines)
+
+
+def midway(first, lines):
+    # Nearest point to first that lies midway between two neighbouring
+    # straps of different nets
+    middles = [(a + b) / 2 for (a, net_a), (b, net_b) in zip(lines, lines[1:]) if net_a != net_b]
+    if not middles:
+        return first
+    return min(middles, key=lambda middle: abs(middle - first))
+
+
+def bump_array(die_box, pitch, pad, x_lines, y_lines):
+    # The array is centred on the die and then moved to the nearest point
+    # midway between a VDD and a VSS strap in each direction. With the
+    # pitch a whole number of mesh pitches, every pad then lies alike over
+    # both nets' straps, so that neither net gets fewer feed points.
     x_low, y_low, x_high, y_high = die_box
     columns = math.floor((x_high - x_low - pad) / pitch) + 1
     rows = math.floor((y_high - y_low - pad) / pitch) + 1
-    x_first = (x_low + x_high - (columns - 1) * pitch) / 2
-    y_first = (y_low + y_high - (rows - 1) * pitch) / 2
+    x_first = midway((x_low + x_high - (columns - 1) * pitch) / 2, x_lines)
+    y_first = midway((y_low + y_high - (rows - 1) * pitch) / 2, y_lines)
+    if x_first - pad / 2 < x_low or x_first + (columns - 1) * pitch + pad / 2 > x_high:
+        columns -= 1
+    if y_first - pad / 2 < y_low or y_first + (rows - 1) * pitch + pad / 2 > y_high:
+        rows -= 1
     return [(column, row, x_first + column * pitch, y_first + row * pitch)
             for row in range(rows) for column in range(columns)]
 
@@ -107,7 +134,7 @@ def main():
                                      "as a [power] sources fragment for signoff")
     parser.add_argument("layout", help="routed or placed DEF of the top")
     parser.add_argument("--pitch", type=float, default=54.0, help="bump pitch in um")
-    parser.add_argument("--pad", type=float, default=16.0, help="bump pad size in um")
+    parser.add_argument("--pad", type=float, default=20.0, help="bump pad size in um")
     parser.add_argument("--layer", default="M9", help="layer of the straps under the bumps")
     parser.add_argument("--below", default="M8", help="layer of the straps that those cross")
     parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"],
@@ -116,7 +143,10 @@ def main():
     arguments = parser.parse_args()
 
     die_box, wires = read_def(arguments.layout)
-    bumps = bump_array(die_box, arguments.pitch, arguments.pad)
+    mesh = (arguments.layer, arguments.below)
+    x_lines = strap_lines(wires, arguments.nets, mesh, vertical=True)
+    y_lines = strap_lines(wires, arguments.nets, mesh, vertical=False)
+    bumps = bump_array(die_box, arguments.pitch, arguments.pad, x_lines, y_lines)
 
     sources = {net: [] for net in arguments.nets}
     bump_count = {net: 0 for net in arguments.nets}
