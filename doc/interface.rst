@@ -58,7 +58,8 @@ chain ``k`` (0 to 6) of tile ``t`` (0 to 15). In functional mode
 ``scan_en`` is 0 and ``scan_in`` is not read. The tester changes
 ``scan_en`` at least ten cycles before the first clock edge that depends
 on its new value, so that it need not settle within one functional
-period. Every flop is on a chain,
+period. It changes ``scan_in``, and samples ``scan_out``, only while
+``scan_en`` has been 1 for ten cycles. Every flop is on a chain,
 and every chain holds at most 450 flops. The ASAP7 scan flops have only
 an inverted output, so a bit that enters a chain can leave it inverted.
 

@@ -355,23 +355,57 @@ wire inside the tile and a register's setup time or clock-to-output
 delay. In shift mode both budgets are 40% of the period. Tile inputs are
 driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF.
 
-The constraints hold two timing exceptions, both inside ``clk``. In
-functional mode the paths from ``scan_in`` and to ``scan_out`` of the top
-get ten cycles. ``scan_en`` is held at 0 in that mode, every ``scan_in`` port
-feeds only the SI pin of its chain's first flop and every ``scan_out``
-port is driven only by its chain's last flop, which the floorplan check's
-scan port rule confirms on the placed netlist of each level (it follows
-buffers and inverters and accepts only SI loads, QN drivers and the
-tiles' scan pins), so neither carries functional data and any
-relaxation is safe. It is needed because the tile's timing model keeps
-its ``scan_in`` arcs whatever ``scan_en`` holds, and a multicycle path
-rather than a cut keeps the tile pins constrained. The shift mode times
-these ports in full.
-Second, the implementation flow, and only the flow, leaves ``scan_en``
-free so that the shift paths get hold repair, and it times ``scan_en``
-over ten cycles. Neither sign-off mode contains that multicycle path.
-It rests on the scan protocol, in which ``scan_en`` is changed at least
-ten cycles before the first shift or capture edge that depends on it.
+The constraints hold two timing exceptions, both inside ``clk`` and both
+of ten cycles (setup 10, hold 9). In functional mode the paths from
+``scan_in`` and to ``scan_out`` of the top get ten cycles. ``scan_en`` is
+held at 0 in that mode, so no flop selects its SI pin and the scan ports
+carry no functional data. The relaxation is needed because the tile's
+timing model keeps its ``scan_in`` arcs whatever ``scan_en`` holds, and a
+multicycle path rather than a cut keeps the tile pins constrained. The
+shift mode times these ports in full. Second, the implementation flow,
+and only the flow, leaves ``scan_en`` free so that the shift paths get
+hold repair, and it times ``scan_en`` over ten cycles at both levels.
+Neither sign-off mode contains that multicycle path, so the flow's ten
+functional cycles (9.41 ns) are the only bound on the ``scan_en`` tree.
+
+Both exceptions rest on the stitched netlist and on the scan protocol.
+``scripts/check_scan_paths.tcl`` (``make check-scan-paths``) holds the
+netlist of each level to the rules in the following table, looking
+through buffers and inverters, and the scan shift testbench asserts the
+protocol of its stimulus.
+
+============  ======================================================  ==============================================
+Path          Netlist rule                                            Testbench assertion
+============  ======================================================  ==============================================
+``scan_en``   Loads only SE pins of scan flops and clock gates and    Changes at least ten cycles after its previous
+              the tiles' ``scan_en`` pins, each through an even       change and ten cycles before the next shift
+              number of inverters                                     edge
+``scan_in``   Loads only SI pins of scan flops, or the tiles'         Changes only while ``scan_en`` has been 1 for
+              ``scan_in`` pins, whose SE or ``scan_en`` pin is one    ten cycles, and is unknown outside the shift
+              of the loads above
+``scan_out``  Driven by one scan flop's QN or one tile's              Compared only while ``scan_en`` has been 1
+              ``scan_out`` pin                                        for ten cycles
+============  ======================================================  ==============================================
+
+A change of ``scan_en`` therefore moves only the scan muxes and the test
+enables of the clock gates, a value on ``scan_in`` reaches only scan
+muxes that ``scan_en`` at 0 closes, and each ``scan_out`` repeats one
+flop's output. Every scan port path that a test uses starts and ends at
+a shift edge, where the shift constraints time it in full, and every edge
+that depends on a change of ``scan_en`` comes ten cycles after it. A
+``scan_in`` port that drives nothing fails, because an open chain proves
+nothing. The tile's rules end at its own pins and the top's at the
+tiles' scan pins, so the argument holds only when both levels pass on
+the routed databases that sign-off times.
+
+The testbench shows the protocol of its own stimulus only, and the
+tester's patterns must keep the same ten cycles. Its clock runs on
+through each change of ``scan_en``, and what the flops take in those ten
+cycles is shifted out before the first compare, which stands for a tester
+that stops the clock there. Neither check bounds a delay. Each check is
+seen to fail on a bad case: the SE pin of the first flop of tile chain 0
+moved to ``rst_n``, and the first scan bits driven five cycles into the
+window of ``scan_en``.
 
 10. Size, power and IR drop
 ===========================

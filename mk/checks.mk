@@ -1,12 +1,13 @@
 # ============================================================================
 # checks.mk
-# Scan shift and reset simulations with their bad cases
+# Scan shift, scan path and reset checks with bad cases
 # ============================================================================
 
 CHECKS_OUT := $(BUILD)/checks
 CASES_OUT  := $(CHECKS_OUT)/cases
 
-.PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-top check-reset-x check-own-cases
+.PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-top check-scan-paths \
+  check-scan-paths-tile check-scan-paths-top check-reset-x check-own-cases
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -22,6 +23,22 @@ check-scan-shift-top: $(BUILD)/tulle_rdr/4_place.odb $(BUILD)/rdr_tile/4_place.o
 	BUILD=$(BUILD) scripts/scan_shift.sh tulle_rdr
 
 # ----------------------------------------------------------------------------
+# Scan port paths
+# ----------------------------------------------------------------------------
+
+# The functional multicycle paths of the scan ports rest on these cones,
+# so each level is held to them on the database that sign-off times.
+SCAN_PATHS_STAGE ?= 6_final
+
+check-scan-paths: check-scan-paths-tile check-scan-paths-top
+
+check-scan-paths-tile: $(BUILD)/rdr_tile/$(SCAN_PATHS_STAGE).odb
+	CHECK_ARGS='-placed $<' $(OPENROAD) scripts/check_scan_paths.tcl
+
+check-scan-paths-top: $(BUILD)/tulle_rdr/$(SCAN_PATHS_STAGE).odb
+	CHECK_ARGS='-placed $<' $(OPENROAD) scripts/check_scan_paths.tcl
+
+# ----------------------------------------------------------------------------
 # Four-state reset of the top RTL
 # ----------------------------------------------------------------------------
 
@@ -34,6 +51,8 @@ check-reset-x:
 
 # Each case must fail its check for the planted reason and no other.
 # scan_en_early changes scan_en five cycles before the first shift edge.
+# scan_in_early drives the first scan bits five cycles before it, and
+# rdr_tile_scan_enable moves the SE pin of chain 0's first flop to rst_n.
 SCAN_SKIP_ODB := $(CASES_OUT)/rdr_tile_scan_skip.odb
 
 check-own-cases: $(BUILD)/rdr_tile/4_place.odb
@@ -53,6 +72,18 @@ check-own-cases: $(BUILD)/rdr_tile/4_place.odb
 	  if [ $$status -ne 0 ] && grep -q '^PROTOCOL' $(CASES_OUT)/scan_en_early.log \
 	    && ! grep -q ' FAIL first' $(CASES_OUT)/scan_en_early.log; then \
 	    echo "scan_en_early: caught"; else echo "scan_en_early: not caught"; exit 1; fi
+	@BUILD=$(BUILD) SCAN_OUT=$(CASES_OUT)/scan_in_early SCAN_PLUSARGS=+scan_in_lead=5 \
+	  scripts/scan_shift.sh rdr_tile > $(CASES_OUT)/scan_in_early.log 2>&1; status=$$?; \
+	  grep -E "^PROTOCOL|FAIL" $(CASES_OUT)/scan_in_early.log | head -3; \
+	  if [ $$status -ne 0 ] && grep -q '^PROTOCOL scan_in changed' $(CASES_OUT)/scan_in_early.log \
+	    && ! grep -qE '^PROTOCOL (shift edge|scan_en)| FAIL first' $(CASES_OUT)/scan_in_early.log; then \
+	    echo "scan_in_early: caught"; else echo "scan_in_early: not caught"; exit 1; fi
+	@CHECK_ARGS='-placed $< -plant tests/cases/rdr_tile_scan_enable.tcl' $(OPENROAD) scripts/check_scan_paths.tcl \
+	  > $(CASES_OUT)/scan_enable.log 2>&1; status=$$?; \
+	  grep -E "FAIL" $(CASES_OUT)/scan_enable.log; \
+	  if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL' $(CASES_OUT)/scan_enable.log)" -eq 1 ] \
+	    && grep -q '^FAIL   scan_in loads .*not enabled by scan_en' $(CASES_OUT)/scan_enable.log; then \
+	    echo "rdr_tile_scan_enable: caught"; else echo "rdr_tile_scan_enable: not caught"; exit 1; fi
 	@BUILD=$(BUILD) RESET_OUT=$(CASES_OUT)/reset_x RESET_PATCH=tests/cases/tulle_rdr_reset_x.patch \
 	  scripts/reset_x.sh > $(CASES_OUT)/reset_x.log 2>&1; status=$$?; \
 	  grep -E "FAIL" $(CASES_OUT)/reset_x.log; \

@@ -16,7 +16,7 @@ module scan_shift_tb;
   logic              clk      = 1'b0;
   logic              rst_n    = 1'b1;
   logic              scan_en  = 1'b0;
-  logic [CHAINS-1:0] scan_in  = '0;
+  logic [CHAINS-1:0] scan_in;
   wire  [CHAINS-1:0] scan_out;
 
   `SCAN_TOP dut (
@@ -64,6 +64,28 @@ module scan_shift_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Scan port monitor
+  // --------------------------------------------------------------------------
+
+  // The functional constraints give the paths from scan_in and to scan_out
+  // ten cycles. That holds because scan_in changes, and scan_out is
+  // compared, only while scan_en has been 1 for ten cycles, so every such
+  // path that is used starts and ends at a shift edge. scan_in is unknown
+  // outside the shift, so that a bit taken from it there and compared
+  // later shows as a mismatch.
+  task automatic check_shift_window(input string action);
+    if (scan_en !== 1'b1 || cycle - last_change < MIN_SETTLE) begin
+      $display("PROTOCOL %s with scan_en at %b, %0d cycles after its change",
+               action, scan_en, cycle - last_change);
+      violations++;
+    end
+  endtask
+
+  always @(scan_in) begin
+    check_shift_window("scan_in changed");
+  end
+
+  // --------------------------------------------------------------------------
   // Shift
   // --------------------------------------------------------------------------
 
@@ -77,15 +99,20 @@ module scan_shift_tb;
   endfunction
 
   int   settle;
+  int   lead;
   int   seed;
   int   longest;
   int   cycles;
   int   failed;
   logic expected;
+  logic compared;
 
   initial begin
     if (!$value$plusargs("scan_en_settle=%d", settle)) begin
       settle = MIN_SETTLE;
+    end
+    if (!$value$plusargs("scan_in_lead=%d", lead)) begin
+      lead = 0;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -113,18 +140,28 @@ module scan_shift_tb;
       first_bad[k]  = -1;
     end
 
-    // Functional mode, then scan_en raised and left to settle
+    // Functional mode, then scan_en raised and left to settle. A lead
+    // (+scan_in_lead) drives the first bits that many cycles early.
     repeat (settle) @(negedge clk);
     set_scan_enable(1'b1);
-    repeat (settle - 1) @(negedge clk);
+    for (int wait_cycle = settle - 1; wait_cycle > 0; wait_cycle--) begin
+      @(negedge clk);
+      if (wait_cycle == lead) begin
+        for (int k = 0; k < CHAINS; k++) begin
+          scan_in[k] = pattern[k][0];
+        end
+      end
+    end
 
     // Sample at the falling edge, then drive the next bit. Bit i enters on
     // rising edge i and reaches scan_out after the chain's length in edges,
     // inverted once by every flop.
     for (int i = 0; i < cycles; i++) begin
       @(negedge clk);
+      compared = 1'b0;
       for (int k = 0; k < CHAINS; k++) begin
         if (i >= chain_length(k)) begin
+          compared = 1'b1;
           expected = pattern[k][i - chain_length(k)] ^ (chain_length(k) % 2);
           checked[k]++;
           if (scan_out[k] !== expected) begin
@@ -136,11 +173,16 @@ module scan_shift_tb;
         end
         scan_in[k] = pattern[k][i];
       end
+      if (compared) begin
+        check_shift_window("scan_out compared");
+      end
       check_settled();
     end
 
     // Back to functional mode
-    repeat (settle - 1) @(negedge clk);
+    @(negedge clk);
+    scan_in = 'x;
+    repeat (settle - 2) @(negedge clk);
     set_scan_enable(1'b0);
     repeat (settle) @(negedge clk);
 
@@ -159,7 +201,8 @@ module scan_shift_tb;
     if (violations > 0) begin
       $display("scan_en protocol: %0d violations", violations);
     end else begin
-      $display("scan_en protocol: held %0d cycles around each change", settle);
+      $display("scan_en protocol: held %0d cycles around each change, scan ports used only in shift",
+               settle);
     end
     if (failed == 0 && violations == 0) begin
       $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles", CHAINS, cycles);
