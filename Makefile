@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 # The stages of each level run at a thread count of their own, because
 # placement and routing repeat exactly only at a fixed count.
 rdr_tile_THREADS  := 4
-tulle_rdr_THREADS := 8
+tulle_rdr_THREADS := 12
 level_openroad = openroad -no_init -no_splash -threads $($(1)_THREADS) -exit
 YOSYS    := yosys -c
 TIMED    := /usr/bin/time -f "%e s, %M kB"

@@ -159,8 +159,7 @@ set route_adjustments       {M2 0.4 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The first pass stops here with whatever violations remain (run R06).
-set route_iterations        12
+set route_iterations        64
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -121,7 +121,7 @@ rebuilt when the content of its inputs changes.
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` at both, and the own checks |
 | `make test` | The checks that CI runs |
 
-Each level runs its stages at a fixed thread count (tile 4, top 8),
+Each level runs its stages at a fixed thread count (tile 4, top 12),
 because placement and routing repeat exactly only at a fixed count.
 
 The test command is `make test`. It runs the model's unit tests,
