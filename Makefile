@@ -38,6 +38,7 @@ help:
 	@echo "  rdr_tile-cts      clock tree and repair     build/rdr_tile/5_cts.odb"
 	@echo "  rdr_tile-grt      global route and repair   build/rdr_tile/6_1_grt.odb"
 	@echo "  rdr_tile-route    detailed route            build/rdr_tile/6_route.odb"
+	@echo "  rdr_tile-eco      Vt swaps on the routed tile build/rdr_tile/6_eco.odb"
 	@echo "  rdr_tile-final    fill, extraction, GDS     build/rdr_tile/6_final.{odb,gds,v,spef}"
 	@echo "  rdr_tile-final_views  routed LEF, Liberty    build/rdr_tile/final_views/"
 	@echo "  tulle_rdr-bus     bus stage and pin order check, on the placed top and its bad case"
@@ -253,6 +254,7 @@ $(1)_CORNERS := flow/common/corners.tcl $$($(1)_SETUP)
 $(1)-cts:         $$($(1)_DIR)/5_cts.odb
 $(1)-grt:         $$($(1)_DIR)/6_1_grt.odb
 $(1)-route:       $$($(1)_DIR)/6_route.odb
+$(1)-eco:         $$($(1)_DIR)/6_eco.odb
 $(1)-final:       $$($(1)_DIR)/6_final.odb
 $(1)-final_views: $$($(1)_DIR)/final_views/$(1).lef
 
@@ -273,7 +275,13 @@ $$($(1)_STAMPS)/route: FORCE $$($(1)_DIR)/6_1_grt.odb flow/common/route.tcl $$($
 $$($(1)_DIR)/6_route.odb: $$($(1)_STAMPS)/route
 	$$(call run_stage,$(1),route,$(call level_openroad,$(1)) flow/common/route.tcl)
 
-$$($(1)_STAMPS)/final: FORCE $$($(1)_DIR)/6_route.odb flow/common/finish.tcl $$($(1)_CORNERS) \
+$$($(1)_STAMPS)/eco: FORCE $$($(1)_DIR)/6_route.odb flow/common/eco.tcl $$($(1)_CORNERS) \
+  $$(call sdc_files,$(1))
+	$$(call hash_inputs,$(1),end)
+$$($(1)_DIR)/6_eco.odb: $$($(1)_STAMPS)/eco
+	$$(call run_stage,$(1),eco,$(call level_openroad,$(1)) flow/common/eco.tcl)
+
+$$($(1)_STAMPS)/final: FORCE $$($(1)_DIR)/6_eco.odb flow/common/finish.tcl $$($(1)_CORNERS) \
   $$(call sdc_files,$(1)) $$($(1)_BLOCK_GDS)
 	$$(call hash_inputs,$(1),end)
 $$($(1)_DIR)/6_final.odb: $$($(1)_STAMPS)/final
@@ -299,7 +307,7 @@ $(1)-final-check: $$($(1)_DIR)/6_final.odb
 	CHECK_ARGS='-placed $$< -floorplan $$($(1)_DIR)/2_floorplan.odb -config flow/$(1)/config.tcl $$($(1)_CHECK)' \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-final_views $(1)-final-check
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-final_views $(1)-final-check
 endef
 
 $(foreach level,$(ROUTED_LEVELS),$(eval $(call routed_rules,$(level))))

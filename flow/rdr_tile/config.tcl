@@ -125,5 +125,10 @@ set route_iterations        64
 # Finish
 # ----------------------------------------------------------------------------
 
+# Setup target of the threshold voltage swaps on the routed level, and
+# the most paths that they take on
+set eco_setup_target_ps     3
+set eco_rounds              50
+
 # Decaps come first, so that the gaps take capacitance where they can.
 set fill_cells              {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}

@@ -165,6 +165,11 @@ set route_iterations        64
 # Finish
 # ----------------------------------------------------------------------------
 
+# Setup target of the threshold voltage swaps on the routed level, and
+# the most paths that they take on
+set eco_setup_target_ps     3
+set eco_rounds              400
+
 set fill_cells              {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # Layouts merged into the GDS beside the kit's cells. The fake SRAMs have
