@@ -22,7 +22,7 @@ export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
 .PHONY: help FORCE $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-pdn \
-  $(level)-global $(level)-place $(level)-views $(level)-check $(level)-image clean-$(level)) \
+  $(level)-global $(level)-place $(level)-views $(level)-check $(level)-image $(level)-image-final clean-$(level)) \
   check-cases check-lef-case tulle_rdr-bus tulle_rdr-check-cases
 
 help:
@@ -35,6 +35,7 @@ help:
 	@echo "  LEVEL-views       abstract LEF, Liberty     build/LEVEL/views/"
 	@echo "  LEVEL-check       floorplan and scan check of the placed level"
 	@echo "  LEVEL-image       layout picture            build/LEVEL/reports/LEVEL.png"
+	@echo "  LEVEL-image-final picture of the routed level build/LEVEL/reports/LEVEL_6_final.png"
 	@echo "  rdr_tile-cts      clock tree and repair     build/rdr_tile/5_cts.odb"
 	@echo "  rdr_tile-grt      global route and repair   build/rdr_tile/6_1_grt.odb"
 	@echo "  rdr_tile-route    detailed route            build/rdr_tile/6_route.odb"
@@ -149,6 +150,9 @@ $$(foreach corner,SS TT FF,$$($(1)_DIR)/views/$(1)_$$(corner).lib): $$($(1)_DIR)
 
 $(1)-image: $$($(1)_DIR)/4_place.odb flow/common/image.tcl flow/common/image.py
 	$$(call run_stage,$(1),image,$(call level_openroad,$(1)) flow/common/image.tcl)
+
+$(1)-image-final: $$($(1)_DIR)/6_final.odb flow/common/image.tcl flow/common/image.py
+	$$(call run_stage,$(1),image_final,$(call level_openroad,$(1)) flow/common/image.tcl,IMAGE_STAGE=6_final)
 
 $(1)-check: $$($(1)_DIR)/4_place.odb
 	CHECK_ARGS='-placed $$< -floorplan $$($(1)_DIR)/2_floorplan.odb -config flow/$(1)/config.tcl $$($(1)_CHECK)' \

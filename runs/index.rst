@@ -27,4 +27,5 @@ R04    rdr_tile   GDS                 +4.0      0         +3.3 FF    0         0
 R05    rdr_tile   GDS, sign-off       +4.0      0         +2.6       0         0      5,816 die     r05_tile_signoff.rst
 R06    tulle_rdr  global route        -7.0      -7.0      +3.7 FF    155,433   --     154,379 die   r06_top_global_route.rst
 R07    tulle_rdr  detailed route      -17.7     -52.7     +4.3 FF    1,886     --     172,907 die   r07_top_floorplan_route.rst
+R08    rdr_tile   GDS                 +3.3      0         +6.2 FF    0         0      5,816 die     r08_tile_rebuild_pin_access.rst
 =====  =========  ==================  ========  ========  =========  ========  =====  ============  ======================

@@ -8,8 +8,15 @@ set build $::env(BUILD_DIR)
 set kit   $::env(FLOW_HOME)/platforms/asap7
 source $::env(CONFIG)
 
-read_db $build/4_place.odb
-write_def $build/4_place.def
+# The placed level unless a later checkpoint is named
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "4_place"}]
+set picture $build/reports/$level.png
+if {$stage ne "4_place"} {
+  set picture $build/reports/${level}_$stage.png
+}
+
+read_db $build/$stage.odb
+write_def $build/${stage}_image.def
 
 set lefs [list $kit/lef/asap7_tech_1x_201209.lef]
 foreach vt $place_vts {
@@ -17,6 +24,6 @@ foreach vt $place_vts {
 }
 lappend lefs {*}$macro_lefs
 
-exec klayout -zz -r flow/common/image.py -rd layout=$build/4_place.def \
-  -rd png=$build/reports/$level.png -rd lefs=[join $lefs] >@ stdout 2>@ stderr
-puts "picture: $build/reports/$level.png, [file size $build/reports/$level.png] bytes"
+exec klayout -zz -r flow/common/image.py -rd layout=$build/${stage}_image.def \
+  -rd png=$picture -rd lefs=[join $lefs] >@ stdout 2>@ stderr
+puts "picture: $picture, [file size $picture] bytes"
