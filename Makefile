@@ -279,11 +279,11 @@ $$($(1)_STAMPS)/route: FORCE $$($(1)_DIR)/6_1_grt.odb flow/common/route.tcl $$($
 $$($(1)_DIR)/6_route.odb: $$($(1)_STAMPS)/route
 	$$(call run_stage,$(1),route,$(call level_openroad,$(1)) flow/common/route.tcl)
 
-$$($(1)_STAMPS)/eco: FORCE $$($(1)_DIR)/6_route.odb flow/common/eco.tcl $$($(1)_CORNERS) \
+$$($(1)_STAMPS)/eco: FORCE $$($(1)_DIR)/6_route.odb $(call stage_script,$(1),eco) $$($(1)_CORNERS) \
   $$(call sdc_files,$(1))
 	$$(call hash_inputs,$(1),end)
 $$($(1)_DIR)/6_eco.odb: $$($(1)_STAMPS)/eco
-	$$(call run_stage,$(1),eco,$(call level_openroad,$(1)) flow/common/eco.tcl)
+	$$(call run_stage,$(1),eco,$(call level_openroad,$(1)) $(call stage_script,$(1),eco))
 
 $$($(1)_STAMPS)/final: FORCE $$($(1)_DIR)/6_eco.odb flow/common/finish.tcl $$($(1)_CORNERS) \
   $$(call sdc_files,$(1)) $$($(1)_BLOCK_GDS)

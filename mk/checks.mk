@@ -7,7 +7,8 @@ CHECKS_OUT := $(BUILD)/checks
 CASES_OUT  := $(CHECKS_OUT)/cases
 
 .PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-top check-scan-paths \
-  check-scan-paths-tile check-scan-paths-top check-reset-x check-own-cases
+  check-scan-paths-tile check-scan-paths-top check-reset-x check-own-cases check-mutant-proofs \
+  check-mutant-proof-case
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -37,6 +38,21 @@ check-scan-paths-tile: $(BUILD)/rdr_tile/$(SCAN_PATHS_STAGE).odb
 
 check-scan-paths-top: $(BUILD)/tulle_rdr/$(SCAN_PATHS_STAGE).odb
 	CHECK_ARGS='-placed $<' $(OPENROAD) scripts/check_scan_paths.tcl
+
+# ----------------------------------------------------------------------------
+# Equivalence of the evaluator's surviving mutants
+# ----------------------------------------------------------------------------
+
+check-mutant-proofs:
+	BUILD=$(BUILD) tests/formal/coef_eval_mutants.sh
+
+# Issue counters that never advance must fail the miter.
+check-mutant-proof-case:
+	@BUILD=$(BUILD) MUTANT_OUT=$(CASES_OUT)/issue_hold tests/formal/coef_eval_mutants.sh \
+	  tests/cases/coef_eval_issue_hold.patch:issue_run_miter > $(CASES_OUT)/issue_hold.log 2>&1; \
+	  status=$$?; grep -E "FAIL" $(CASES_OUT)/issue_hold.log | head -2; \
+	  if [ $$status -ne 0 ] && grep -q "issue_hold against issue_run_miter: FAIL" $(CASES_OUT)/issue_hold.log; then \
+	    echo "coef_eval_issue_hold: caught"; else echo "coef_eval_issue_hold: not caught"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Four-state reset of the top RTL

@@ -110,11 +110,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 }
 
-set handle [open $reports/eco_swaps.txt w]
+# The finish stage applies the list to the routed database, because
+# extraction has dropped the router's patches from this session's copy.
+set handle [open $build/6_eco_swaps.txt w]
 dict for {inst change} $swapped {
   puts $handle "$inst $change"
 }
 close $handle
+file copy -force $build/6_eco_swaps.txt $reports/eco_swaps.txt
 puts "eco: [dict size $swapped] cells to SL in [expr {$round - 1}] rounds"
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,31 @@
 
 source flow/common/corners.tcl
 
-read_db $build/6_eco.odb
+read_db $build/6_route.odb
+
+# ----------------------------------------------------------------------------
+# Swaps of the eco stage
+# ----------------------------------------------------------------------------
+
+# The eco stage's own database lost the router's patches to extraction, so
+# its swaps are made again here on the routed database.
+set block [ord::get_db_block]
+set handle [open $build/6_eco_swaps.txt]
+set swaps 0
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  lassign [split $line " "] name old new
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+    fail "eco swap $line does not match the routed database"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $new]
+  incr swaps
+}
+close $handle
+puts "finish: $swaps swaps of the eco stage"
 set ::free_scan_enable 1
 set ::clock_tree_built 1
 read_sdc_strict $func_sdc

@@ -170,6 +170,12 @@ set route_iterations        64
 set eco_setup_target_ps     3
 set eco_rounds              400
 
+# Hold target of the swaps to R at FF, the most paths that they take on,
+# and the SS setup slack that a cell must keep to be slowed
+set eco_hold_target_ps      2
+set eco_hold_rounds         400
+set eco_hold_setup_room_ps  20
+
 set fill_cells              {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # Layouts merged into the GDS beside the kit's cells. The fake SRAMs have
