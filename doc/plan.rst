@@ -481,3 +481,70 @@ macro orientation, routing layers, chain length and ends, SLVT share) and
 the bus check (two flop stages per bit in the top level, pin order and
 the middle third of both edges). Each of them has a bad case that it is
 seen to reject.
+
+11.3 Surviving mutants
+----------------------
+
+The mutants check of the top leaves the three survivors in the following
+table. None of them is answered by a test, because none changes what the
+ports show under the tile port timing of section 3.2.
+
+========================================  ==================  ===========================================
+Mutant                                    Unit                Evidence
+========================================  ==================  ===========================================
+``pix_taken`` copy of tiles 4 to 7        ``rdr_spine``       Argument below, no proof
+stuck at 1
+``issue_run`` of tile 5 kept through      ``rdr_coef_eval``   Induction proof under the tile port timing
+the reset
+``select_left_top`` of tile 13 kept       ``rdr_coef_eval``   Induction proof with free inputs
+through the reset
+========================================  ==================  ===========================================
+
+With its ``pix_taken`` copy stuck at 1, a tile's ``pix_valid`` falls one
+cycle after it rises instead of after the take. The gather takes the
+results in the first cycle in which all 16 tiles show them, because it is
+armed again about ten cycles after each take and the next results come
+at least 82 cycles later. It therefore takes every pass in the same cycle
+as the unmutated design, and no other logic reads ``pix_valid``.
+
+The only stimulus found that tells the two apart is a reset with
+``rst_n`` low for exactly one cycle while the tiles hold a pass's
+results. The tiles take the reset one cycle after the gather, so the
+gather sees their stale ``pix_valid`` once its own reset has ended and
+writes the 6 PIXELS beats of that pass into the emptied queue, from
+which they leave after the reset. A sweep of such a pulse across a pass,
+run on a copy of the testbench, showed this at 11 consecutive offsets,
+and a pulse of two or three cycles showed it at none. The mutant hides
+the stale beats, so under this stimulus the unmutated design is the one
+that departs from the reset rules of the interface document (section 7).
+This is an open fault of the design, and no test of it is in the
+testbench yet.
+
+Without the reset of ``issue_run``, an evaluation that a reset cuts runs
+on after the reset for up to ``KERNELS`` x ``PIXELS`` coefficients. They
+enter only the fill bank. The last node beat of the next pass restarts
+the run in both designs, and its coefficients replace the whole fill
+bank 17 cycles after that beat, long before the holding bank loads after
+tap 80. Without the reset of ``select_left_top``, the first stage keeps a
+value whose valid the reset has cleared, so it never reaches the fill
+bank, as with the data registers of section 7 that have no reset.
+
+The two evaluator mutants are proven equivalent at the evaluator's
+``coefs`` output, which is all that the rest of the tile reads, by
+``tests/formal/coef_eval_mutants.sh``. The script patches a copy of
+``rdr_coef_eval`` with each mutant (``tests/cases/coef_eval_*.patch``)
+and runs a miter of the two copies through ``sat -tempinduct`` in Yosys.
+Each miter asserts an invariant over the registers of both copies that
+holds in the all-zero state and after any reset and is inductive in one
+step, so the proofs are not bounded in depth. They rest on the following
+assumptions.
+
+* The clock gates are modeled as clock enables, which is what the kit's
+  gate does with ``scan_en`` at 0.
+* For ``issue_run`` only, ``bank_load`` rises at least 17 cycles after
+  the last node beat that followed the last reset, and node sequences
+  are at least 63 cycles apart. Section 3.2 gives more than 70 and 82.
+
+The proofs take about 300 s and 190 s. The bad case
+``tests/cases/coef_eval_issue_hold.patch``, whose issue counters never
+advance, fails both miters.
