@@ -59,7 +59,8 @@
       "+test=reset",
       "+test=limits",
       "+test=malformed",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=reset_pulse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -239,7 +239,10 @@ variation. Setup is met at SS (0.63 V, 100 C) and hold at FF and SS, with
 extracted parasitics.
 
 ``rst_n`` is synchronous. It is registered in ``rdr_reset`` and once more
-in each tile. Every control flop is reset synchronously. The bus stages
+in each tile. The gather's own reset register in ``rdr_reset`` holds it in
+reset one cycle longer than the other top units, until the tiles leave
+reset, because it must not take the results that a tile still shows
+before its reset. Every control flop is reset synchronously. The bus stages
 have no reset, so they repeat the bus through a reset, and neither have
 the wide data registers whose contents are never used before they are
 loaded again (the mask landing registers, the row staging, row and
@@ -507,18 +510,20 @@ armed again about ten cycles after each take and the next results come
 at least 82 cycles later. It therefore takes every pass in the same cycle
 as the unmutated design, and no other logic reads ``pix_valid``.
 
-The only stimulus found that tells the two apart is a reset with
-``rst_n`` low for exactly one cycle while the tiles hold a pass's
-results. The tiles take the reset one cycle after the gather, so the
-gather sees their stale ``pix_valid`` once its own reset has ended and
-writes the 6 PIXELS beats of that pass into the emptied queue, from
-which they leave after the reset. A sweep of such a pulse across a pass,
-run on a copy of the testbench, showed this at 11 consecutive offsets,
-and a pulse of two or three cycles showed it at none. The mutant hides
-the stale beats, so under this stimulus the unmutated design is the one
-that departs from the reset rules of the interface document (section 7).
-This is an open fault of the design, and no test of it is in the
-testbench yet.
+A reset with ``rst_n`` low for exactly one cycle while the tiles held a
+pass's results once told the two apart. The gather left reset one cycle
+before the tiles, which register the reset once more, so it saw their
+stale ``pix_valid`` and wrote the 6 PIXELS beats of that pass into the
+emptied queue, from which they left after the reset. The mutant hid the
+stale beats, so the unmutated design was the one that departed from the
+reset rules of the interface document (section 7). The testbench run
+``test=reset_pulse`` found this fault. It applies one-cycle pulses from
+104 to 120 cycles after the last row beat of a pass, and it failed at
+107. The gather now has its own reset register in ``rdr_reset``, which
+is asserted together with the reset of the other top units and released
+one cycle after it, in the same cycle as the tiles' reset. The run passes
+at every offset, and the ``pix_taken`` mutant still survives, because
+neither design now takes the stale results.
 
 Without the reset of ``issue_run``, an evaluation that a reset cuts runs
 on after the reset for up to ``KERNELS`` x ``PIXELS`` coefficients. They

@@ -45,13 +45,15 @@ module tulle_rdr
   // Reset pipeline
   // --------------------------------------------------------------------------
   logic             unit_rst_n;
+  logic             gather_rst_n;
   logic [TILES-1:0] tile_rst_n;
 
   rdr_reset u_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .unit_rst_n (unit_rst_n),
-    .tile_rst_n (tile_rst_n)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .unit_rst_n   (unit_rst_n),
+    .gather_rst_n (gather_rst_n),
+    .tile_rst_n   (tile_rst_n)
   );
 
   // --------------------------------------------------------------------------
@@ -413,7 +415,7 @@ module tulle_rdr
 
   rdr_gather u_gather (
     .clk            (clk),
-    .rst_n          (unit_rst_n),
+    .rst_n          (gather_rst_n),
     .tile_pix_data  (gather_pix_data),
     .tile_pix_valid (gather_pix_valid),
     .pix_taken      (pix_taken),

@@ -138,6 +138,7 @@ module tulle_rdr_tb;
   int                      reset_count;
   int                      reset_cycle;
   bit                      rst_n_sampled;
+  int                      pulse_offset;
 
   int                      mask_transfers;
 
@@ -270,6 +271,12 @@ module tulle_rdr_tb;
       hold_beat = {rnd_last, rnd_kind, rnd_data};
 
       if (rnd_valid && rnd_ready) begin
+        if (pulse_offset >= 0 && (rnd_kind == KIND_PIXELS || rnd_kind == KIND_CRC))
+          fail({$sformatf("stale %s beat left %0d cycles after rst_n returned high ",
+                          rnd_kind == KIND_CRC ? "CRC" : "PIXELS", cycle - release_cycle),
+                $sformatf("from a one-cycle reset %0d cycles after the last row beat; ",
+                          pulse_offset),
+                "a reset empties the output queue"});
         check_beat(rnd_kind, rnd_last, rnd_data);
         if (vector_check)
           check_vector(rnd_kind, rnd_last, rnd_data);
@@ -1402,6 +1409,62 @@ module tulle_rdr_tb;
   endtask
 
   // ==========================================================================
+  // Run 11: one-cycle resets while a pass completes
+  // ==========================================================================
+
+  // Each strip has two rows and renders one pass, whose six PIXELS beats
+  // leave from 114 cycles after the ninth row. The pulses land shortly
+  // before and while they leave, when the results are in the tiles.
+  task automatic run_reset_pulse();
+    int offsets [8] = '{104, 107, 109, 111, 113, 115, 117, 120};
+    int start;
+
+    random_kernels(0);
+    random_kernels(1);
+    random_grid(12000, 8000);
+    load_memories();
+
+    foreach (offsets[n]) begin
+      reg_write(REG_STRIP_X, random_range(0, MAX_STRIP_X));
+      reg_write(REG_SHIFT, 26);
+      strip_start(random_range(0, 900), 2);
+      send_random_rows(KERNEL_SIZE);
+      idle(offsets[n]);
+
+      // rst_n is sampled low at exactly one edge
+      $display("reset_pulse: one-cycle reset %0d cycles after the last row beat", offsets[n]);
+      rst_n = 1'b0;
+      @(negedge clk);
+      rst_n = 1'b1;
+
+      // Read raised once the reset has taken effect, so that it waits for
+      // the first cycle of msk_ready. Until new rows arrive only its
+      // response may leave.
+      @(negedge clk);
+      pulse_offset = offsets[n];
+      msk_first = 1'b1;
+      msk_data  = {112'd0, REG_STATUS, 4'd0, OP_REG_READ};
+      msk_valid = 1'b1;
+      start = mask_transfers;
+      while (mask_transfers == start)
+        @(negedge clk);
+      msk_valid = 1'b0;
+      drain(100);
+      pulse_offset = -1;
+    end
+
+    // Normal strip after the last pulse
+    reg_write(REG_STRIP_X, random_range(0, MAX_STRIP_X));
+    reg_write(REG_SHIFT, 26);
+    strip_start(random_range(0, 900), 3);
+    send_random_rows(11);
+    drain();
+
+    if (reset_count != $size(offsets))
+      fail($sformatf("expected %0d resets after power-up, saw %0d", $size(offsets), reset_count));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1427,6 +1490,7 @@ module tulle_rdr_tb;
     reset_count       = 0;
     reset_cycle       = 0;
     rst_n_sampled     = 1'b0;
+    pulse_offset      = -1;
     fixed_seen        = 0;
     fixed_at_end      = 1'b1;
     idle_cycles       = 0;
@@ -1465,6 +1529,7 @@ module tulle_rdr_tb;
       "limits":       begin cycle_limit = 50000;  run_limits();       end
       "malformed":    begin cycle_limit = 30000;  run_malformed();    end
       "vectors":      begin cycle_limit = 40000;  run_vectors();      end
+      "reset_pulse":  begin cycle_limit = 20000;  run_reset_pulse();  end
       default:        fail({"unknown test ", test_name});
     endcase
 
