@@ -172,7 +172,9 @@ miss at FF (42 endpoints) runs from a spine register into a tile input
 register, whose clock arrives about 95 ps later than the spine's. Inside
 the tiles, flat timing reads 6.5 ps worse than the tile alone for setup at
 SS and 6.6 ps worse for hold at FF, so the tile's hold margin of 2.6 ps
-at FF is not enough.
+at FF was not enough. The tile is now repaired to 10 ps of hold and keeps
+6.2 ps at FF after routing (run R08), and the check has not been run on
+it since, because the top has not been routed on it.
 
 6. Bad case
 ===========

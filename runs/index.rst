@@ -12,20 +12,24 @@ at SS in ``func`` with ideal clocks until a clock tree is built, and
 overflow and DRC counts are given only where routing was run. R05 gives
 the sign-off command's slack, R06 and R07 the slack after the tree's
 repair (R06 on the 24 um spine, whose global route did not finish), and
-R07's detailed route did not finish either.
+R07's detailed route did not finish either. R08 gives the sign-off
+command's slack again. R09 gives the slack estimated at global routing
+and the router's violations after its first iteration, because its
+detailed route did not finish in the pass.
 
 The runs are listed in the following table.
 
-=====  =========  ==================  ========  ========  =========  ========  =====  ============  ======================
-Run    Level      Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)    Record
-=====  =========  ==================  ========  ========  =========  ========  =====  ============  ======================
-R01    rdr_tile   synthesis           --        --        --         --        --     2,964 cells   r01_tile_width.rst
-R02    rdr_tile   detailed placement  +16.2     0         +12.6 SS   --        --     5,816 die     r02_tile_placement.rst
-R03    tulle_rdr  detailed placement  +3.5      0         -10.8 FF   --        --     154,379 die   r03_top_placement.rst
-R03/4  tulle_rdr  detailed placement  +2.6      0         -11.6 FF   --        --     154,379 die   r03_top_placement.rst
-R04    rdr_tile   GDS                 +4.0      0         +3.3 FF    0         0      5,816 die     r04_tile_route.rst
-R05    rdr_tile   GDS, sign-off       +4.0      0         +2.6       0         0      5,816 die     r05_tile_signoff.rst
-R06    tulle_rdr  global route        -7.0      -7.0      +3.7 FF    155,433   --     154,379 die   r06_top_global_route.rst
-R07    tulle_rdr  detailed route      -17.7     -52.7     +4.3 FF    1,886     --     172,907 die   r07_top_floorplan_route.rst
-R08    rdr_tile   GDS                 +3.3      0         +6.2 FF    0         0      5,816 die     r08_tile_rebuild_pin_access.rst
-=====  =========  ==================  ========  ========  =========  ========  =====  ============  ======================
+=====  =========  ==================  ========  ========  =========  ========  ======  ============  ======================
+Run    Level      Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area (um2)    Record
+=====  =========  ==================  ========  ========  =========  ========  ======  ============  ======================
+R01    rdr_tile   synthesis           --        --        --         --        --      2,964 cells   r01_tile_width.rst
+R02    rdr_tile   detailed placement  +16.2     0         +12.6 SS   --        --      5,816 die     r02_tile_placement.rst
+R03    tulle_rdr  detailed placement  +3.5      0         -10.8 FF   --        --      154,379 die   r03_top_placement.rst
+R03/4  tulle_rdr  detailed placement  +2.6      0         -11.6 FF   --        --      154,379 die   r03_top_placement.rst
+R04    rdr_tile   GDS                 +4.0      0         +3.3 FF    0         0       5,816 die     r04_tile_route.rst
+R05    rdr_tile   GDS, sign-off       +4.0      0         +2.6       0         0       5,816 die     r05_tile_signoff.rst
+R06    tulle_rdr  global route        -7.0      -7.0      +3.7 FF    155,433   --      154,379 die   r06_top_global_route.rst
+R07    tulle_rdr  detailed route      -17.7     -52.7     +4.3 FF    1,886     --      172,907 die   r07_top_floorplan_route.rst
+R08    rdr_tile   GDS, sign-off       +3.3      0         +6.2 FF    0         0       5,816 die     r08_tile_rebuild_pin_access.rst
+R09    tulle_rdr  detailed route      -48.5     -380.4    -5.7 FF    0         14,069  172,907 die   r09_top_rebuild.rst
+=====  =========  ==================  ========  ========  =========  ========  ======  ============  ======================

@@ -1,0 +1,70 @@
+.. ==========================================================================
+.. r09_top_rebuild.rst
+.. Run record: top on the opened tile abstract, to detailed routing
+.. ==========================================================================
+
+=================================================
+R09: top on the opened tile abstract
+=================================================
+
+The top was rebuilt from synthesis on the views of the R08 tile, whose
+abstract opens its M5 pins, at twelve threads, with the floorplan of run
+R07. Its RTL is that before the gather's reset fix (commit ``f58fde9``),
+which came later in the same pass, so this layout is a trial of the flow
+and not of the current RTL.
+
+Clock tree
+==========
+
+The tree and its repair took 217 s. The results are given in the
+following table (SS setup, SS and FF hold, ps; estimated parasitics).
+
+===================  ==========  ========  ========  ========  ===========
+Stage                Cells       Setup     Hold SS   Hold FF   Utilization
+===================  ==========  ========  ========  ========  ===========
+Placement            35,125      +52.1     --        --        61.7%
+Tree, before repair  --          -19.6     -132.1    -96.6     --
+Tree, after repair   44,039      +1.8      +11.8     +4.3      62.1%
+Global route         44,313      -48.5     +0.6      -5.7      62.1%
+===================  ==========  ========  ========  ========  ===========
+
+The clock latency at SS runs from 510 ps (gather registers) to 760 ps (the
+read clock of an output queue memory, hung on a register leaf 56 um
+away), a skew of 250 ps, and repair again needed about 9,000 hold
+buffers.
+
+Global routing
+==============
+
+FastRoute with the common stage's repair stopped in the first setup
+repair::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (749, 265) usage=65535 limit=3400
+
+The error came from the incremental router, which repair drives. The
+top's own ``global_route.tcl`` repairs on the first route's estimates
+and then routes again in full. Both routes ended without overflow (the
+first after 8 extra iterations), and the stage took 920 s. Setup repair
+took the estimate from -78.0 to -45.0 ps, and 7 endpoints were left,
+the worst of them the tile reset register of tile 7, which ``rst_n``
+reaches from the west edge. Hold repair added 210 buffers.
+
+Detailed routing
+================
+
+Pin access took 6.4 minutes. The first iteration ended with 14,069
+violations after 83 minutes and 22.4 GB, against 10,730 in 19 minutes on
+the probe of run R08 (placed abstract, no clock tree, eight threads).
+Its CPU time was 5 h 21 min, 2.3 times the probe's, and it used 3.9 cores
+on average against 7.1, so a few regions held each batch of workers up.
+The density of the top's own logic where the spine crosses the centre
+column is the first suspect, and the next pass must find those regions
+in the router's log before it routes again. Sign-off runs of the tile
+and of the top's function checks ran on the same machine during this
+route.
+
+The route was still running when this record was written; its state at
+the end of the pass is given in the table of runs.
+
+.. image:: images/tulle_rdr_grt.png
+   :alt: Top of run R09 after global routing
