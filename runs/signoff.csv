@@ -1,14 +1,14 @@
 name,figure,value
 rdr_tile,bench_pixels_per_kcycle,585.4
-rdr_tile,cell_area_um2,3637.02
+rdr_tile,cell_area_um2,3670.03
 rdr_tile,core_area_um2,5448.95
 rdr_tile,die_area_um2,5815.9
 rdr_tile,excepted_endpoints,0
 rdr_tile,exceptions,2
-rdr_tile,hold_slack_ns,0.002649
+rdr_tile,hold_slack_ns,0.006205
 rdr_tile,period_ns,0.941
-rdr_tile,power_mw,5.58485
-rdr_tile,setup_slack_ns,0.004001
+rdr_tile,power_mw,5.65699
+rdr_tile,setup_slack_ns,0.00333
 rdr_tile,synth_cells,23828
 rdr_tile,timed_endpoints,10346
-rdr_tile,wire_length_um,99868.5
+rdr_tile,wire_length_um,104560
