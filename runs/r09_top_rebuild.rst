@@ -57,13 +57,28 @@ violations after 83 minutes and 22.4 GB, against 10,730 in 19 minutes on
 the probe of run R08 (placed abstract, no clock tree, eight threads).
 Its CPU time was 5 h 21 min, 2.3 times the probe's, and it used 3.9 cores
 on average against 7.1, so a few regions held each batch of workers up.
-The density of the top's own logic where the spine crosses the centre
-column is the first suspect, and the next pass must find those regions
-in the router's log before it routes again. Sign-off runs of the tile
-and of the top's function checks ran on the same machine during this
-route.
+A count of the top's own cells in 20 um bins puts the densest bins where
+the spine crosses the centre column (x = 260 to 320 um, y = 120 to
+180 um), as the following table shows. The probe's placement has nearly
+the same hot spot, so density alone does not explain the slower route.
+The clock tree, which this route draws and the probe held out, is the
+other difference. The next pass must find the slow regions in the
+router's log before it routes again. Sign-off runs of the tile and of
+the top's function checks ran on the same machine during this route.
 
-The route was still running when this record was written; its state at
+The densest bins of each run are listed in the following table (cells
+and pins in a 20 x 20 um bin, area share of the bin).
+
+=====================  ===========================  ===========================
+Bin (x, y in um)       R09 after global routing     R08 probe, placed
+=====================  ===========================  ===========================
+260-280, 120-140       1,887 cells, 63.5%, 9,897    1,532 cells, 56.2%, 8,476
+260-280, 160-180       2,046 cells, 59.3%, 10,517   1,602 cells, 50.1%, 8,753
+300-320, 160-180       1,630 cells, 57.0%, 8,338    1,320 cells, 49.4%, 7,071
+260-280, 140-160       1,871 cells, 52.5%, 10,321   1,848 cells, 52.6%, 10,210
+=====================  ===========================  ===========================
+
+The route was still running when this record was written. Its state at
 the end of the pass is given in the table of runs.
 
 .. image:: images/tulle_rdr_grt.png
