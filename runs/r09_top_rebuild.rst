@@ -78,8 +78,34 @@ Bin (x, y in um)       R09 after global routing     R08 probe, placed
 260-280, 140-160       1,871 cells, 52.5%, 10,321   1,848 cells, 52.6%, 10,210
 =====================  ===========================  ===========================
 
-The route was still running when this record was written. Its state at
-the end of the pass is given in the table of runs.
+Route without the clock
+=======================
+
+The route was stopped early in its second iteration, and the first
+iteration was run again on the same database with the 424 clock nets
+held out (made special and their guides cleared), at twelve threads, with
+no other job on the machine. The two runs compare as the following table
+shows.
+
+=========================  ===========  ===============
+Figure                     R09 route    Clock held out
+=========================  ===========  ===============
+Pin access (minutes)       6.4          2.7
+Iteration 0 (minutes)      83.3         24.0
+CPU time (hours)           5.35         4.38
+Cores used on average      3.9          11.0
+Violations after it        14,069       11,408
+Peak memory (GB)           23.4         25.6
+=========================  ===========  ===============
+
+The clock nets cost about a fifth of the CPU time, and the rest of the
+difference is parallel use of the cores. The R09 route shared the
+machine with sign-off runs, so the two causes are not separated. The
+clock nets route from M4 up (``min_clock_routing``), so each of the 7,040
+clock pins needs a via stack through M2 and M3 in the densest bins, and
+the tile's route, with the same setting, took 66 minutes for 29,465
+cells. The next pass routes the top on a machine with no other job and
+tries the clock nets from M2 on the probe first.
 
 .. image:: images/tulle_rdr_grt.png
    :alt: Top of run R09 after global routing

@@ -97,10 +97,12 @@ Closed:
 Open:
 - The top's detailed routing. On the placed abstract without a clock
   tree it reached 56 violations in four iterations and 51 minutes at
-  eight threads (run R08). With the clock tree and 9,000 hold buffers it
-  ran far slower at twelve threads, using about four cores (run R09).
-  Most of the top's logic stands where the spine crosses the centre
-  column, and the slow parts of the route are to be located there first.
+  eight threads (run R08). With the clock tree, on a machine shared with
+  sign-off runs, its first iteration took 83 minutes on about four cores;
+  the same iteration with the clock nets held out, on a quiet machine,
+  took 24 minutes on eleven (run R09). The clock nets route from M4 up
+  through the densest bins, where the spine crosses the centre column,
+  and are the first thing to change.
 - The top's GDS, extraction and full sign-off in both modes, the flat
   timing and IR split checks on the routed top, the scan path check on
   the routed top, and the review's R10 (bus slew on the routed top).
