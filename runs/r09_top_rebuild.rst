@@ -78,34 +78,31 @@ Bin (x, y in um)       R09 after global routing     R08 probe, placed
 260-280, 140-160       1,871 cells, 52.5%, 10,321   1,848 cells, 52.6%, 10,210
 =====================  ===========================  ===========================
 
-Route without the clock
-=======================
+Route on a quiet machine
+========================
 
-The route was stopped early in its second iteration, and the first
-iteration was run again on the same database with the 424 clock nets
-held out (made special and their guides cleared), at twelve threads, with
-no other job on the machine. The two runs compare as the following table
-shows.
+The route was stopped early in its second iteration, and its first
+iteration was run twice more on the same database at twelve threads with
+no other job on the machine, once as before and once with the 424 clock
+nets held out (made special and their guides cleared). The runs compare
+as the following table shows.
 
-=========================  ===========  ===============
-Figure                     R09 route    Clock held out
-=========================  ===========  ===============
-Pin access (minutes)       6.4          2.7
-Iteration 0 (minutes)      83.3         24.0
-CPU time (hours)           5.35         4.38
-Cores used on average      3.9          11.0
-Violations after it        14,069       11,408
-Peak memory (GB)           23.4         25.6
-=========================  ===========  ===============
+=========================  ===========  ===========  ===============
+Figure                     R09 route    Quiet        Quiet, no clock
+=========================  ===========  ===========  ===============
+Pin access (minutes)       6.4          2.6          2.7
+Iteration 0 (minutes)      83.3         28.6         24.0
+CPU time (hours)           5.35         5.18         4.38
+Cores used on average      3.9          10.9         11.0
+Violations after it        14,069       14,069       11,408
+Peak memory (GB)           23.4         25.8         25.6
+=========================  ===========  ===========  ===============
 
-The clock nets cost about a fifth of the CPU time, and the rest of the
-difference is parallel use of the cores. The R09 route shared the
-machine with sign-off runs, so the two causes are not separated. The
-clock nets route from M4 up (``min_clock_routing``), so each of the 7,040
-clock pins needs a via stack through M2 and M3 in the densest bins, and
-the tile's route, with the same setting, took 66 minutes for 29,465
-cells. The next pass routes the top on a machine with no other job and
-tries the clock nets from M2 on the probe first.
+The same iteration gave the same violations in a third of the time, so
+the slow route came from the sign-off runs that shared the machine, and
+not from the design. The clock nets, which route from M4 up through the
+densest bins, cost about a sixth of the time. The next pass routes the
+top with no other job running.
 
 .. image:: images/tulle_rdr_grt.png
    :alt: Top of run R09 after global routing

@@ -98,11 +98,10 @@ Open:
 - The top's detailed routing. On the placed abstract without a clock
   tree it reached 56 violations in four iterations and 51 minutes at
   eight threads (run R08). With the clock tree, on a machine shared with
-  sign-off runs, its first iteration took 83 minutes on about four cores;
-  the same iteration with the clock nets held out, on a quiet machine,
-  took 24 minutes on eleven (run R09). The clock nets route from M4 up
-  through the densest bins, where the spine crosses the centre column,
-  and are the first thing to change.
+  sign-off runs, its first iteration took 83 minutes on about four cores,
+  and the same iteration alone on the machine took 29 minutes on eleven
+  with the same 14,069 violations (run R09). The top is to be routed with
+  no other job running.
 - The top's GDS, extraction and full sign-off in both modes, the flat
   timing and IR split checks on the routed top, the scan path check on
   the routed top, and the review's R10 (bus slew on the routed top).
