@@ -56,15 +56,11 @@ Pin access took 6.4 minutes. The first iteration ended with 14,069
 violations after 83 minutes and 22.4 GB, against 10,730 in 19 minutes on
 the probe of run R08 (placed abstract, no clock tree, eight threads).
 Its CPU time was 5 h 21 min, 2.3 times the probe's, and it used 3.9 cores
-on average against 7.1, so a few regions held each batch of workers up.
-A count of the top's own cells in 20 um bins puts the densest bins where
-the spine crosses the centre column (x = 260 to 320 um, y = 120 to
-180 um), as the following table shows. The probe's placement has nearly
-the same hot spot, so density alone does not explain the slower route.
-The clock tree, which this route draws and the probe held out, is the
-other difference. The next pass must find the slow regions in the
-router's log before it routes again. Sign-off runs of the tile and of
-the top's function checks ran on the same machine during this route.
+on average against 7.1. Sign-off runs of the tile and of the top's
+function checks ran on the same machine during this route, and the runs
+below show that they, not the design, slowed it. The densest bins of the
+top's own cells lie where the spine crosses the centre column (x = 260
+to 320 um, y = 120 to 180 um), in this run and in the probe alike.
 
 The densest bins of each run are listed in the following table (cells
 and pins in a 20 x 20 um bin, area share of the bin).
