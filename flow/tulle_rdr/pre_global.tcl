@@ -225,7 +225,83 @@ foreach pin [$block getBTerms] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Tile reset registers
+# ----------------------------------------------------------------------------
+
+# Each tile has its own reset register, which takes rst_n and drives the
+# tile's rst_n pin. Left to the placer, each stood beside its tile, and rst_n
+# crossed the die from the west edge within the input budget: run R09 read
+# -48.5 ps at global routing on the registers of the far tiles. Fixed in the
+# west column beside the rst_n pin, the long wire lies in the register to
+# tile path instead, which has the whole cycle less the tile pin's setup.
+set reset_pin [$block findBTerm rst_n]
+if {$reset_pin eq "NULL"} {
+  fail "no rst_n port"
+}
+set tile_resets {}
+foreach load [loads_through_repeaters [$reset_pin getNet]] {
+  set object [lindex $load 0]
+  if {![string match *dbITerm* $object] || [[$object getMTerm] getName] ne "D"} {
+    continue
+  }
+  set flop [$object getInst]
+  if {![is_register $flop]} {
+    continue
+  }
+  set drives_tile 0
+  foreach item [loads_through_repeaters [output_net $flop]] {
+    set sink [lindex $item 0]
+    if {[string match *dbITerm* $sink] && [[[$sink getInst] getMaster] getName] eq "rdr_tile"} {
+      set drives_tile 1
+    }
+  }
+  if {$drives_tile} {
+    lappend tile_resets $flop
+  }
+}
+if {[llength $tile_resets] != 16} {
+  fail "rst_n reaches [llength $tile_resets] tile reset registers, not 16"
+}
+set pin_y [pin_middle $reset_pin]
+set by_distance [lsort -integer -index 1 [lmap row $west_rows {
+  list $row [expr {abs([[$row getBBox] yMin] + [[$row getBBox] dy] / 2 - $pin_y)}]
+}]]
+set reset_offset 0
+foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tile_resets] {
+  set width [[$flop getMaster] getWidth]
+  foreach candidate $by_distance {
+    set row [lindex $candidate 0]
+    if {![info exists row_cursor($row)]} {
+      set row_cursor($row) [[$row getBBox] xMin]
+      set row_taken($row) [row_blockages $row]
+    }
+    set site [[$row getSite] getWidth]
+    set x $row_cursor($row)
+    foreach interval $row_taken($row) {
+      lassign $interval low high
+      if {$x < $high && $x + $width > $low} {
+        set x [expr {[[$row getBBox] xMin] + int(ceil(($high - [[$row getBBox] xMin]) / double($site))) * $site}]
+      }
+    }
+    if {$x + $width > $column_limit} {
+      continue
+    }
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [[$row getBBox] yMin]
+    $flop setPlacementStatus FIRM
+    set row_cursor($row) [expr {$x + $width}]
+    set reset_offset [expr {max($reset_offset, [lindex $candidate 1])}]
+    break
+  }
+  if {[$flop getPlacementStatus] eq "NONE"} {
+    fail "tile reset register [$flop getName] finds no room in the west column"
+  }
+}
+
 puts [format "bus stages: %d + %d flops fixed on %d rows each, at most %.3f and %.3f um off their pins" \
   [llength $stage_one] [llength $stage_two] $stage_rows $north_offset $south_offset]
 puts [format "mask entry registers: %d fixed in the west column, at most %.3f um from their pin's row" \
   $entry_count [to_um $entry_offset]]
+puts [format "tile reset registers: %d fixed in the west column, at most %.3f um from the rst_n pin's row" \
+  [llength $tile_resets] [to_um $reset_offset]]
