@@ -553,3 +553,66 @@ assumptions.
 The proofs take about 300 s and 190 s. The bad case
 ``tests/cases/coef_eval_issue_hold.patch``, whose issue counters never
 advance, fails both miters.
+
+11.4 Surviving mutants of the tile
+----------------------------------
+
+The mutants check of the tile runs the top-level testbench with the
+mutant in all 16 tiles. Its draw left the five survivors in the
+following table, besides the ``issue_run`` reset mutant that section
+11.3 treats. One of them now fails a run. The other four change no
+output of the top under the tile port timing of section 3.2 with
+``PIXELS`` = 3. This rests on the argument below and on no proof. The
+check's own equivalence proofs cannot settle them, because the tile's
+inputs are free there: any STRIP_X and tile index, and a node word that
+changes while ``node_valid`` is 0.
+
+=============================================  ==================  ============================
+Mutant                                         Unit                Result
+=============================================  ==================  ============================
+Bit 5 of SHIFT lost from sticky bit 10         ``rdr_weight``      Fails ``test=limits``
+Slot 3 clock gate test enable stuck at 1       ``rdr_coef_eval``   Argument below, no proof
+``issue_column[1]`` stuck at 0                 ``rdr_coef_eval``   Argument below, no proof
+Bit 1 of the ``issue_column`` step stuck at 0  ``rdr_coef_eval``   Argument below, no proof
+Bit 88 of the slot 1 nodes stuck at 1          ``rdr_coef_eval``   Argument below, no proof
+=============================================  ==================  ============================
+
+Without bit 5 of SHIFT in its comparison, bit 10 of the weighted sum
+stops counting as a sticky bit at SHIFT 32 to 43, so a remainder whose
+only sticky bit is bit 10 rounds as a tie. No run produced such a
+remainder. ``test=limits`` now renders eight passes at SHIFT 34 to 41
+from flat rows of 2^m, which give V = 2^(33 + m) + 2^(m + 3) with one
+sticky bit at bit 3 to 10, and every result must round up to 1.
+
+With its test enable stuck at 1, the clock gate of slot 3 loads the node
+word and ``node_fy`` from the pins in every cycle. Both designs load the
+same values with beat (1, 1), which is the last beat and starts the
+evaluation, and the fill bank holds every coefficient of the row 17
+cycles later. The node word at the pins is a delayed copy of the grid
+store's node register, which is loaded in every cycle from the two grid
+macros. Their read data changes only when a macro is read or written.
+They are read only for node beats, four in each pass of 82 cycles, and a
+grid word is written only while the sequencer is idle, because GRID is a
+barrier (section 5) and the next pass needs a row or a strip start that
+follows the packet. The swap select and ``node_fy`` are loaded only with
+node beats. The word at the pins therefore stays that of beat (1, 1)
+until the evaluation has ended, and the mutant changes slot 3 only while
+nothing reads it. A reset clears slot 3 in both designs, and in scan
+shift the test enable is 1 in both.
+
+The evaluator reads the node columns ``k`` and ``k`` + 1 of the four
+beats for a pixel, with ``k`` = ``x`` / 64 - ``gx0`` as in section 3.2,
+and ``issue_column`` holds ``k``. With ``PIXELS`` = 3 the strip is 48
+pixels wide, so ``x`` - 64 ``gx0`` is at most 63 + 47 = 110 and ``k`` is
+0 or 1. The step after the last pixel of a tile also stays at 1 or below.
+STRIP_X refuses a value above 1024 - ``W``, and ``cfg_strip_x`` is static
+from ``T0`` - 2, so the tile's registered origin agrees with it when the
+count is loaded. Bit 1 of ``issue_column`` is therefore 0 in every cycle,
+and both mutants force it to the value it has. For the same reason the
+column ``gx0`` + 3 is never read. Beat (0, 1) carries node (``gx0`` + 3,
+``gy``) in ``node_data[127:64]``, and bit 88 of slot 1 is bit 8 of its
+kernel 1 coefficient, which therefore never reaches ``coefs``.
+
+The arguments for these three mutants also hold for ``PIXELS`` = 4. A
+tile of 5 pixels reaches ``k`` = 2 and the column ``gx0`` + 3, and the
+three mutants then need a test.

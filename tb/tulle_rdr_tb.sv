@@ -1267,6 +1267,18 @@ module tulle_rdr_tb;
         send_row(flat_row(8'd128));
       end
     end
+
+    // Remainders one sticky bit above the half at SHIFT 34 to 41. Rows of
+    // 2^m and a kernel 3 node of 8 give V = 2^(33 + m) + 2^(m + 3), which
+    // rounds up to 1 from a quotient of 0.
+    for (int n = 0; n < NODE_COUNT; n++)
+      grid_image[n] = {16'd8, 16'd0, 16'h8000, 16'h8000};
+    send_grid(0, NODE_COUNT);
+    for (int m = 0; m < 8; m++) begin
+      reg_write(REG_SHIFT, 34 + m);
+      strip_start(random_range(0, 1000), 1);
+      repeat (KERNEL_SIZE) send_row(flat_row(8'(1 << m)));
+    end
     drain();
   endtask
 
