@@ -75,7 +75,7 @@ define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(1): $(2)"
 	@start=$$(date +%s); \
-	  $(4) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CONFIG=flow/$(1)/config.tcl \
+	  $(4) THREADS=$($(1)_THREADS) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CONFIG=flow/$(1)/config.tcl \
 	    flock $(BUILD)/$(1)/logs/.lock $(TIMED) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	    || { grep -E "FLOW-ERROR|ERROR|^Error" $(BUILD)/$(1)/logs/$(2).log | head -5; exit 1; }; \
 	  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/reports/runtime.txt
