@@ -495,7 +495,7 @@ ports show under the tile port timing of section 3.2.
 ========================================  ==================  ===========================================
 Mutant                                    Unit                Evidence
 ========================================  ==================  ===========================================
-``pix_taken`` copy of tiles 4 to 7        ``rdr_spine``       Argument below, no proof
+``pix_taken`` copy of tiles 4 to 7        ``rdr_spine``       Induction proof with free inputs
 stuck at 1
 ``issue_run`` of tile 5 kept through      ``rdr_coef_eval``   Induction proof under the tile port timing
 the reset
@@ -504,11 +504,14 @@ through the reset
 ========================================  ==================  ===========================================
 
 With its ``pix_taken`` copy stuck at 1, a tile's ``pix_valid`` falls one
-cycle after it rises instead of after the take. The gather takes the
-results in the first cycle in which all 16 tiles show them, because it is
-armed again about ten cycles after each take and the next results come
-at least 82 cycles later. It therefore takes every pass in the same cycle
-as the unmutated design, and no other logic reads ``pix_valid``.
+cycle after it rises instead of after the take. The spine gives all 16
+tiles the same ``tap_last`` and reset in the same cycle, so their results
+rise together. In the first cycle in which they reach the gather, all 16
+tiles show them in both designs, and an armed gather takes them. The
+gather is armed again only when no tile shows results, and the twelve
+unmutated tiles hold theirs until the take reaches them. Both designs
+therefore arm, take and write in the same cycles, whatever the spacing of
+the passes, and no other logic reads ``pix_valid``.
 
 A reset with ``rst_n`` low for exactly one cycle while the tiles held a
 pass's results once told the two apart. The gather left reset one cycle
@@ -552,7 +555,42 @@ assumptions.
 
 The proofs take about 300 s and 190 s. The bad case
 ``tests/cases/coef_eval_issue_hold.patch``, whose issue counters never
-advance, fails both miters.
+advance, fails the ``issue_run`` miter, which is the one that the bad
+case target runs it against.
+
+The ``pix_taken`` mutant is proven equivalent in the same way by
+``tests/formal/pix_taken_mutant.sh``, which patches copies of the spine
+and the gather with ``tests/cases/spine_pix_taken_stuck.patch``. Its
+miter holds an unmutated and a mutated copy of the spine, the 16 tiles
+and the gather behind one ``rdr_reset``. It compares ``pass_room``,
+``pass_done``, ``resp_ready``, ``write`` and ``write_entry``, which are
+all that the sequencer, the parser and the output queue read of these
+units. The window, tap stream, node beats, configuration, ``rst_n``,
+pass starts, responses and the queue's free count are free in every
+cycle, so no tile port timing is assumed. The invariant holds the
+unmutated copy's tiles in lockstep, the other twelve tiles and the
+gather equal in both copies, and the gather unarmed while the stuck
+tiles' results differ between the copies. It holds in the all-zero state
+and is inductive in one step with ``rst_n`` free, so a reset in any
+cycle is covered. The proof rests on the following points.
+
+* The tiles' clock gates are modeled as for the evaluator.
+* The spine reads free result data, shared by both copies, in place of
+  the tiles' ``pix_data``. The script first checks on ``rdr_tile`` that
+  ``pix_taken`` reaches ``pix_valid`` but not ``pix_data``.
+* The gather's simulation checks are left out, because the mutant drops
+  its results before the take by design.
+* The mutant's CRC, write entry and result data registers are merged into
+  the original's, and the miter asserts that their next values are
+  equal, because Minisat did not finish the miter with two CRC-32 trees
+  in 900 s.
+
+The proof takes about 30 s. The bad case
+``tests/cases/spine_pix_taken_late_take.patch`` adds to the mutant a
+gather that takes the results only in the second cycle in which all
+tiles show them, which the stuck tiles never do. Its induction fails, and
+a search from the zero state finds a counterexample in step 25, when the
+first results reach the gather, in about 8 minutes.
 
 11.4 Surviving mutants of the tile
 ----------------------------------

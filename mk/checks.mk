@@ -8,7 +8,7 @@ CASES_OUT  := $(CHECKS_OUT)/cases
 
 .PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-top check-scan-paths \
   check-scan-paths-tile check-scan-paths-top check-reset-x check-own-cases check-mutant-proofs \
-  check-mutant-proof-case
+  check-mutant-proof-case check-bus-slew check-bus-slew-case
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -40,19 +40,28 @@ check-scan-paths-top: $(BUILD)/tulle_rdr/$(SCAN_PATHS_STAGE).odb
 	CHECK_ARGS='-placed $<' $(OPENROAD) scripts/check_scan_paths.tcl
 
 # ----------------------------------------------------------------------------
-# Equivalence of the evaluator's surviving mutants
+# Equivalence of the surviving mutants
 # ----------------------------------------------------------------------------
 
 check-mutant-proofs:
 	BUILD=$(BUILD) tests/formal/coef_eval_mutants.sh
+	BUILD=$(BUILD) tests/formal/pix_taken_mutant.sh
 
-# Issue counters that never advance must fail the miter.
+# Issue counters that never advance must fail their miter, and so must a
+# gather that takes the results only in the second cycle in which the tiles
+# show them, because the stuck tiles show them for one cycle.
 check-mutant-proof-case:
+	@mkdir -p $(CASES_OUT)
 	@BUILD=$(BUILD) MUTANT_OUT=$(CASES_OUT)/issue_hold tests/formal/coef_eval_mutants.sh \
 	  tests/cases/coef_eval_issue_hold.patch:issue_run_miter > $(CASES_OUT)/issue_hold.log 2>&1; \
 	  status=$$?; grep -E "FAIL" $(CASES_OUT)/issue_hold.log | head -2; \
 	  if [ $$status -ne 0 ] && grep -q "issue_hold against issue_run_miter: FAIL" $(CASES_OUT)/issue_hold.log; then \
 	    echo "coef_eval_issue_hold: caught"; else echo "coef_eval_issue_hold: not caught"; exit 1; fi
+	@BUILD=$(BUILD) MUTANT_OUT=$(CASES_OUT)/late_take tests/formal/pix_taken_mutant.sh \
+	  tests/cases/spine_pix_taken_late_take.patch > $(CASES_OUT)/late_take.log 2>&1; \
+	  status=$$?; grep -E "FAIL" $(CASES_OUT)/late_take.log | head -2; \
+	  if [ $$status -ne 0 ] && grep -q "late_take against pix_taken_miter: FAIL, counterexample" $(CASES_OUT)/late_take.log; then \
+	    echo "spine_pix_taken_late_take: caught"; else echo "spine_pix_taken_late_take: not caught"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Four-state reset of the top RTL
@@ -105,3 +114,26 @@ check-own-cases: $(BUILD)/rdr_tile/4_place.odb
 	  grep -E "FAIL" $(CASES_OUT)/reset_x.log; \
 	  if [ $$status -ne 0 ] && grep -q '^rnd_valid .* FAIL' $(CASES_OUT)/reset_x.log; then \
 	    echo "tulle_rdr_reset_x: caught"; else echo "tulle_rdr_reset_x: not caught"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Slew on the routed bus
+# ----------------------------------------------------------------------------
+
+# The bad case loads every bus_out pin with 400 fF, so the second stages
+# must break the slew limit.
+BUS_SLEW_ENV := THREADS=$(tulle_rdr_THREADS) LEVEL=tulle_rdr BUILD_DIR=$(BUILD)/tulle_rdr \
+  CONFIG=flow/tulle_rdr/config.tcl
+
+check-bus-slew: $(BUILD)/tulle_rdr/6_final.odb
+	@mkdir -p $(CHECKS_OUT)
+	@$(BUS_SLEW_ENV) $(call level_openroad,tulle_rdr) scripts/check_bus_slew.tcl \
+	  > $(CHECKS_OUT)/bus_slew.log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL) |^bus nets|BUS SLEW|FLOW-ERROR" $(CHECKS_OUT)/bus_slew.log; exit $$status
+
+check-bus-slew-case: $(BUILD)/tulle_rdr/6_final.odb
+	@mkdir -p $(CASES_OUT)
+	@$(BUS_SLEW_ENV) BUS_SLEW_SDC=tests/cases/tulle_rdr_bus_heavy_load.sdc \
+	  $(call level_openroad,tulle_rdr) scripts/check_bus_slew.tcl > $(CASES_OUT)/bus_slew.log 2>&1; \
+	  status=$$?; grep -E "^(pass|FAIL) |BUS SLEW" $(CASES_OUT)/bus_slew.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL   worst bus slew .* on bus_out' $(CASES_OUT)/bus_slew.log; then \
+	    echo "tulle_rdr_bus_heavy_load: caught"; else echo "tulle_rdr_bus_heavy_load: not caught"; exit 1; fi

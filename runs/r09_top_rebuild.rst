@@ -95,8 +95,12 @@ Peak memory (GB)           23.4         25.8         25.6
 =========================  ===========  ===========  ===============
 
 The same iteration gave the same violations in a third of the time, so
-the slow route came from the sign-off runs that shared the machine, and
-not from the design. The clock nets, which route from M4 up through the
+the slow route did not come from the design. The quiet runs were started
+by hand at twelve threads. The flow's own stage ran at four, because
+``setup.tcl`` sets the count from ``THREADS``, which make exported at its
+default of 4 and which overrode the level's count of 12 (found in run R10
+and corrected in the Makefile). The route's 3.9 cores are that count, so
+the sign-off runs on the same machine were not the main cause. The clock nets, which route from M4 up through the
 densest bins, cost about a sixth of the time. The next pass routes the
 top with no other job running.
 

@@ -26,7 +26,7 @@ fi
 for tool in yosys python3 patch timeout; do
   command -v "$tool" > /dev/null || fail "missing tool $tool"
 done
-for file in rtl/rdr_pkg.sv rtl/rdr_coef_eval.sv; do
+for file in rtl/rdr_pkg.sv rtl/rdr_coef_eval.sv tests/formal/clock_enables.py; do
   [ -s "$file" ] || fail "missing $file"
 done
 
@@ -37,34 +37,10 @@ mkdir -p "$out"
 # Clock gates as enables
 # ----------------------------------------------------------------------------
 
-# yosys sat clocks every flop in every step, so each rdr_clock_gate is
-# replaced by the enable of the processes on its gated clock. With scan_en
-# at 0 the kit's latch-based gate does exactly this.
+# yosys sat clocks every flop in every step, so the clock gates become
+# enables.
 enables() {
-  python3 - "$1" "$2" "$3" << 'PYTHON'
-import re
-import sys
-
-source, target, name = sys.argv[1:]
-text = open(source).read()
-gates = re.findall(r"rdr_clock_gate\s+\w+\s*\((.*?)\);", text, re.S)
-if not gates:
-    sys.exit("no rdr_clock_gate in " + source)
-for ports in gates:
-    enable = re.search(r"\.enable\s*\((.*?)\)\s*,", ports, re.S).group(1).strip()
-    gated = re.search(r"\.gated_clk\s*\(\s*(\w+)\s*\)", ports).group(1)
-    process = "always_ff @(posedge %s) begin" % gated
-    if process not in text:
-        sys.exit("no process on " + gated)
-    text = text.replace(process, "always_ff @(posedge clk) if (%s) begin" % enable)
-text = re.sub(r"rdr_clock_gate\s+\w+\s*\(.*?\);", "", text, flags=re.S)
-if re.search(r"posedge (?!clk\b)", text):
-    sys.exit("a process on another clock is left in " + source)
-text, count = re.subn(r"^module rdr_coef_eval\b", "module " + name, text, flags=re.M)
-if count != 1:
-    sys.exit("no module rdr_coef_eval in " + source)
-open(target, "w").write(text)
-PYTHON
+  python3 tests/formal/clock_enables.py "$1" "$2" "$3"
 }
 
 enables rtl/rdr_coef_eval.sv "$out/original.sv" rdr_coef_eval \
