@@ -598,22 +598,23 @@ first results reach the gather, in about 8 minutes.
 The mutants check of the tile runs the top-level testbench with the
 mutant in all 16 tiles. Its draw left the five survivors in the
 following table, besides the ``issue_run`` reset mutant that section
-11.3 treats. One of them now fails a run. The other four change no
-output of the top under the tile port timing of section 3.2 with
-``PIXELS`` = 3. This rests on the argument below and on no proof. The
-check's own equivalence proofs cannot settle them, because the tile's
-inputs are free there: any STRIP_X and tile index, and a node word that
-changes while ``node_valid`` is 0.
+11.3 treats. One of them now fails a run. The other four are proven to
+leave the evaluator's ``coefs``, which is all that the rest of the tile
+reads, unchanged with ``PIXELS`` = 3. The proofs assume the tile port
+timing of section 3.2 and, for slot 3, a hold of the node word that is
+proven at the grid store. Two points of that hold rest on an argument
+and not on a proof.
 
-=============================================  ==================  ============================
+=============================================  ==================  ==========================================
 Mutant                                         Unit                Result
-=============================================  ==================  ============================
+=============================================  ==================  ==========================================
 Bit 5 of SHIFT lost from sticky bit 10         ``rdr_weight``      Fails ``test=limits``
-Slot 3 clock gate test enable stuck at 1       ``rdr_coef_eval``   Argument below, no proof
-``issue_column[1]`` stuck at 0                 ``rdr_coef_eval``   Argument below, no proof
-Bit 1 of the ``issue_column`` step stuck at 0  ``rdr_coef_eval``   Argument below, no proof
-Bit 88 of the slot 1 nodes stuck at 1          ``rdr_coef_eval``   Argument below, no proof
-=============================================  ==================  ============================
+Slot 3 clock gate test enable stuck at 1       ``rdr_coef_eval``   Induction proof under the tile port timing
+                                                                   and the node word hold
+``issue_column[1]`` stuck at 0                 ``rdr_coef_eval``   Induction proof under the tile port timing
+Bit 1 of the ``issue_column`` step stuck at 0  ``rdr_coef_eval``   Induction proof under the tile port timing
+Bit 88 of the slot 1 nodes stuck at 1          ``rdr_coef_eval``   Induction proof under the tile port timing
+=============================================  ==================  ==========================================
 
 Without bit 5 of SHIFT in its comparison, bit 10 of the weighted sum
 stops counting as a sticky bit at SHIFT 32 to 43, so a remainder whose
@@ -625,32 +626,117 @@ sticky bit at bit 3 to 10, and every result must round up to 1.
 With its test enable stuck at 1, the clock gate of slot 3 loads the node
 word and ``node_fy`` from the pins in every cycle. Both designs load the
 same values with beat (1, 1), which is the last beat and starts the
-evaluation, and the fill bank holds every coefficient of the row 17
-cycles later. The node word at the pins is a delayed copy of the grid
-store's node register, which is loaded in every cycle from the two grid
-macros. Their read data changes only when a macro is read or written.
-They are read only for node beats, four in each pass of 82 cycles, and a
-grid word is written only while the sequencer is idle, because GRID is a
-barrier (section 5) and the next pass needs a row or a strip start that
-follows the packet. The swap select and ``node_fy`` are loaded only with
-node beats. The word at the pins therefore stays that of beat (1, 1)
-until the evaluation has ended, and the mutant changes slot 3 only while
-nothing reads it. A reset clears slot 3 in both designs, and in scan
-shift the test enable is 1 in both.
+evaluation. Slot 3 is read while the coefficients are issued and
+``fraction_y`` while they pass the vertical interpolation, all within 16
+cycles after the beat (``KERNELS`` x ``PIXELS`` + 4). The node word at
+the pins is a delayed copy of the grid store's node register, which is
+loaded in every cycle from the two grid macros. Their read data changes
+only when a macro is read or written. They are read only for node beats,
+four in each pass of 82 cycles, and a grid word is written only while
+the sequencer is idle, because GRID is a barrier (section 5). The swap
+select and ``node_fy`` are loaded only with node beats. The word at the
+pins therefore stays that of beat (1, 1) until the evaluation has ended,
+and the mutant changes slot 3 only while nothing reads it. A reset
+clears slot 3 in both designs, and in scan shift the test enable is 1 in
+both.
 
 The evaluator reads the node columns ``k`` and ``k`` + 1 of the four
 beats for a pixel, with ``k`` = ``x`` / 64 - ``gx0`` as in section 3.2,
 and ``issue_column`` holds ``k``. With ``PIXELS`` = 3 the strip is 48
 pixels wide, so ``x`` - 64 ``gx0`` is at most 63 + 47 = 110 and ``k`` is
-0 or 1. The step after the last pixel of a tile also stays at 1 or below.
-STRIP_X refuses a value above 1024 - ``W``, and ``cfg_strip_x`` is static
-from ``T0`` - 2, so the tile's registered origin agrees with it when the
-count is loaded. Bit 1 of ``issue_column`` is therefore 0 in every cycle,
-and both mutants force it to the value it has. For the same reason the
-column ``gx0`` + 3 is never read. Beat (0, 1) carries node (``gx0`` + 3,
-``gy``) in ``node_data[127:64]``, and bit 88 of slot 1 is bit 8 of its
-kernel 1 coefficient, which therefore never reaches ``coefs``.
+0 or 1. The step after the last pixel of a tile reaches 111 and also
+leaves ``k`` at 1 or below. The count is loaded as the difference of the
+tile's and the strip's 64-pixel columns modulo 4, and 1024 is a multiple
+of 4 x 64, so this holds for every STRIP_X, legal or not. Bit 1 of
+``issue_column`` is therefore 0 in every cycle, and both column mutants
+force it to the value it has. For the same reason the column ``gx0`` + 3
+is never read. Beat (0, 1) carries node (``gx0`` + 3, ``gy``) in
+``node_data[127:64]``, and bit 88 of slot 1 is bit 8 of its kernel 1
+coefficient, which therefore never reaches ``coefs``.
 
-The arguments for these three mutants also hold for ``PIXELS`` = 4. A
-tile of 5 pixels reaches ``k`` = 2 and the column ``gx0`` + 3, and the
-three mutants then need a test.
+The four mutants are proven by ``tests/formal/tile_mutants.sh``, which
+patches a copy of ``rdr_coef_eval`` with each of them and runs a miter
+of the two copies through ``sat -tempinduct`` in Yosys. The patches and
+miters are listed in the following table with the run times on one
+core, each including the trace described below.
+
+========================================  ======================  =======
+Patch in ``tests/cases/``                 Miter                   Time
+========================================  ======================  =======
+``coef_eval_slot3_test_enable.patch``     ``slot_gate_miter``     156 s
+``coef_eval_issue_column_q1.patch``       ``issue_column_miter``  54 s
+``coef_eval_column_step_bit1.patch``      ``issue_column_miter``  43 s
+``coef_eval_slot1_node_bit88.patch``      ``issue_column_miter``  43 s
+========================================  ======================  =======
+
+Each miter asserts that ``coefs`` and every register of the two copies
+agree. The slot 3 miter asserts the bottom row's stage data only behind
+each stage's valid, and slot 3 and ``fraction_y`` only during the
+evaluation. The column miter also asserts the bound of the column count
+above. Each invariant holds in the all-zero state and after any reset
+and is inductive in one step, so the proofs are not bounded in depth.
+The mutant's pipeline registers that always agree are merged into the
+original's, and the miter asserts that their next values are equal,
+because Minisat took about 850 s for one column mutant with two
+datapaths. The proofs rest on the following
+assumptions at the evaluator's inputs, which are the tile pins one
+register stage later.
+
+* The clock gates are modeled as clock enables with the test enable
+  ORed in, which is what the kit's gate does. ``scan_en`` is 0.
+* For the column mutants, the last node beat comes at least one cycle
+  after the evaluator's reset, and ``strip_x`` and ``tile_index`` are
+  unchanged from the cycle before it. Section 3.2 gives the
+  configuration static from ``T0`` - 2 and the beat at ``T4``, and the
+  tile index is tied. No range of STRIP_X is assumed.
+* For the slot 3 mutant, the fourth beat is beat (1, 1), and for 16
+  cycles after it no beat follows and ``node_data`` and ``node_fy`` keep
+  its values, except in cycles in which the evaluator is in reset.
+  Section 3.2 gives the beat order and no beat before the next pass. The
+  hold of the word is not in its table and is proven below.
+
+The script then searches for a trace of 20 cycles from the zero state
+into a state that the assumptions must leave open: a pixel in column 1,
+which reads column 2, for the column miter, and the last vertical
+interpolation of an evaluation for the slot 3 miter. Each is found, so
+the assumptions do not exclude the evaluations that the proofs cover.
+
+The node word hold is proven at the grid store by the same script with
+``tests/formal/node_hold_check.sv`` in 10 s. It holds the sequencer and
+the grid store with every input free and asserts that a node beat with
+``node_tag[0]`` set is beat (1, 1) and that for the following 16 cycles
+``node_valid`` is 0 and ``node_data`` and ``node_fy`` keep their values,
+unless ``rst_n`` is low. The invariant ties the beats in flight and the
+pending grid word to the sequencer's pass cycle. It rests on the
+following points.
+
+* The parser hands a grid word to the grid store only while the
+  sequencer is idle and the pending register is free. Section 5 makes
+  GRID a barrier that waits for an idle sequencer at its header. That
+  the sequencer stays idle through the packet's words is argued and not
+  proven: the staging register is empty at the header, and no row,
+  strip start or register write can arrive inside the packet.
+* The grid macros are modeled by ``tests/formal/grid_macro_model.sv``,
+  with read data that takes any value in an enabled cycle and is held
+  otherwise, as in the macro's model. The contents are left out.
+* The spine and tile pin registers between the grid store and the
+  evaluator are not in the proof. They delay the word by two cycles.
+  The spine clears ``node_valid``, ``node_tag`` and ``node_fy`` with the
+  top units' reset, and the tiles register that same reset once, so the
+  evaluator is in reset one cycle before a cleared value reaches its
+  inputs.
+
+A trace of 40 cycles from the zero state reaches the end of the hold
+window, after a strip opens and nine rows arrive.
+
+The bad case ``tests/cases/coef_eval_column_skip.patch`` gives the mutant
+copy a column count that steps by two, so ``issue_column`` reaches 2
+after the first pixel whose ``fx`` is 63. Its induction fails, and a
+search from the zero state finds a counterexample within 8 steps, in
+which the mutant's column is 2 where the original's is 1, in about 130 s.
+``make check-mutant-proof-case`` runs it.
+
+The arguments for the three column mutants also hold for ``PIXELS`` = 4,
+for which the count reaches 127 at most. A tile of 5 pixels reaches
+``k`` = 2 and the column ``gx0`` + 3, and the three mutants then need a
+test. The proofs were run with ``PIXELS`` = 3 only.

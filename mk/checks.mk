@@ -46,10 +46,13 @@ check-scan-paths-top: $(BUILD)/tulle_rdr/$(SCAN_PATHS_STAGE).odb
 check-mutant-proofs:
 	BUILD=$(BUILD) tests/formal/coef_eval_mutants.sh
 	BUILD=$(BUILD) tests/formal/pix_taken_mutant.sh
+	BUILD=$(BUILD) tests/formal/tile_mutants.sh
 
 # Issue counters that never advance must fail their miter, and so must a
 # gather that takes the results only in the second cycle in which the tiles
-# show them, because the stuck tiles show them for one cycle.
+# show them, because the stuck tiles show them for one cycle. A column count
+# that steps by two reaches column 2 and must give a counterexample to the
+# column miter of the tile's survivors.
 check-mutant-proof-case:
 	@mkdir -p $(CASES_OUT)
 	@BUILD=$(BUILD) MUTANT_OUT=$(CASES_OUT)/issue_hold tests/formal/coef_eval_mutants.sh \
@@ -62,6 +65,11 @@ check-mutant-proof-case:
 	  status=$$?; grep -E "FAIL" $(CASES_OUT)/late_take.log | head -2; \
 	  if [ $$status -ne 0 ] && grep -q "late_take against pix_taken_miter: FAIL, counterexample" $(CASES_OUT)/late_take.log; then \
 	    echo "spine_pix_taken_late_take: caught"; else echo "spine_pix_taken_late_take: not caught"; exit 1; fi
+	@BUILD=$(BUILD) MUTANT_OUT=$(CASES_OUT)/column_skip tests/formal/tile_mutants.sh \
+	  tests/cases/coef_eval_column_skip.patch:issue_column_miter > $(CASES_OUT)/column_skip.log 2>&1; \
+	  status=$$?; grep -E "FAIL" $(CASES_OUT)/column_skip.log | head -2; \
+	  if [ $$status -ne 0 ] && grep -q "column_skip against issue_column_miter: FAIL, counterexample" $(CASES_OUT)/column_skip.log; then \
+	    echo "coef_eval_column_skip: caught"; else echo "coef_eval_column_skip: not caught"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Four-state reset of the top RTL

@@ -5,8 +5,9 @@
 # ============================================================================
 
 # yosys sat clocks every flop in every step, so each rdr_clock_gate is
-# replaced by the enable of the processes on its gated clock. With scan_en
-# at 0 the kit's latch-based gate does exactly this.
+# replaced by the enable of the processes on its gated clock. The test
+# enable is ORed in, as in the kit's latch-based gate, so a mutant of the
+# test enable pin keeps its effect.
 
 import re
 import sys
@@ -21,11 +22,12 @@ if not gates:
     sys.exit("no rdr_clock_gate in " + source)
 for ports in gates:
     enable = re.search(r"\.enable\s*\((.*?)\)\s*,", ports, re.S).group(1).strip()
+    test_enable = re.search(r"\.test_enable\s*\((.*?)\)\s*,", ports, re.S).group(1).strip()
     gated = re.search(r"\.gated_clk\s*\(\s*(\w+)\s*\)", ports).group(1)
     process = "always_ff @(posedge %s) begin" % gated
     if process not in text:
         sys.exit("no process on " + gated)
-    text = text.replace(process, "always_ff @(posedge clk) if (%s) begin" % enable)
+    text = text.replace(process, "always_ff @(posedge clk) if ((%s) | (%s)) begin" % (enable, test_enable))
 text = re.sub(r"rdr_clock_gate\s+\w+\s*\(.*?\);", "", text, flags=re.S)
 if re.search(r"posedge (?!clk\b)", text):
     sys.exit("a process on another clock is left in " + source)
