@@ -127,7 +127,7 @@ check-own-cases: $(BUILD)/rdr_tile/4_place.odb
 # Slew on the routed bus
 # ----------------------------------------------------------------------------
 
-# The bad case loads every bus_out pin with 400 fF, so the second stages
+# The bad case loads every bus_out pin with 5 pF, so the drivers of the pins
 # must break the slew limit.
 BUS_SLEW_ENV := THREADS=$(tulle_rdr_THREADS) LEVEL=tulle_rdr BUILD_DIR=$(BUILD)/tulle_rdr \
   CONFIG=flow/tulle_rdr/config.tcl

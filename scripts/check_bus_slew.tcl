@@ -23,9 +23,9 @@ set block [ord::get_db_block]
 # Bus nets
 # ----------------------------------------------------------------------------
 
-# Every net from a bus_in pin to its first stage, between the stages and
-# on to bus_out, repeaters included
-proc nets_to_register {net} {
+# Every net from a bus_in pin through both stages to its bus_out pin,
+# repeaters included. A register's data pin ends a stage.
+proc bus_path_nets {net stages} {
   set found [list $net]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -33,25 +33,26 @@ proc nets_to_register {net} {
     }
     set inst [$iterm getInst]
     if {[repeater_kind $inst] ne ""} {
-      lappend found {*}[nets_to_register [output_net $inst]]
-    } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend found [output_net $inst]
+      lappend found {*}[bus_path_nets [output_net $inst] $stages]
+    } elseif {$stages > 0 && [is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found {*}[bus_path_nets [output_net $inst] [expr {$stages - 1}]]
     }
   }
   return $found
 }
 
 set bus_nets {}
+set reached_out 0
 foreach bterm [$block getBTerms] {
-  if {![regexp {^bus_in_(data\[\d+\]|valid)$} [$bterm getName]]} {
+  if {![regexp {^bus_in_(data\[\d+\]|valid)$} [$bterm getName] -> bit]} {
     continue
   }
-  foreach net [nets_to_register [$bterm getNet]] {
-    lappend bus_nets $net
-    if {$net ne [$bterm getNet]} {
-      lappend bus_nets {*}[nets_to_register $net]
-    }
+  set nets [bus_path_nets [$bterm getNet] 2]
+  set out [$block findBTerm bus_out_$bit]
+  if {$out ne "NULL" && [$out getNet] in $nets} {
+    incr reached_out
   }
+  lappend bus_nets {*}$nets
 }
 set bus_nets [lsort -unique $bus_nets]
 
@@ -71,7 +72,7 @@ foreach net $bus_nets {
     if {[regexp {^\s*(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((MET|VIOLATED)\)} $line \
         -> pin limit slew slack]} {
       set found 1
-      if {$worst eq "" || $slack < [lindex $worst 3]} {
+      if {$worst eq "" || $slack < [lindex $worst 4]} {
         set worst [list [$net getName] $pin $limit $slew $slack]
       }
     }
@@ -83,8 +84,12 @@ foreach net $bus_nets {
   }
 }
 
-puts [format "bus nets: %d, checked %d" [llength $bus_nets] $checked]
+puts [format "bus nets: %d, checked %d, %d of 513 bits reach bus_out" [llength $bus_nets] $checked $reached_out]
 set failures 0
+if {$reached_out != 513} {
+  puts "FAIL   bus paths: [expr {513 - $reached_out}] bits do not reach their bus_out pin"
+  incr failures
+}
 if {[llength $bus_nets] < 3 * 513} {
   puts "FAIL   bus nets: [llength $bus_nets] found, at least 1539 expected"
   incr failures

@@ -3,4 +3,4 @@
 # Bad case: every bus output far over its load
 # ============================================================================
 
-set_load 400 [get_ports bus_out*]
+set_load 5000 [get_ports bus_out*]

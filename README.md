@@ -11,7 +11,7 @@ CRC-32 strip signature on a 96-bit render stream. One hardened tile
 top (`tulle_rdr`), which also holds eight SRAM macros and carries a
 512-bit pass-through bus. The target is ASAP7 at 1.0625 GHz.
 
-![Placed top level](runs/images/tulle_rdr_placed.png)
+![Routed top level, run R10](runs/images/tulle_rdr_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), and the design review table in
@@ -21,18 +21,20 @@ something are recorded in [runs/](runs/index.rst).
 ## Status
 
 The design is **not signed off**. The tile is: `signoff run` on the
-rebuilt tile ends in SIGNOFF PASS (run R08). The top has been rebuilt
-on the routed tile's views through its clock tree and global routing,
-now without overflow, but its first detailed iteration alone took 83
-minutes and the route was stopped in the second (run R09), so the top
-has no GDS and no full sign-off run. The top's RTL then changed (a reset
-fix in the gather, commit `f58fde9`), so the top must be built again
-from synthesis.
+tile ends in SIGNOFF PASS (run R08, again on the current bench). The
+top now reaches GDS on the current RTL (run R10): detailed routing ends
+with no violation, and the full `signoff run` in both modes ends in
+SIGNOFF FAIL. Its misses are hold (FF -40.6 ps, 250 endpoints), slew
+(627 pins at SS), three bus input paths (-16.9 ps setup), clock slew
+and port skew, static IR drop at the output queue memories (2.94%) and
+two DRC rules on M6 and V7 at the centre column. Each stands in
+`signoff/pending`.
+RTL freeze is declared at commit `f58fde9` (below).
 
 The targets and the measured results are given in the following table.
-The tile's figures come from commit `a273cad` (run R08), the top's
-layout figures from commit `b90d077`, whose RTL predates `f58fde9` (run
-R09), and the top's function figures from commit `f58fde9`.
+The tile's figures come from commit `a273cad` (run R08, sign-off
+repeated on commit `96cd2f1`), the top's layout and sign-off figures
+from commit `76f4e80` (run R10, whose RTL is that of `f58fde9`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,79 +43,99 @@ R09), and the top's function figures from commit `f58fde9`.
 | Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08 |
 | Tile static IR drop | 1.0% | 0.31% (fed over its M5 pins) | R08 |
 | Tile power on the workload | -- | 5.66 mW | R08 |
-| Top setup after the clock tree | met at SS | +1.8 ps (estimated parasitics) | R09 |
-| Top hold after the clock tree | met at SS and FF | SS +11.8 ps, FF +4.3 ps | R09 |
-| Top global routing | no overflow | 0 (FastRoute), setup -48.5 ps and FF hold -5.7 ps estimated | R09 |
-| Top detailed routing, GDS, sign-off | clean, SIGNOFF PASS | not finished | R09 |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir and drc (24 checks pass) | R10 |
+| Top setup, sign-off | met in every mode and corner | -16.9 ps at SS, 3 bus input endpoints | R10 |
+| Top hold, sign-off | met in every mode and corner | SS -10.9 ps, TT -27.0 ps, FF -40.6 ps (250 endpoints) | R10 |
+| Top slew | Liberty 320 ps | 627 pins over at SS, worst 476 ps | R10 |
+| Top clock slew and port skew | 60 ps at TT, 47 ps | 168 ps (16 pins), 58 ps (70 port registers) | R10 |
+| Top detailed routing | no violation | 0 after 7 iterations, 89 minutes at 12 threads | R10 |
+| Top DRC | clean | M6 width (1,296 markers) and V7 enclosure by M7 (218), at the centre column, on 354 of 1,770 windows | R10 |
+| Top static IR drop | 2.0% | 2.94% VDD, 2.86% VSS (at the output queue memories) | R10 |
+| Flat timing, both netlists and every tile's SPEF | met | SS setup -129.1 ps (a tile input behind a 320 ps slew), hold misses as above | R10 |
 | Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | bench, workload |
 | Tile size | about 24,000 cells | 23,828 synthesized, 29,465 routed | R01, R08 |
-| Top size (own cells) | limit 34,000 at synthesis | 35,125 placed, 44,313 after global routing | R09 |
+| Top size (own cells) | limit 34,000 at synthesis | 30,734 synthesized, 35,333 placed, 44,125 routed | R10 |
 | Tile outline | 58% starting utilization | 46.224 x 125.820 um, 57.8% | R02, R08 |
 | Top outline | 2:1 landscape | 588.06 x 294.03 um | R07 |
-| SLVT share | at most 28% per level | tile 9.9% routed, top 0.0% placed | R08, R09 |
+| SLVT share | at most 28% per level | tile 9.9%, top 1.6% routed | R08, R10 |
 | Scan chains | at most 450 flops | tile 7 of 365 or 366, top 17 of 358 or 359 | R08, R07 |
 | Plain channels | at most 12 um | 4.32 um, 12 of them | R07 |
-| Static IR drop, top | 2.0% | not run on a routed top | |
 
 Closed:
-- RTL of every unit at full size, `PIXELS` = 3 (run R01).
+- RTL of every unit at full size, `PIXELS` = 3 (run R01). RTL freeze is
+  declared at commit `f58fde9`: the runs of this pass call for no RTL
+  change (every miss of run R10 lies in the top's clock tree, its repair
+  after routing, the drive of the bus wires, its power grid or its
+  layout, which the flow decides). From here on, an RTL change needs a reason
+  from a report, a review finding or a failing test, written in its
+  commit.
 - Self-checking testbench of eleven runs from the specification, passing
   on the RTL, with the Python reference model's vectors replayed. The
   eleventh run (`reset_pulse`) holds `rst_n` low for one cycle while the
-  tiles hold a pass's results. It found that the gather left reset one
-  cycle before the tiles and emitted the stale pass after the reset. The
-  gather now has its own reset register, released with the tiles'.
+  tiles hold a pass's results; it found a stale pass after such a reset,
+  which the gather's own reset register fixed (`f58fde9`). `test=limits`
+  also renders passes at SHIFT 34 to 41 whose results hang on one sticky
+  bit.
 - The tile from RTL to GDS with its sign-off: SIGNOFF PASS in both modes
-  (run R08), its figures in `runs/signoff.csv`. It is repaired to 10 ps
-  of hold, because flat timing read hold inside the tiles 6.6 ps worse
-  than the tile alone, and an eco stage swaps cells to SL on the paths
-  that routing left under 3 ps of setup (25 cells). Its routed views
-  (LEF, netlist, Liberty at SS, TT and FF, each written in a session of
-  its own from constraints without a driving cell) are those the top is
-  built on. The abstract opens each M5 signal pin in the M5 obstruction,
-  so that the top runs onto the pins along M5 (global overflow at the
-  top fell from 155,433 to none).
-- At the top, `signoff run --only` lock, design, bench, coverage (99.8%
-  of lines, 98.7% of branches), mutants (27 of 30 and 20 of 20, 3
-  survivors), size and faults passes on the RTL of `f58fde9`, with the
-  goal row open. The rtl, structure and crossings checks read the routed
-  top and did not run. Coverage runs in CI.
-- The two lost resets in the coefficient evaluator that survive the
-  mutants check are proven equivalent at its output by induction
-  (`make check-mutant-proofs`, with a bad case).
+  (run R08, repeated on the current bench), its figures in
+  `runs/signoff.csv`. Its routed views (LEF, netlist, Liberty at SS, TT
+  and FF, each written in a session of its own from constraints without
+  a driving cell) are those the top is built on. The abstract opens each
+  M5 signal pin in the M5 obstruction.
+- The top from RTL to GDS on those views (run R10), with the full
+  `signoff run` in both modes recorded in `runs/signoff.csv` and every
+  miss listed in `signoff/pending`.
+- Mutants: every survivor of the top (3) and of the tile (4, besides one
+  now caught by `test=limits`) is proven equivalent at the evaluator's
+  output or at the gather's outputs by induction
+  (`make check-mutant-proofs`, with bad cases). The tile's slot 3 proof
+  rests on a hold of the node word that is proven at the grid store,
+  except two points that are argued (specification, section 11.4).
 - The ten-cycle paths of the scan ports rest on a netlist check of each
-  level (`make check-scan-paths`) and on protocol assertions in the scan
-  shift simulation, each with a bad case (specification, section 9). The
-  check passes on the routed tile.
-- The floorplan and scan check (utilization, plain channels, SLVT share,
-  chain length, routing and supply layers, scan ports) passes on the
-  routed tile and the placed top, and the bus check on the placed top.
-  The scan shift simulation through every chain and the four-state reset
-  simulation pass. Each check was seen to fail on its bad case.
+  level (`make check-scan-paths`, passing on both routed levels) and on
+  protocol assertions in the scan shift simulation, each with a bad case.
+- Own checks on the routed levels (`make own-checks`): floorplan and scan
+  targets, bus stages and pin order, scan shift through every chain,
+  scan paths, four-state reset, mutant proofs and the bad cases pass.
+  On the routed top, the IR split check passes (1.18% and 1.31%, on the
+  top's own cells). Flat timing, the bus slew check and the flat timing
+  bad case fail, as listed under Open. The bus slew check's bad case
+  (5 pF on every `bus_out` pin) is caught.
 - The bump feed plan puts every 20 um pad midway between a VDD and a VSS
-  strap, so that each bump feeds four points of its net (132 a net); the
-  first plan fed a VSS bump at one point.
+  strap, so that each bump feeds four points of its net (132 a net).
 
 Open:
-- The top's detailed routing. On the placed abstract without a clock
-  tree it reached 56 violations in four iterations and 51 minutes at
-  eight threads (run R08). With the clock tree, on a machine shared with
-  sign-off runs, its first iteration took 83 minutes on about four cores,
-  and the same iteration alone on the machine took 29 minutes on eleven
-  with the same 14,069 violations (run R09). The top is to be routed with
-  no other job running.
-- The top's GDS, extraction and full sign-off in both modes, the flat
-  timing and IR split checks on the routed top, the scan path check on
-  the routed top, and the review's R10 (bus slew on the routed top).
-- The top's clock tree has a latency of 510 to 760 ps at SS with 250 ps
-  of skew (an output queue memory's clock pin hung on a register leaf
-  56 um away), and needs about 9,000 hold buffers. At global routing the
-  worst setup path runs from `rst_n` to the tile reset register of tile
-  7 (-45 ps estimated).
-- The `pix_taken` mutant survives: with the reset fix neither design
-  takes stale results, and no proof of that was run.
-- RTL freeze is not declared, because the RTL changed in this pass and
-  the top must be laid out again.
+- Top hold: the aligner-to-spine paths at the spine crossing miss by up
+  to 40.6 ps at FF. The clock tree's level-5 buffers of that region stand
+  about 100 um from the leaf buffers they drive, so the capture leaves
+  come 158 ps (FF) to 198 ps (SS) after the level above. The flow repairs
+  nothing after routing but Vt swaps.
+- Top slew: 699 pins over the Liberty's 320 ps after routing, none at
+  global routing after repair. A post-route repair round (resizing,
+  buffers and an incremental route) is the next step; a first trial on
+  the routed top was stopped by the machine's memory limit while the
+  sign-off run shared it.
+- Top flat timing: a spine register drives tile 8's window input over a
+  long wire with a 320 ps slew, and flat timing reads -129.1 ps where the
+  tile's Liberty view reads far less.
+- Top static IR drop 2.94% against 2.0%, at the output queue memories on
+  the east edge.
+- Top clock: slew at the output queue registers (168 ps at TT against
+  60), and port skew of 58 ps against 47 ps at the tile reset registers,
+  which now stand in the west column.
+- Review item R10 is not met: on the routed top the bus slew check
+  (`make check-bus-slew`) reads 399.1 ps at the input of the repeater of
+  `bus_mid_data[46]`, against 320 ps. The first stage's flop drives the
+  wire to the repeater at the spine crossing on its own.
+- Three bus input paths (`bus_in_data` to the first stage) miss setup by
+  up to 16.9 ps.
+- Top DRC: M6 wider than 640 nm upright (1,296 markers) and V7 enclosure
+  by M7 (218) at the centre column around y = 176 um (sign-off ran the
+  deck on 354 of 1,770 windows). Only straps or macro grids are that
+  wide, so the top's grid there is the first suspect; the shapes were
+  not read in this pass.
+- The flat timing bad case fails its own criterion on this layout (see
+  run R10) and needs a criterion of its own instance.
 - The locked throughput goal of 780 pixels a kilocycle is the figure for
   `PIXELS` = 4. The tile width is 3 (run R01), whose requirement is 585,
   so the item stands in `signoff/pending` until the limits follow.
@@ -122,6 +144,10 @@ Open:
   reads the shift constraints, in which the kit's clock gates, with SE
   held at 1, would lose their rising arc in OpenSTA. Sign-off and the
   flat timing check read corrected copies of the libraries.
+- Up to run R10 the top's stages through global routing ran at four
+  threads instead of twelve (make exported its default count). The
+  Makefile now passes each level's count, so a clean rebuild of the top
+  differs from run R10.
 
 ## Building
 
