@@ -33,8 +33,9 @@ RTL freeze is declared at commit `f58fde9` (below).
 
 The targets and the measured results are given in the following table.
 The tile's figures come from commit `a273cad` (run R08, sign-off
-repeated on commit `96cd2f1`), the top's layout and sign-off figures
-from commit `76f4e80` (run R10, whose RTL is that of `f58fde9`).
+repeated on commit `8a453d9`), the top's layout and sign-off figures
+from commit `8a453d9` (run R10, whose RTL is that of `f58fde9`; flow,
+constraints and sign-off configuration are unchanged since).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -110,8 +111,8 @@ Open:
   about 100 um from the leaf buffers they drive, so the capture leaves
   come 158 ps (FF) to 198 ps (SS) after the level above. The flow repairs
   nothing after routing but Vt swaps.
-- Top slew: 699 pins over the Liberty's 320 ps after routing, none at
-  global routing after repair. A post-route repair round (resizing,
+- Top slew: 699 pins over the Liberty's 320 ps after routing (flow's
+  extraction), where repair on the first global route had left none. A post-route repair round (resizing,
   buffers and an incremental route) is the next step; a first trial on
   the routed top was stopped by the machine's memory limit while the
   sign-off run shared it.
@@ -176,8 +177,8 @@ the placed tile and the synthesized top.
 
 `make own-checks` runs the project's own checks on the routed levels
 (floorplan and scan targets, scan shift and scan paths, four-state
-reset, the mutant proofs, flat timing, the bus check and the IR split),
-each with its bad case.
+reset, the mutant proofs, flat timing, the bus checks on the placed and
+the routed top, and the IR split), each with its bad case.
 
 ## Tools
 
