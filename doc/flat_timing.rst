@@ -176,6 +176,28 @@ at FF was not enough. The tile is now repaired to 10 ps of hold and keeps
 6.2 ps at FF after routing (run R08), and the check has not been run on
 it since, because the top has not been routed on it.
 
+The routed top of run R10 gives the figures in the following table
+(ps), with every tile's extracted SPEF.
+
+======  ======  =========  ========  ==========  =========  ===========
+Mode    Corner  Setup WNS  Hold WNS  Tile setup  Tile hold  Unannotated
+======  ======  =========  ========  ==========  =========  ===========
+func    SS      -129.1     -10.9     -129.1      +17.4      0
+func    TT      +64.8      -27.0     +64.8       +7.7       0
+func    FF      +163.9     -40.6     +176.1      +0.3       0
+shift   SS      +4421.2    -10.9     +4421.2     +17.4      0
+shift   TT      +4573.0    -27.0     +4573.0     +7.7       0
+shift   FF      +4690.3    -40.6     +4690.3     +0.3       0
+======  ======  =========  ========  ==========  =========  ===========
+
+The hold misses are the top's own and equal those of sign-off. Hold
+inside the tiles reads 0.3 ps at FF, 5.9 ps below the tile alone, so
+the tile's 10 ps margin held. The setup miss at SS ends inside tile 8
+at ``pin_pixels[4]``. Its spine register is clocked behind a slow leaf
+of the spine crossing, and an ``INVx3`` drives 67.5 fF of wire to the
+tile's pin with a slew of 320 ps. The tile's Liberty view, timed at the
+top by sign-off, does not show this miss.
+
 6. Bad case
 ===========
 
@@ -186,6 +208,10 @@ the startpoint of its worst setup path drives, and writes a copy of the
 tile's SPEF with every capacitance of that net raised tenfold. The
 functional SS session is then run with ``gen_tile[5].u_tile`` reading
 that copy and the other 15 instances reading the original. The case is
-caught when the session fails on setup, its worst tile endpoint lies in
-``gen_tile[5].u_tile``, and the parasitics, instance and log rules still
-pass.
+caught when the session fails on setup, the worst setup inside
+``gen_tile[5].u_tile`` lies more than 10 ps below zero, and the
+parasitics, instance and log rules still pass. Up to run R10 the case
+asked that the worst endpoint of all tiles lie in that instance, which
+failed once the routed top had a larger miss of its own in tile 8. On
+that top the instance reads -0.2 ps without the fault and -27.0 ps with
+it.

@@ -21,9 +21,13 @@ flat-timing: $(FLAT_FILES)
 
 # One tile instance reads a SPEF in which one net of the tile's worst setup
 # path carries ten times its capacitance. The check must fail on setup
-# inside that instance, with its parasitics and log still clean.
+# inside that instance by more than the margin, with its parasitics and
+# log still clean. The margin lies above the instance's own flat miss on
+# the routed top (-0.2 ps in run R10), where the worst path inside the
+# tiles is another tile's.
 FLAT_CASE_OUT      := $(FLAT_OUT)/cases
 FLAT_CASE_INSTANCE := gen_tile[5].u_tile
+FLAT_CASE_MARGIN_PS := 10
 FLAT_CASE_SPEF     := $(FLAT_CASE_OUT)/rdr_tile_heavy_net.spef
 
 check-flat-timing-case: $(FLAT_FILES)
@@ -39,8 +43,8 @@ check-flat-timing-case: $(FLAT_FILES)
 	  scripts/flat_timing.sh > $(FLAT_CASE_OUT)/heavy_net.log 2>&1; status=$$?; \
 	  grep -E "^(FAIL|flat: setup)" $(FLAT_CASE_OUT)/heavy_net.log; \
 	  if [ $$status -ne 0 ] && grep -q "^FAIL   setup " $(FLAT_CASE_OUT)/heavy_net.log \
-	    && grep "^flat: setup inside the tiles, WNS -" $(FLAT_CASE_OUT)/heavy_net.log \
-	      | grep -qF " at $(FLAT_CASE_INSTANCE)/" \
+	    && awk -v name="$(FLAT_CASE_INSTANCE)," '$$1 == "flat:" && $$4 == name && $$6 + 0 < -$(FLAT_CASE_MARGIN_PS) { found = 1 } \
+	      END { exit !found }' $(FLAT_CASE_OUT)/heavy_net.log \
 	    && grep -q "^pass   parasitics " $(FLAT_CASE_OUT)/heavy_net.log \
 	    && ! grep -qE "^FAIL   (log|session|time limit|instances|constrained) " $(FLAT_CASE_OUT)/heavy_net.log; then \
 	    echo "rdr_tile_heavy_net: caught"; else echo "rdr_tile_heavy_net: not caught"; exit 1; fi

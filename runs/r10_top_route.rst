@@ -174,19 +174,21 @@ check-own-cases              pass    scan and reset bad cases
 check-mutant-proofs          pass    top and tile survivors
 check-mutant-proof-case      pass    bad cases of the proofs
 flat-timing                  FAIL    hold as sign-off, setup -129.1 ps at SS
-check-flat-timing-case       FAIL    see below
+check-flat-timing-case       pass    after the criterion below was changed
 check-ir-split               pass    tile 0.32%, top 1.18% VDD and 1.31% VSS
 check-ir-split-case          pass
 check-bus-slew               FAIL    399.1 ps at the repeater input of bit 46 (R10)
 check-bus-slew-case          pass    5 pF on every bus_out pin, caught
 ===========================  ======  ==============================================
 
-The flat timing bad case plants a heavy net on the worst path of tile 5
-and expects the worst setup inside the tiles to move there. On this
-layout the worst path inside the tiles is already the -129.1 ps miss in
-tile 8, so the case's criterion no longer holds, although the planted
-net added nine failing endpoints in tile 5. The case needs a criterion
-of its own instance and stays listed as failing until then.
+The flat timing bad case plants a heavy net on the worst path of tile 5.
+It first asked that the worst setup inside the tiles move into that
+instance, and failed on this layout, because the worst path inside the
+tiles is already the -129.1 ps miss in tile 8 (the planted net added
+nine failing endpoints in tile 5). The check now prints the worst setup
+inside each instance that reads its own SPEF, and the case asks for more
+than 10 ps of miss there: tile 5 reads -27.0 ps with the planted net and
+-0.2 ps without it, and the case is caught.
 
 The IR split check reads the top's own cells and leaves the memories
 out, so it reads 1.18% where sign-off reads 2.94% at the output queue

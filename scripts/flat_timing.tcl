@@ -261,6 +261,24 @@ foreach {check side} {setup max hold min} {
   lappend results [format %.1f $worst]
 }
 
+# Worst setup inside each instance that reads a SPEF of its own
+dict for {instance file} $instance_spef {
+  set worst ""
+  foreach pin [sta::endpoints] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] ne $instance} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < 1e20 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst ne ""} {
+    puts [format "flat: setup inside %s, WNS %.1f ps" $instance $worst]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Annotation
 # ----------------------------------------------------------------------------

@@ -99,9 +99,11 @@ Closed:
   targets, bus stages and pin order, scan shift through every chain,
   scan paths, four-state reset, mutant proofs and the bad cases pass.
   On the routed top, the IR split check passes (1.18% and 1.31%, on the
-  top's own cells). Flat timing, the bus slew check and the flat timing
-  bad case fail, as listed under Open. The bus slew check's bad case
-  (5 pF on every `bus_out` pin) is caught.
+  top's own cells). Flat timing and the bus slew check fail, as listed
+  under Open. Their bad cases are caught: the flat timing case now asks
+  for a miss of more than 10 ps inside its own tile instance (-27.0 ps
+  there, -0.2 ps without the planted net), and the bus slew case puts
+  5 pF on every `bus_out` pin.
 - The bump feed plan puts every 20 um pad midway between a VDD and a VSS
   strap, so that each bump feeds four points of its net (132 a net).
 
@@ -135,8 +137,6 @@ Open:
   deck on 354 of 1,770 windows). Only straps or macro grids are that
   wide, so the top's grid there is the first suspect; the shapes were
   not read in this pass.
-- The flat timing bad case fails its own criterion on this layout (see
-  run R10) and needs a criterion of its own instance.
 - The locked throughput goal of 780 pixels a kilocycle is the figure for
   `PIXELS` = 4. The tile width is 3 (run R01), whose requirement is 585,
   so the item stands in `signoff/pending` until the limits follow.
