@@ -114,10 +114,14 @@ Open:
   come 158 ps (FF) to 198 ps (SS) after the level above. The flow repairs
   nothing after routing but Vt swaps.
 - Top slew: 699 pins over the Liberty's 320 ps after routing (flow's
-  extraction), where repair on the first global route had left none. A post-route repair round (resizing,
-  buffers and an incremental route) is the next step; a first trial on
-  the routed top was stopped by the machine's memory limit while the
-  sign-off run shared it.
+  extraction), where repair on the first global route had left none.
+  A post-route repair round is the next step. A trial by hand on the
+  routed top (`flow/tulle_rdr/post_route_repair.tcl`, not yet a stage)
+  repaired on the flow's extraction (37 buffers and 115
+  resized cells for 439 slew violations, 400 hold buffers to +6.0 ps at
+  FF) and rerouted the 1,160 nets it touched incrementally. Its first
+  attempt was stopped by the machine's memory limit beside the sign-off
+  run, and the second had not finished routing when the pass ended.
 - Top flat timing: a spine register drives tile 8's window input over a
   long wire with a 320 ps slew, and flat timing reads -129.1 ps where the
   tile's Liberty view reads far less.
