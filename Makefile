@@ -101,10 +101,11 @@ define level_rules
 $(1)_DIR    := $(BUILD)/$(1)
 $(1)_STAMPS := $(BUILD)/$(1)/stamps
 $(1)_SETUP  := flow/common/setup.tcl flow/$(1)/config.tcl
-# A level above a hardened block is built on the block's routed views and
-# GDS.
-$(1)_BLOCK_VIEWS := $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final_views/$(block).lef \
-  $(foreach corner,SS TT FF,$(BUILD)/$(block)/final_views/$(block)_$(corner).lib))
+# A level above a hardened block is built on the block's committed views
+# (views/, equal to the routed block's by sign-off's rebuilt check) and on
+# the rebuilt block's GDS.
+$(1)_BLOCK_VIEWS := $(foreach block,$($(1)_BLOCKS),views/$(block)/$(block).lef \
+  $(foreach corner,SS TT FF,views/$(block)/$(block)_$(corner).lib))
 $(1)_BLOCK_GDS := $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/6_final.gds)
 
 $(1)-synth:     $$($(1)_DIR)/1_synth.v
@@ -193,7 +194,8 @@ tulle_rdr_FLOORPLAN_FILES := flow/tulle_rdr/query.tcl flow/tulle_rdr/pins.tcl
 tulle_rdr_GLOBAL_FILES    := flow/tulle_rdr/query.tcl flow/tulle_rdr/pre_global.tcl \
   flow/tulle_rdr/post_global.tcl
 tulle_rdr_CTS_FILES       := flow/tulle_rdr/pre_cts.tcl flow/tulle_rdr/post_cts.tcl flow/tulle_rdr/clock_trunk.tcl \
-  flow/tulle_rdr/balance_taps.tcl flow/tulle_rdr/query.tcl
+  flow/tulle_rdr/balance_taps.tcl flow/tulle_rdr/query.tcl flow/tulle_rdr/sram_hold.tcl
+tulle_rdr_GRT_FILES       := flow/tulle_rdr/sram_hold.tcl
 
 # ----------------------------------------------------------------------------
 # Bad cases
@@ -275,7 +277,7 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_STAMPS)/cts
 	$$(call run_stage,$(1),cts,$(call level_openroad,$(1)) $(call stage_script,$(1),cts))
 
 $$($(1)_STAMPS)/grt: FORCE $$($(1)_DIR)/5_cts.odb $(call stage_script,$(1),global_route) $$($(1)_CORNERS) \
-  $$(call sdc_files,$(1))
+  $$(call sdc_files,$(1)) $$($(1)_GRT_FILES)
 	$$(call hash_inputs,$(1),Detailed routing)
 $$($(1)_DIR)/6_1_grt.odb: $$($(1)_STAMPS)/grt
 	$$(call run_stage,$(1),grt,$(call level_openroad,$(1)) $(call stage_script,$(1),global_route))

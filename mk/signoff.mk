@@ -25,7 +25,7 @@ OWN_CHECKS   := rdr_tile-final-check tulle_rdr-final-check tulle_rdr-bus check-c
 define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff: $(1)"
-	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 	  echo "$(1) $$(tail -1 $(SIGNOFF_OUT)/$(1).log)" > $(SIGNOFF_OUT)/$(1).verdict; \
 	  cat $(SIGNOFF_OUT)/$(1).verdict
 endef
@@ -41,7 +41,10 @@ signoff-tulle_rdr: $(BUILD)/tulle_rdr/6_final.odb tulle_rdr-handoff signoff-rdr_
 # Own checks
 # ----------------------------------------------------------------------------
 
-own-checks:
+# The checks read both routed levels and the hand-off, so under make -j
+# they start once those are built, beside the top's sign-off run.
+own-checks: $(BUILD)/rdr_tile/6_final.odb $(BUILD)/rdr_tile/final_views/rdr_tile.lef \
+  $(BUILD)/tulle_rdr/6_final.odb tulle_rdr-handoff
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/own_checks.txt
 	@for target in $(OWN_CHECKS); do \

@@ -36,7 +36,10 @@ set rtl_files {
 set black_boxes     {rdr_tile}
 
 set kit_views       $::env(FLOW_HOME)/platforms/asap7
-set tile_views      build/rdr_tile/final_views
+# The top is built on the tile's committed hand-off views, so that it can
+# start while the tile is rebuilt; sign-off compares them with the views
+# that the tile's rebuild writes ([[rebuilt]] of the tile).
+set tile_views      views/rdr_tile
 set macro_lefs [list \
   $kit_views/lef/fakeram7_64x256.lef \
   $kit_views/lef/fakeram_256x64.lef \
@@ -123,6 +126,12 @@ set setup_margin_ps  0
 set repair_slew_margin 20
 set repair_cap_margin  20
 
+# Longest wire that a repair before routing leaves unbuffered, in um. On
+# the routed top of run R11, BUFx3 drivers of 104 and 153 um wires read
+# 346 and 395 ps of slew at SS against 320, though the estimates at global
+# routing had passed them with the 20% margin above.
+set repair_max_wire_um 100
+
 # The top's own chains run in from the west pins and back.
 set scan_chains      17
 set scan_chain_max   450
@@ -192,6 +201,11 @@ set tile_clock_driver       BUFx8_ASAP7_75t_L
 
 # As in the tile: flat timing reads hold a few ps worse than the top alone.
 set hold_margin_ps          6
+
+# Hold uncertainty that the flow's hold repairs see at the SRAM clock pins
+# (sram_hold.tcl): the specification's 8 ps and 10 ps more, since the
+# routed SRAM clock wires read about 10 ps later than their estimates.
+set sram_hold_uncertainty_ps 18
 
 # ----------------------------------------------------------------------------
 # Global routing

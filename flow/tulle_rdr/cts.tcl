@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/common/corners.tcl
+source flow/tulle_rdr/sram_hold.tcl
 
 read_db $build/4_place.odb
 set ::free_scan_enable 1
@@ -50,14 +51,19 @@ timing_summary tree $reports/timing.txt
 
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  -max_wire_length $repair_max_wire_um
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
+sram_hold_margin 1
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
+sram_hold_margin 0
 
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
+sram_hold_margin 1
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
+sram_hold_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

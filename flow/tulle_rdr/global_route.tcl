@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/common/corners.tcl
+source flow/tulle_rdr/sram_hold.tcl
 
 read_db $build/5_cts.odb
 set ::free_scan_enable 1
@@ -39,14 +40,17 @@ timing_summary grt $reports/timing.txt
 # R10). Repair inside the incremental window stopped once with GRT-0229
 # and crawled through hold repair another time, so the window spans the
 # legalization only.
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  -max_wire_length $repair_max_wire_um
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
+sram_hold_margin 1
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
+sram_hold_margin 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt

@@ -21,7 +21,8 @@ set_dont_use $place_dont_use
 # routed wires come out longer than the placement estimate.
 estimate_parasitics -placement
 buffer_ports
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  -max_wire_length $repair_max_wire_um
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
 
 # ----------------------------------------------------------------------------

@@ -318,7 +318,7 @@ foreach pin [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
-# Tile reset registers
+# Reset registers
 # ----------------------------------------------------------------------------
 
 # Each tile has its own reset register, which takes rst_n and drives the
@@ -327,18 +327,34 @@ foreach pin [$block getBTerms] {
 # -48.5 ps at global routing on the registers of the far tiles. Fixed in the
 # west column beside the rst_n pin, the long wire lies in the register to
 # tile path instead, which has the whole cycle less the tile pin's setup.
+# The units' and the gather's reset registers take rst_n too, and go into
+# the same column: run R11 left the gather's in the centre column, 290 um
+# from the pin, and read -4.4 ps of setup at SS on its input path.
 set reset_pin [$block findBTerm rst_n]
 if {$reset_pin eq "NULL"} {
   fail "no rst_n port"
 }
 set tile_resets {}
+set unit_resets {}
 foreach load [loads_through_repeaters [$reset_pin getNet]] {
   set object [lindex $load 0]
-  if {![string match *dbITerm* $object] || [[$object getMTerm] getName] ne "D"} {
+  if {![string match *dbITerm* $object]} {
     continue
   }
   set flop [$object getInst]
-  if {![is_register $flop]} {
+  # The gather's reset register takes rst_n through one gate (rst_n and
+  # the units' reset): follow the gate to the register.
+  if {![is_register $flop] && ![[$flop getMaster] isBlock]} {
+    foreach item [loads_through_repeaters [output_net $flop]] {
+      set sink [lindex $item 0]
+      if {[string match *dbITerm* $sink] && [[$sink getMTerm] getName] eq "D"
+          && [is_register [$sink getInst]]} {
+        lappend unit_resets [$sink getInst]
+      }
+    }
+    continue
+  }
+  if {[[$object getMTerm] getName] ne "D" || ![is_register $flop]} {
     continue
   }
   set drives_tile 0
@@ -350,17 +366,23 @@ foreach load [loads_through_repeaters [$reset_pin getNet]] {
   }
   if {$drives_tile} {
     lappend tile_resets $flop
+  } else {
+    lappend unit_resets $flop
   }
 }
 if {[llength $tile_resets] != 16} {
   fail "rst_n reaches [llength $tile_resets] tile reset registers, not 16"
+}
+if {[llength $unit_resets] != 2} {
+  fail "rst_n reaches [llength $unit_resets] unit reset registers (units and gather), not 2"
 }
 set pin_y [pin_middle $reset_pin]
 set by_distance [lsort -integer -index 1 [lmap row $west_rows {
   list $row [expr {abs([[$row getBBox] yMin] + [[$row getBBox] dy] / 2 - $pin_y)}]
 }]]
 set reset_offset 0
-foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tile_resets] {
+foreach flop [concat [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $unit_resets] \
+    [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tile_resets]] {
   set width [[$flop getMaster] getWidth]
   foreach candidate $by_distance {
     set row [lindex $candidate 0]
@@ -387,7 +409,7 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     break
   }
   if {[$flop getPlacementStatus] eq "NONE"} {
-    fail "tile reset register [$flop getName] finds no room in the west column"
+    fail "reset register [$flop getName] finds no room in the west column"
   }
 }
 
@@ -397,5 +419,5 @@ puts [format "bus repeaters: %d %s fixed on %d rows of the spine band, at most %
   [llength $repeaters] $bus_repeater [llength $repeater_rows] $repeater_offset]
 puts [format "mask entry registers: %d fixed in the west column, at most %.3f um from their pin's row" \
   $entry_count [to_um $entry_offset]]
-puts [format "tile reset registers: %d fixed in the west column, at most %.3f um from the rst_n pin's row" \
-  [llength $tile_resets] [to_um $reset_offset]]
+puts [format "reset registers: %d of the tiles and %d of the units and gather fixed in the west column, at most %.3f um from the rst_n pin's row" \
+  [llength $tile_resets] [llength $unit_resets] [to_um $reset_offset]]

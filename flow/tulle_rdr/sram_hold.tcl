@@ -1,0 +1,41 @@
+# ============================================================================
+# sram_hold.tcl
+# Extra hold margin at the SRAM clock pins during the flow's hold repair
+# ============================================================================
+
+# Run R11 repaired hold with a 6 ps margin and read +6.0 ps at FF after
+# global routing, but sign-off read -3.8 ps on the routed top at four
+# grid store SRAM data inputs (wd_in): the clock wire into the SRAM pins
+# came out later once routed, by about 10 ps. Hold repair therefore sees
+# a larger hold uncertainty on the SRAM clock pins only, and the pin
+# uncertainty is taken off again after the repair, so that the stage's
+# reports and the constraints handed on keep the specification's 8 ps.
+# The value replaces the clock's hold uncertainty at those pins.
+
+proc sram_clock_pin_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {fake*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [string match {*clk} [$mterm getName]]} {
+        lappend names "[$inst getName]/[$mterm getName]"
+      }
+    }
+  }
+  if {[llength $names] != 10} {
+    fail "expected 10 SRAM clock pins, found [llength $names]"
+  }
+  return $names
+}
+
+proc sram_hold_margin {state} {
+  set pins [get_pins [sram_clock_pin_names]]
+  if {$state} {
+    set_clock_uncertainty -hold $::sram_hold_uncertainty_ps $pins
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}
