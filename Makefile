@@ -309,7 +309,7 @@ $$($(1)_STAMPS)/final: FORCE $$($(1)_DIR)/6_eco.odb flow/common/finish.tcl $$($(
 $$($(1)_DIR)/6_final.odb: $$($(1)_STAMPS)/final
 	$$(call run_stage,$(1),final,$(call level_openroad,$(1)) flow/common/finish.tcl)
 
-$$(foreach file,6_final.gds 6_final.v 6_final.spef,$$($(1)_DIR)/$$(file)): $$($(1)_DIR)/6_final.odb ;
+$$(foreach file,6_final.gds 6_final.v 6_final.spef 6_final.def,$$($(1)_DIR)/$$(file)): $$($(1)_DIR)/6_final.odb ;
 
 # Routed views for the level above, one session a corner as for the placed ones
 $$($(1)_STAMPS)/final_views: FORCE $$($(1)_DIR)/6_final.odb flow/common/final_views.tcl scripts/lef_pin_access.py \
@@ -321,7 +321,7 @@ $$($(1)_DIR)/final_views/$(1).lef: $$($(1)_STAMPS)/final_views
 	$$(call run_stage,$(1),final_views_TT,$(call level_openroad,$(1)) flow/common/final_views.tcl,CORNER=TT)
 	$$(call run_stage,$(1),final_views_FF,$(call level_openroad,$(1)) flow/common/final_views.tcl,CORNER=FF)
 
-$$(foreach corner,SS TT FF,$$($(1)_DIR)/final_views/$(1)_$$(corner).lib): \
+$$(foreach corner,SS TT FF,$$($(1)_DIR)/final_views/$(1)_$$(corner).lib) $$($(1)_DIR)/final_views/$(1).v: \
   $$($(1)_DIR)/final_views/$(1).lef ;
 
 # The floorplan, scan, flavour and channel rules again, on the routed level
