@@ -25,7 +25,7 @@ OWN_CHECKS   := rdr_tile-final-check tulle_rdr-final-check tulle_rdr-bus check-c
 define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff: $(1)"
-	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release) $(if $(RECORD),--record) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 	  echo "$(1) $$(tail -1 $(SIGNOFF_OUT)/$(1).log)" > $(SIGNOFF_OUT)/$(1).verdict; \
 	  cat $(SIGNOFF_OUT)/$(1).verdict
 endef
