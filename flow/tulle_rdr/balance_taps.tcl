@@ -53,6 +53,42 @@ proc tap_arrivals {} {
   return $result
 }
 
+# A tile counts at its clock pin plus its own insertion delay, the maximum
+# clock tree path of its slow-corner Liberty (rise), which the slow-corner
+# arrivals here are set against.
+proc tile_insertion_ps {} {
+  global tile_views
+  set handle [open $tile_views/rdr_tile_SS.lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+      $text -> value]} {
+    fail "balance taps: no max_clock_tree_path rise value in $tile_views/rdr_tile_SS.lib"
+  }
+  return $value
+}
+set tile_insertion [tile_insertion_ps]
+puts [format "balance taps: tile insertion delay %.1f ps at SS" $tile_insertion]
+
+proc tile_arrivals {} {
+  global tile_insertion
+  set result {}
+  foreach tap $::clock_tile_taps {
+    lassign $tap tile_name driver_name net_name
+    # The database's instance name carries its brackets escaped already.
+    set pin [get_pins -quiet $tile_name/clk]
+    if {$pin eq ""} {
+      fail "balance taps: no pin $tile_name/clk"
+    }
+    set arrival [get_property -object_type pin $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      fail "balance taps: no arrival at $tile_name/clk"
+    }
+    dict set result $driver_name [list [expr {$arrival + $tile_insertion}] 1]
+  }
+  return $result
+}
+
 proc report_tap_arrivals {label arrivals} {
   dict for {region entry} $arrivals {
     lassign $entry mean count
@@ -75,7 +111,7 @@ if {$master eq "NULL"} {
 }
 set added 0
 foreach round {1 2} {
-  set arrivals [tap_arrivals]
+  set arrivals [dict merge [tap_arrivals] [tile_arrivals]]
   report_tap_arrivals "round $round" $arrivals
   set latest -1e9
   dict for {region entry} $arrivals {
@@ -92,7 +128,16 @@ foreach round {1 2} {
     if {$deficit <= $clock_balance_tolerance_ps || $count == 0} {
       continue
     }
-    set tap [$block findInst clock_tap_$region]
+    # A tile's delay buffers go on the spine side of its driver, since the
+    # tile lies on the other.
+    if {[string match tile_clock_driver_* $region]} {
+      set tap [$block findInst $region]
+      set step [expr {[$tap getOrient] eq "MX" ? 1 : -1}]
+      set away 1
+    } else {
+      set tap [$block findInst clock_tap_$region]
+      set away 0
+    }
     set input [$tap findITerm A]
     set net [$input getNet]
     lassign [$tap getLocation] x y
@@ -103,7 +148,12 @@ foreach round {1 2} {
       $out_net setSigType CLOCK
       [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $out_net
-      $inst setLocation $x [expr {$y + ($index % 2 == 0 ? 1 : -1) * [$master getHeight]}]
+      if {$away} {
+        $inst setLocation [expr {$x + ($index % 4) * [$master getWidth]}] \
+          [expr {$y + $step * (1 + $index / 4) * [$master getHeight]}]
+      } else {
+        $inst setLocation $x [expr {$y + ($index % 2 == 0 ? 1 : -1) * [$master getHeight]}]
+      }
       $inst setPlacementStatus PLACED
       set net $out_net
       incr added
@@ -118,5 +168,5 @@ foreach round {1 2} {
     break
   }
 }
-report_tap_arrivals final [tap_arrivals]
+report_tap_arrivals final [dict merge [tap_arrivals] [tile_arrivals]]
 puts "balance taps: $added delay buffers"

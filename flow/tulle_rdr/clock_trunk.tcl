@@ -110,10 +110,15 @@ dict for {region pattern} $clock_named_regions {
 foreach region $clock_regions {
   set sinks($region) {}
 }
+set tile_sinks {}
 foreach iterm [$clock_net getITerms] {
   set box [$iterm getBBox]
   set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[[[$iterm getInst] getMaster] getName] eq "rdr_tile"} {
+    lappend tile_sinks [list $iterm $x $y]
+    continue
+  }
   set region [clock_region $x $y]
   dict for {named pattern} $clock_named_regions {
     if {[string match $pattern [[$iterm getInst] getName]]} {
@@ -164,6 +169,66 @@ set root_net [trunk_buffer clock_trunk_root $clock_trunk_buffer $clock_net \
 set hub_x [expr {($centre_west + $centre_east) / 2}]
 set hub_net [trunk_path clock_trunk_west_arm $root_net [expr {$pin_x + 2.0}] $spine_y $hub_x $spine_y]
 set hub_net [trunk_buffer clock_trunk_hub $clock_trunk_buffer $hub_net $hub_x $spine_y]
+
+# ----------------------------------------------------------------------------
+# Tile trunk
+# ----------------------------------------------------------------------------
+
+# The tiles' registers lie about 205 ps (the tile's Liberty, maximum clock
+# tree path at SS) below their clock pin. Hung on the region trees, the
+# pins were clocked at 442 to 475 ps at SS on the routed top of run R11,
+# and the tile registers about 150 ps after the top's (mean 506 ps), which
+# flat timing read as -146.9 ps of setup at the ports. The tile pins
+# therefore have a trunk of their own from the root buffer, east along
+# the spine centre line, between whose two rows all 16 clock pins face
+# it. Each tile's driver stands at its pin and is fed from the trunk
+# segment above it; balance_taps.tcl then delays each tile to the top's
+# register arrival less the tile's own insertion delay.
+set tile_count [llength $tile_sinks]
+if {$tile_count != 16} {
+  fail "clock trunk: expected 16 tile clock pins, found $tile_count"
+}
+set tile_east_x -1e9
+foreach sink $tile_sinks {
+  set tile_east_x [expr {max($tile_east_x, [lindex $sink 1])}]
+}
+set segments [list [list [expr {$pin_x + 2.0}] $root_net]]
+set segment_x [expr {$pin_x + 2.0}]
+set segment_net $root_net
+set index 1
+while {$segment_x + $clock_trunk_spacing < $tile_east_x + $clock_trunk_spacing / 2} {
+  set segment_x [expr {$segment_x + $clock_trunk_spacing}]
+  set segment_net [trunk_buffer clock_trunk_tiles_$index $clock_trunk_buffer $segment_net $segment_x $spine_y]
+  lappend segments [list $segment_x $segment_net]
+  incr index
+}
+set tile_master [trunk_master $tile_clock_driver]
+set ::clock_tile_taps {}
+foreach sink [lsort -real -index 1 $tile_sinks] {
+  lassign $sink iterm x y
+  set tile [$iterm getInst]
+  set feed ""
+  foreach segment $segments {
+    if {[lindex $segment 0] <= $x || $feed eq ""} {
+      set feed [lindex $segment 1]
+    }
+  }
+  set box [$iterm getBBox]
+  set name tile_clock_driver_[name_index $tile]
+  set driver [odb::dbInst_create $block $tile_master $name]
+  set driven [odb::dbNet_create $block ${name}_net]
+  $driven setSigType CLOCK
+  [$driver findITerm A] connect $feed
+  [$driver findITerm Y] connect $driven
+  $iterm disconnect
+  $iterm connect $driven
+  set driver_y [expr {[$tile getOrient] eq "MX" ? [$box yMax] : [$box yMin] - [$tile_master getHeight]}]
+  $driver setLocation [expr {([$box xMin] + [$box xMax]) / 2 - [$tile_master getWidth] / 2}] $driver_y
+  $driver setPlacementStatus PLACED
+  lappend ::clock_tile_taps [list [$tile getName] $name [$feed getName]]
+}
+puts [format "clock trunk: tiles      %5d pins on %d trunk buffers, east to %.1f um" \
+  $tile_count [expr {[llength $segments] - 1}] $tile_east_x]
 
 # ----------------------------------------------------------------------------
 # Taps

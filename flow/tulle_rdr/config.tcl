@@ -154,12 +154,11 @@ set bus_driver        INVx4_ASAP7_75t_L
 
 # The clock pin is on the west edge at mid height, and the farthest sinks
 # are about 550 um east of it. The trunk runs on M5 as in the tile. The
-# tree builder puts the 16 tile clock pins on a macro tree of their own and
-# balances it against the register tree with the insertion delay that the
-# tile's Liberty gives (min and max clock tree path, about 190 ps at SS).
-# The SRAM clock pins would join that macro tree and be clocked well ahead
-# of the flops around them, so pre_cts.tcl takes them off the clock net and
-# post_cts.tcl hangs each on the register tree's nearest leaf net.
+# tile clock pins get a trunk of their own (clock_trunk.tcl) and are
+# balanced with the tile's own insertion delay from its Liberty. The SRAM
+# clock pins would join the tree builder's macro tree and be clocked well
+# ahead of the flops around them, so pre_cts.tcl takes them off the clock
+# net and post_cts.tcl hangs each on the register tree's nearest leaf net.
 set clock_wire_layer        M5
 
 # Own trunk: from the clock pin along the spine centre line to a hub at
@@ -194,9 +193,8 @@ set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts_cluster_size        20
 set cts_cluster_diameter    15
 
-# Each tile clock pin gets a driver of its own after the tree
-# (post_cts.tcl), because the tree builder hangs up to four tiles on one
-# leaf.
+# Each tile clock pin has a driver of its own at the pin, fed from the
+# tile trunk.
 set tile_clock_driver       BUFx8_ASAP7_75t_L
 
 # As in the tile: flat timing reads hold a few ps worse than the top alone.

@@ -111,6 +111,10 @@ foreach tile [instances_of rdr_tile] {
   if {$leaf eq ""} {
     fail "post_cts: [$tile getName]/clk has no driver"
   }
+  # The tile trunk (clock_trunk.tcl) has given the tile its driver already.
+  if {[string match tile_clock_driver_* [$leaf getName]]} {
+    continue
+  }
   set feed [[$leaf findITerm A] getNet]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
