@@ -242,7 +242,11 @@ extracted parasitics.
 in each tile. The gather's own reset register in ``rdr_reset`` holds it in
 reset one cycle longer than the other top units, until the tiles leave
 reset, because it must not take the results that a tile still shows
-before its reset. Every control flop is reset synchronously. The bus stages
+before its reset. The 18 registers that take ``rst_n`` (the units', the
+gather's and the 16 tiles') are fixed in the west column beside the pin,
+so that the port's input budget covers only a short wire and the long
+wires lie in register-to-register paths. Every control flop is reset
+synchronously. The bus stages
 have no reset, so they repeat the bus through a reset, and neither have
 the wide data registers whose contents are never used before they are
 loaded again (the mask landing registers, the row staging, row and
@@ -367,28 +371,40 @@ the following table.
 Tap           Sinks                                               Offset
 ============  ==================================================  ==========
 west          West column: mask stream registers, parser, reset   -30 ps
-              registers of the tiles
-spine_west    Spine registers of the west tiles, tiles 0 to 3     0
-              and 8 to 11
+              registers
+spine_west    Spine registers of the west tiles                   0
 centre        Aligner, spine registers and repeaters at the       0
               centre column crossing
 north         Row buffer logic and memories 0 and 1               0
 south         Row buffer memory 2, kernel and grid stores         0
-spine_east    Spine registers of the east tiles, tiles 4 to 7     0
-              and 12 to 15
+spine_east    Spine registers of the east tiles                   0
 east          Gather tail, CRC, output queue, render registers    0
 bus_in        Bus stage 1 (``bus_mid_*``), wherever it stands     -35 ps
 bus_out       Bus stage 2 (``bus_out_*``)                         0
+tiles         The 16 tile clock pins, on a trunk of their own     0, at the
+                                                                  tile's
+                                                                  registers
 ============  ==================================================  ==========
 
-A tap stands at the centroid of its sinks. The tile clock pins join the
-tap of their spine arm, and the tree builder balances each tile's macro
-branch against the registers with the insertion delay of the tile's
-timing view. After the tree, the mean slow-corner arrival of each tap's
-registers is measured, and every tap that comes earlier than the latest,
-after its offset, gets ``BUFx4`` delay buffers ahead of its tap buffer.
-The west and east taps lie at the ends of the longest branches, so they
-set the latency, and the taps in the centre column take the most delay.
+A tap stands at the centroid of its sinks. After the tree, the mean
+slow-corner arrival of each tap's registers is measured, and every tap
+that comes earlier than the latest, after its offset, gets ``BUFx4``
+delay buffers ahead of its tap buffer.
+
+The tile clock pins have a trunk of their own. It leaves the root buffer
+beside the ``clk`` pin and runs east along the spine centre line with a
+``BUFx16f`` every 80 um. Every tile's clock pin faces the spine, and a
+``BUFx8`` driver at the pin is fed from the trunk segment above it. In
+the balance a tile counts at its pin's arrival plus its own insertion
+delay, the maximum clock tree path of its slow-corner Liberty (204.5 ps),
+so that its registers are clocked with the top's. The trunk takes about
+50 ps per 80 um at SS, so the registers of the two east tiles come about
+650 ps after the pin even without delay, and they set the latency. The
+top's taps and the other tiles are delayed to them, each tile by its own
+chain of ``BUFx4`` on the spine side of its driver. With the tile pins on
+the region trees (run R11), the tiles' registers came about 150 ps after
+the top's, and flat timing read -146.9 ps of setup at the ports, because
+its reference register is then a tile register.
 
 Two taps are set early on purpose. An input port's hold check starts
 from the reference register's early clock and ends at the capturing
@@ -403,7 +419,13 @@ clock them well ahead of their registers. After the tree each gets a
 ``BUFx8`` driver of its own beside its pin, fed from the net one level
 above the leaves nearest to it, so that a memory is clocked about one
 buffer ahead of its registers. The memories need about 50 ps of hold on
-their inputs.
+their inputs. The flow's hold repairs see 18 ps of hold uncertainty at
+the SRAM clock pins instead of 8 ps, because the routed clock wires to
+those pins came out about 10 ps later than their estimates (run R11).
+
+Every repair before routing keeps 20% of the slew and capacitance limits
+in hand and buffers any wire longer than 100 um, since the routed slew of
+long wires exceeded the estimates by more than the margin (run R11).
 
 9. Timing budgets
 =================
