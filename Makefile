@@ -338,4 +338,5 @@ include mk/ir.mk
 include mk/flat_timing.mk
 include mk/handoff.mk
 include mk/clock_gating.mk
+include mk/integration.mk
 include mk/signoff.mk
