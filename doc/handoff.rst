@@ -63,6 +63,11 @@ in the build. LEF files must be equal, and Liberty figures must agree
 within 1% or 0.5 ps, so a committed view that is older than its database
 fails the run.
 
+The top is built on the tile's committed views, not on those of the
+tile's rebuild, so that both levels are rebuilt side by side. The
+tile's ``rebuilt`` check then shows that the two agree, and the top's
+GDS merge and flat timing read the rebuilt tile.
+
 2. Abstract
 ===========
 
