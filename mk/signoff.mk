@@ -21,21 +21,36 @@ OWN_CHECKS   := rdr_tile-final-check tulle_rdr-final-check tulle_rdr-bus check-c
 # A run that ends in FAIL still lets the rest go on, so that one rebuild
 # shows every open item. Its last line is kept in the summary, and the
 # signoff target fails at the end unless every line reads PASS or OPEN.
+# Levels named in RECORD_LEVELS renew runs/signoff.csv, and those in
+# RELEASE_LEVELS are held to the release bars. The command takes only one
+# of the two in a run, so a level is named in at most one list.
+RECORD_LEVELS  ?=
+RELEASE_LEVELS ?=
+SIGNOFF_FILES  := signoff/pending $(wildcard signoff/*.toml)
+
 # signoff_level LEVEL
 define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: $(1)"
-	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release) $(if $(RECORD),--record) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	@if [ -n "$(filter $(1),$(RECORD_LEVELS))" ] && [ -n "$(filter $(1),$(RELEASE_LEVELS))" ]; then \
+	  echo "$(1) is in both RECORD_LEVELS and RELEASE_LEVELS"; exit 1; fi
+	@echo "signoff: $(1) $(if $(filter $(1),$(RELEASE_LEVELS)),--release)$(if $(filter $(1),$(RECORD_LEVELS)),--record)"
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(if $(filter $(1),$(RELEASE_LEVELS)),--release) \
+	  $(if $(filter $(1),$(RECORD_LEVELS)),--record) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 	  echo "$(1) $$(tail -1 $(SIGNOFF_OUT)/$(1).log)" > $(SIGNOFF_OUT)/$(1).verdict; \
 	  cat $(SIGNOFF_OUT)/$(1).verdict
 endef
 
-signoff-rdr_tile: $(BUILD)/rdr_tile/6_final.odb $(BUILD)/rdr_tile/final_views/rdr_tile.lef
+$(SIGNOFF_OUT)/rdr_tile.verdict: $(BUILD)/rdr_tile/6_final.odb $(BUILD)/rdr_tile/final_views/rdr_tile.lef \
+  $(SIGNOFF_FILES)
 	$(call signoff_level,rdr_tile)
 
 # The top's levels check reads the tile's run, so the tile goes first.
-signoff-tulle_rdr: $(BUILD)/tulle_rdr/6_final.odb tulle_rdr-handoff signoff-rdr_tile
+$(SIGNOFF_OUT)/tulle_rdr.verdict: $(BUILD)/tulle_rdr/6_final.odb $(HANDOFF)/tulle_rdr.lef \
+  $(SIGNOFF_OUT)/rdr_tile.verdict $(SIGNOFF_FILES) | tulle_rdr-handoff
 	$(call signoff_level,tulle_rdr)
+
+signoff-rdr_tile:  $(SIGNOFF_OUT)/rdr_tile.verdict
+signoff-tulle_rdr: $(SIGNOFF_OUT)/tulle_rdr.verdict
 
 # ----------------------------------------------------------------------------
 # Own checks
