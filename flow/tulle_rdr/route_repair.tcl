@@ -105,6 +105,11 @@ global_route -end_incremental
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# In a session of its own the router takes the incremental global route's
+# guides for every net and routes each net again from its first iteration:
+# on the routed tile with no edit at all, that iteration went over every
+# net (40% in 9 minutes at 2 threads). This stage therefore costs a whole
+# detailed route, and stays out of the chain.
 detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 set violations 0
