@@ -210,6 +210,8 @@ Code   Name            Cause
 --------------------------
 
 Beats leave in the order in which they entered the 128-entry output queue.
+``rnd_valid`` rises as soon as the queue holds a beat and never waits for
+``rnd_ready``, and a beat, once offered, is held until it is taken.
 The PIXELS beats of one pass are contiguous. A response can lie between
 two passes. Before a pass starts, room for all its beats and for one CRC
 beat is reserved in the queue, so no pixel is ever lost or delayed by

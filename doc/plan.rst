@@ -574,9 +574,11 @@ Run               Stimulus
                   offsets and origins
 ``malformed``     Bad opcodes, truncated packets of each kind, ranges out of bounds, stray beats
 ``vectors``       Replay of vectors that the Python model generates
-``stall``         The workload's strip with the render stream held low, in which the 16,000
-                  cycles (``+stall_cycles=N``) from 3,000 cycles after the last row are the
-                  stalled window
+``stall``         The workload's strip and a status read with the render stream held low, in
+                  which the 16,000 cycles (``+stall_cycles=N``) from 3,000 cycles after the
+                  last row are the stalled window. Through the window the strip's first beat
+                  is held, ``msk_ready`` is 0 behind the waiting read, and, in
+                  ``make check-stall``, every tile clock gate is closed
 ================  ==========================================================================
 
 The workload prints ``FIGURE pixels_per_kcycle N``, where ``N`` is the

@@ -233,6 +233,11 @@ Tile                    51.4%     71.3%
 Every gate of every tile stays closed in every cycle of the stalled
 window, so no enable is active during a stall. The tile's share in a
 stall is therefore the gated registers' fraction, 1,826 of 2,560.
+``make check-stall`` holds the RTL to this. It runs the stall test with
+``scripts/sim/stall_gate_check.sv``, which fails the run when the enable
+or test enable of any of the 144 gates is 1 at a clock edge in the
+window, and ``make check-stall-case`` shows it failing a tile whose
+product gate is held open.
 
 6.2 Power in a stall
 --------------------

@@ -8,7 +8,7 @@ CASES_OUT  := $(CHECKS_OUT)/cases
 
 .PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-top check-scan-paths \
   check-scan-paths-tile check-scan-paths-top check-reset-x check-own-cases check-mutant-proofs \
-  check-mutant-proof-case check-bus-slew check-bus-slew-case
+  check-mutant-proof-case check-bus-slew check-bus-slew-case check-stall check-stall-case
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -77,6 +77,42 @@ check-mutant-proof-case:
 
 check-reset-x:
 	BUILD=$(BUILD) scripts/reset_x.sh
+
+# ----------------------------------------------------------------------------
+# Stalled window of the testbench
+# ----------------------------------------------------------------------------
+
+# The stall run on the RTL with the check that every tile clock gate stays
+# closed. The bench itself checks the held render beat and the closed mask
+# stream.
+check-stall:
+	BUILD=$(BUILD) scripts/stall_check.sh
+
+# Each case must fail the stall run on its own check. The other runs of the
+# bench pass all three. mac_array_product_gate_open keeps the product gate
+# of tile 11 open. parser_read_no_hold lets msk_ready rise behind a waiting
+# REG_READ. out_fifo_valid_needs_ready offers a beat only while rnd_ready
+# is 1.
+check-stall-case:
+	@mkdir -p $(CASES_OUT)
+	@BUILD=$(BUILD) STALL_OUT=$(CASES_OUT)/product_gate STALL_PATCH=tests/cases/mac_array_product_gate_open.patch \
+	  scripts/stall_check.sh > $(CASES_OUT)/product_gate.log 2>&1; status=$$?; \
+	  grep -E "^BENCH FAIL|^STALL CHECK" $(CASES_OUT)/product_gate.log; \
+	  if [ $$status -ne 0 ] && grep -q '^BENCH FAIL test=stall .*: stalled window: clock gate u_mac_array.u_product_gate of tile 11 is enabled' \
+	    $(CASES_OUT)/product_gate.log; then \
+	    echo "mac_array_product_gate_open: caught"; else echo "mac_array_product_gate_open: not caught"; exit 1; fi
+	@BUILD=$(BUILD) STALL_OUT=$(CASES_OUT)/read_no_hold STALL_PATCH=tests/cases/parser_read_no_hold.patch \
+	  scripts/stall_check.sh > $(CASES_OUT)/read_no_hold.log 2>&1; status=$$?; \
+	  grep -E "^BENCH FAIL|^STALL CHECK" $(CASES_OUT)/read_no_hold.log; \
+	  if [ $$status -ne 0 ] && grep -q '^BENCH FAIL test=stall .*: stalled window: msk_ready is 1 while a register read waits' \
+	    $(CASES_OUT)/read_no_hold.log; then \
+	    echo "parser_read_no_hold: caught"; else echo "parser_read_no_hold: not caught"; exit 1; fi
+	@BUILD=$(BUILD) STALL_OUT=$(CASES_OUT)/valid_needs_ready STALL_PATCH=tests/cases/out_fifo_valid_needs_ready.patch \
+	  scripts/stall_check.sh > $(CASES_OUT)/valid_needs_ready.log 2>&1; status=$$?; \
+	  grep -E "^BENCH FAIL|^STALL CHECK" $(CASES_OUT)/valid_needs_ready.log; \
+	  if [ $$status -ne 0 ] && grep -q '^BENCH FAIL test=stall .*: stalled window: rnd_valid is 0 with the output queue full' \
+	    $(CASES_OUT)/valid_needs_ready.log; then \
+	    echo "out_fifo_valid_needs_ready: caught"; else echo "out_fifo_valid_needs_ready: not caught"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Bad cases

@@ -6,11 +6,11 @@
 SIGNOFF_JOBS ?= 4
 CI_OUT       := $(BUILD)/ci
 
-.PHONY: test test-model test-signoff-top test-signoff-tile test-flow
+.PHONY: test test-model test-signoff-top test-signoff-tile test-flow test-stall
 
 test: test-model
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory -j 3 test-signoff-top test-signoff-tile test-flow
+	@$(MAKE) --no-print-directory -j 4 test-signoff-top test-signoff-tile test-flow test-stall
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -34,6 +34,13 @@ test-signoff-tile:
 	signoff run signoff/rdr_tile.toml --only lock,design,bench,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rdr_tile > $(CI_OUT)/rdr_tile.log 2>&1; \
 	  status=$$?; cat $(CI_OUT)/rdr_tile.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Stalled window of the testbench
+# ----------------------------------------------------------------------------
+
+test-stall:
+	@$(MAKE) --no-print-directory check-stall check-stall-case
 
 # ----------------------------------------------------------------------------
 # Flow through placement and the early constraint checks

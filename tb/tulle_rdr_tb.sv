@@ -292,6 +292,10 @@ module tulle_rdr_tb;
       end
     end
 
+    // Stalled window
+    if (stall_window && msk_ready)
+      fail("stalled window: msk_ready is 1 while a register read waits behind the stalled passes");
+
     // Mask stream
     if (!in_reset && msk_valid && msk_ready) begin
       mask_transfers++;
@@ -1485,7 +1489,9 @@ module tulle_rdr_tb;
   // within about 2,000 cycles of the strip start and the passes then stall.
   // The stretch from 3,000 cycles after the last row for +stall_cycles=N
   // cycles (16,000 by default) is the stalled window, which power analysis
-  // reads through stall_window.
+  // reads through stall_window. The status read after the last row is a
+  // barrier that cannot take effect before the render stream moves, so the
+  // mask stream must stay closed through the window.
   task automatic run_stall();
     int rows;
     int hold;
@@ -1510,21 +1516,29 @@ module tulle_rdr_tb;
     random_layout(model.strip_x - 4, model.strip_y0 - 4, W + 8, rows + 8);
     for (int a = 0; a < rows + 8; a++)
       send_row(layout_row(a));
-
+    reg_read(REG_STATUS);
     idle(3000);
-    if (beats_by_kind[KIND_PIXELS] != 0)
-      fail("render beats left while rnd_ready was low");
+
+    // Beat held at the window start
+    if (model.fixed_beats.size() == 0)
+      fail("stalled window: the model expects no render beat");
+    if (!rnd_valid)
+      fail("stalled window: rnd_valid is 0 with the output queue full");
+    if (!same_beat(model.fixed_beats[0], rnd_kind, rnd_last, rnd_data))
+      fail($sformatf("stalled window: render stream holds %s, expected %s",
+                     beat_text(rnd_kind, rnd_last, rnd_data),
+                     beat_text(model.fixed_beats[0].kind, model.fixed_beats[0].last,
+                               model.fixed_beats[0].data)));
+
+    // The render monitor checks that the beat is held
     start = cycle;
     stall_window = 1'b1;
     idle(hold);
     stall_window = 1'b0;
     $display("stall: render stream held back, stalled window of %0d cycles from cycle %0d",
              cycle - start, start);
-    if (beats_by_kind[KIND_PIXELS] != 0)
-      fail("render beats left while rnd_ready was low");
 
     ready_mode = READY_ALWAYS;
-    reg_read(REG_STATUS);
     drain();
   endtask
 

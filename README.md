@@ -174,6 +174,8 @@ rebuilt when the content of its inputs changes.
 | `make tulle_rdr-handoff` | Hand-off views of the routed top (LEF, Liberty at SS, TT and FF, netlists, GDS, DEF, SPEF) in `build/tulle_rdr/handoff/` |
 | `make handoff-views` | Copies the abstracts and timing models of both levels into `views/`, which is committed |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` at both, and the own checks |
+| `make signoff RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile` | The same, with `--record` at the top and `--release` at the tile (the command takes one of the two in a run) |
+| `make integration-figures` | Clock arrivals a corner and port slack by interface for the integration notes, after the top's sign-off |
 | `make test` | The checks that CI runs |
 
 Each level runs its stages at a fixed thread count (tile 4, top 12),
