@@ -242,38 +242,51 @@ foreach keepout $keepouts {
 
 # Each chain is traced from its own scan_in port through SI and QN to a
 # scan_out port. Repair may have put buffers or inverters on the way, and
-# a macro's chain continues from its scan_out pin of the same index.
+# a macro's chain continues from its scan_out pin of the same index. The
+# search goes breadth first through buffers and inverters and prefers a
+# scan pin or scan_out port to any other port, because the last flop of a
+# chain can also drive a functional output (a bus stage 2 flop drives its
+# bus_out pin), and long wire repair puts several buffers on the way to
+# scan_out.
 proc scan_successor {net depth} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      return [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin  [[$iterm getMTerm] getName]
-    if {$pin eq "SI"} {
-      return [list flop [[$inst findITerm QN] getNet]]
-    }
-    if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> k]} {
-      return [list macro [[$inst findITerm "scan_out\[$k\]"] getNet]]
-    }
-  }
-  if {$depth > 8} {
-    return {}
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set found [scan_successor [[[$iterm getInst] findITerm Y] getNet] [expr {$depth + 1}]]
-      if {[llength $found]} {
-        return $found
+  set frontier [list $net]
+  set fallback {}
+  for {set level 0} {$level <= 16 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach current $frontier {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          if {[string match {scan_out*} [$bterm getName]]} {
+            return [list port [$bterm getName]]
+          }
+          if {![llength $fallback]} {
+            set fallback [list port [$bterm getName]]
+          }
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          return [list flop [[$inst findITerm QN] getNet]]
+        }
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> k]} {
+          return [list macro [[$inst findITerm "scan_out\[$k\]"] getNet]]
+        }
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
+        }
       }
     }
+    set frontier $next
   }
-  return {}
+  return $fallback
 }
 
 proc trace_chain {block port} {
