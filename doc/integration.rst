@@ -26,10 +26,9 @@ specification. This document gives what the chip team needs to place,
 clock, feed and drive the block.
 
 Every figure below names the run that gave it. Top-level figures come
-from run R10, the routed top with its full sign-off run. Tile figures
-come from run R08, whose routed views R10 is built on. Run R10 ended in
-SIGNOFF FAIL, so the block is not signed off, and its open items are
-listed in section 9. Figures that rest on the typical-only SRAM models
+from the release run R12 unless a row names another run. The tile's
+layout is that of run R08, which R12 rebuilt to the same views. The top
+is not signed off, and its open items are listed in section 9. Figures that rest on the typical-only SRAM models
 are estimates.
 
 2. Ports
@@ -68,8 +67,8 @@ multiplexers and clock gate test enables (section 5).
 
 The side pins stand at a 0.192 um step (every fourth M4 track) and the
 bus pins at a 0.192 um step (every third M7 track). Side pins are
-0.024 um wide and bus pins 0.032 um. The pin groups of run R10 are given
-in the following table, west edge from north to south.
+0.024 um wide and bus pins 0.032 um. The pin groups of run R12, the same
+as R10's, are given in the following table, west edge from north to south.
 
 ========  ===========================================  =====================  ====================================================
 Edge      Pins                                         Span (um)              Order
@@ -93,7 +92,7 @@ south     ``bus_out_data[511:0]``, ``bus_out_valid``   x 238.544 to 336.848   Sa
 Both bus spans lie inside the middle third of their edge (196.02 to
 392.04 um), in the ingest block's bit order. ``make tulle_rdr-bus`` checks
 the two stages, the order and the middle third on the placed top, and it
-passed on run R10.
+passed on run R12.
 
 2.3 Budgets, drivers and loads
 ------------------------------
@@ -103,30 +102,31 @@ Port budgets count from the mean clock arrival at the block's registers
 the ready signals included. Every minimum delay is 0. Every input,
 ``clk`` included, is assumed to be driven by ``BUFx4_ASAP7_75t_R``.
 Outputs carry 4 fF, and ``bus_out`` pins carry 10 fF because the
-comparator is distant. The budgets and the worst slack of run R10 at
+comparator is distant. The budgets and the worst slack of run R12 at
 each interface are given in the following table (sign-off, functional
 mode, setup at SS and hold at FF).
 
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
 Ports              Input max   Output max  Input max   Output max  Load (fF)  Setup (ps),  Hold (ps),
-                   func (ns)   func (ns)   shift (ns)  shift (ns)             SS, R10      FF, R10
+                   func (ns)   func (ns)   shift (ns)  shift (ns)             SS, R12      FF, R12
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
-``msk_*`` in       0.423       --          4.0         --          --         +136.0       +16.1
-``msk_ready``      --          0.423       --          4.0         4          +94.0        +190.6
-``rnd_ready``      0.376       --          4.0         --          --         +4.1         +30.1
-``rnd_*`` out      --          0.376       --          4.0         4          +340.7       +14.7
-``bus_in_*``       0.470       --          4.0         --          --         -16.9        +26.4
-``bus_out_*``      --          0.470       --          4.0         10         +224.9       +65.5
-``rst_n``          0.470       --          4.0         --          --         +23.2        +23.2
-``scan_in``        0.470       --          4.0         --          --         +4,784.4     +12.4
-``scan_out``       --          0.470       --          4.0         4          +5,176.0     +81.5
+``msk_*`` in       0.423       --          4.0         --          --         +140.0       +5.6
+``msk_ready``      --          0.423       --          4.0         4          +118.5       +168.2
+``rnd_ready``      0.376       --          4.0         --          --         +2.6         +9.4
+``rnd_*`` out      --          0.376       --          4.0         4          +322.5       +57.5
+``bus_in_*``       0.470       --          4.0         --          --         +129.9       +13.2
+``bus_out_*``      --          0.470       --          4.0         10         +265.1       +41.4
+``rst_n``          0.470       --          4.0         --          --         +104.1       +10.2
+``scan_in``        0.470       --          4.0         --          --         +5,066.9     +1.8
+``scan_out``       --          0.470       --          4.0         4          +5,016.0     +58.8
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
 
 The scan rows give setup in shift mode, because functional mode gives the
 scan ports ten cycles (section 5). ``scan_en`` is held by case analysis
-in both modes and has no timed path. The three ``bus_in`` misses are
-bits 447, 481 and 464, so until they close the ingest block must deliver
-those bits within 453.1 ps.
+in both modes and has no timed path. The figures come from sign-off's
+timing facts by ``make integration-figures``. ``rnd_ready`` keeps the
+least setup margin (2.6 ps at SS), so the render consumer must meet its
+budget exactly.
 
 The pin loads that the chip's drivers see are given in the following
 table (run R10, extracted, TT).
@@ -156,36 +156,36 @@ on cells and wires, and the SRAM cells carry 10% because their views are
 typical only. With the assumed ``BUFx4_ASAP7_75t_R`` driver the slew at
 the pin is 64.6 ps at SS (run R10).
 
-The block's tree puts the 16 tile clock pins on a branch of their own,
-balanced against the register tree with the tile's internal insertion
-delay, which the tile's Liberty view gives as its minimum and maximum
-clock tree path. Each SRAM clock pin hangs on the nearest register leaf
-net. The arrivals after the ``clk`` pin are given in the following table
+The block's tree gives the 16 tile clock pins a trunk of their own,
+balanced so that the tile's registers are clocked with the top's: each
+tile counts at its pin plus its internal insertion delay, which the
+tile's Liberty view gives as its minimum and maximum clock tree path.
+Each SRAM clock pin has its own driver, fed one level above the nearest
+register leaves. The arrivals after the ``clk`` pin are given in the following table
 in ps, without derate.
 
 =========================================  =====================  =====================  =====================  ===========
 Clock pins                                 SS                     TT                     FF                     Run
 =========================================  =====================  =====================  =====================  ===========
-Top registers, mean                        593.6                  458.7                  383.1                  R10
-Top registers, earliest to latest          528.4 to 703.5         405.1 to 560.1         335.9 to 480.2         R10
-Top registers, spread                      175.1                  155.0                  144.3                  R10
-Tile clock pins                            350.0 to 386.5         272.5 to 308.6         231.1 to 266.2         R10
+Top registers, mean                        660.5                  507.4                  417.5                  R12
+Top registers, earliest to latest          600.5 to 737.2         463.0 to 577.9         382.3 to 483.9         R12
+Top registers, spread                      136.8                  114.9                  101.6                  R12
+Tile clock pins                            431.9 to 468.0         321.4 to 377.2         256.9 to 325.9         R12
 Tile internal insertion (Liberty)          174.3 to 204.5         130.6 to 153.3         105.5 to 126.7         R08
-Tile registers (pin plus internal)         524.3 to 591.0         403.1 to 461.9         336.6 to 392.9         R10, R08
-SRAM clock pins                            569.8 to 722.5         438.8 to 570.2         365.2 to 485.2         R10
+Tile registers (pin plus internal)         606.2 to 672.5         452.0 to 530.5         362.3 to 452.6         R12, R08
+SRAM clock pins                            666.2 to 696.4         507.2 to 544.9         413.9 to 455.8         R12
 =========================================  =====================  =====================  =====================  ===========
 
-The top register figures are those of sign-off. The tile and SRAM pin
-arrivals were read in a separate OpenSTA session on the same routed
-database with the sign-off parasitics of each corner, as late rising
-arrivals. The latest SRAM pins are the read and write clocks of the
+The arrivals were read by ``make integration-figures``, one OpenSTA
+session a corner on the routed database with sign-off's parasitics of
+that corner, as late rising arrivals. The latest SRAM pins are the read and write clocks of the
 output queue memories.
 
 The mean arrival at the top's registers is the insertion delay that the
 chip's tree must match. The port budgets of section 2.3 assume that the
 neighbour's registers are clocked at the same moment as that mean, so
-the chip's tree must deliver the edge to ``clk`` 593.6 ps (SS), 458.7 ps
-(TT) or 383.1 ps (FF) ahead of its own leaves. Any difference at a corner
+the chip's tree must deliver the edge to ``clk`` 660.5 ps (SS), 507.4 ps
+(TT) or 417.5 ps (FF) ahead of its own leaves (run R12). Any difference at a corner
 comes out of the port budgets of that corner.
 
 3.2 Modes
@@ -274,13 +274,13 @@ chain k of tile t. Every flop is on a chain and no chain holds more than
 450 flops. The kit's scan flops have only an inverted output, and each
 flop inverts once, so a bit leaves a chain of odd length inverted.
 
-The top's chains in run R10 are listed in the following table.
+The top's chains in run R12 are listed in the following table.
 
 =======  ======  ========  ==============================
 Chain    Flops   Inverts   Contents
 =======  ======  ========  ==============================
 0        359     yes       Bus stage 1
-1        359     yes       Bus stage 1 (154), top logic
+1        359     yes       Bus stage 1, top logic      
 2        358     no        Top logic
 3        359     yes       Top logic
 4        358     no        Top logic
@@ -294,7 +294,7 @@ Chain    Flops   Inverts   Contents
 12       358     no        Top logic
 13       359     yes       Top logic
 14       358     no        Top logic
-15       359     yes       Bus stage 2 (155), top logic
+15       359     yes       Bus stage 2, top logic      
 16       358     no        Bus stage 2
 =======  ======  ========  ==============================
 
@@ -316,7 +316,7 @@ Tile chain k   Flops   Inverts
 The top holds 6,096 scan flops and each tile 2,560, so the block holds
 47,056, and the longest chain takes 366 shift cycles (3.66 us at 10 ns).
 The tester follows the protocol below, which the scan shift simulation
-(``make check-scan-shift``) ran through every chain of run R10 without
+(``make check-scan-shift``) ran through every chain of run R12 without
 a mismatch.
 
 * ``scan_en`` changes at least ten cycles after its previous change and
@@ -382,16 +382,17 @@ figures of both levels are given in the following table.
 =========  ======  ====  ===========  ==========================================  ===========  ===
 Level      Share   Net   Drop         Where                                       Check        Run
 =========  ======  ====  ===========  ==========================================  ===========  ===
-rdr_tile   1.0%    VDD   0.31%        Clock leaf buffer                           sign-off     R08
-rdr_tile   1.0%    VSS   0.27%        Clock leaf buffer                           sign-off     R08
-tulle_rdr  2.0%    VDD   2.94%        Output queue memory pins (east edge)        sign-off     R10
-tulle_rdr  2.0%    VSS   2.86%        Output queue memory pins (east edge)        sign-off     R10
-tulle_rdr  2.0%    VDD   1.18%        Top's own cells, spine east of the centre   IR split     R10
-tulle_rdr  2.0%    VSS   1.31%        Top's own cells, spine east of the centre   IR split     R10
-tulle_rdr  2.0%    VDD   0.64%        Output queue memory pins                    IR split     R10
-tulle_rdr  2.0%    VSS   0.61%        Output queue memory pins                    IR split     R10
-tulle_rdr  2.0%    VDD   0.37%        Tile pins                                   IR split     R10
-tulle_rdr  2.0%    VSS   0.36%        Tile pins                                   IR split     R10
+rdr_tile   1.0%    VDD   0.31%        Clock leaf buffer                           sign-off     R12
+rdr_tile   1.0%    VDD   0.32%        Clock leaf buffer                           IR split     R12
+rdr_tile   1.0%    VSS   0.29%        Clock leaf buffer                           IR split     R12
+tulle_rdr  2.0%    VDD   1.94%        Output queue memory pins (east edge)        sign-off     R12
+tulle_rdr  2.0%    VSS   1.61%        Output queue memory pins (east edge)        sign-off     R12
+tulle_rdr  2.0%    VDD   0.87%        Top's own cells, centre tap's clock tree    IR split     R12
+tulle_rdr  2.0%    VSS   0.95%        Top's own cells, centre tap's clock tree    IR split     R12
+tulle_rdr  2.0%    VDD   0.44%        Output queue memory pins                    IR split     R12
+tulle_rdr  2.0%    VSS   0.36%        Output queue memory pins                    IR split     R12
+tulle_rdr  2.0%    VDD   0.23%        Tile pins                                   IR split     R12
+tulle_rdr  2.0%    VSS   0.23%        Tile pins                                   IR split     R12
 =========  ======  ====  ===========  ==========================================  ===========  ===
 
 The two checks differ at the output queue memories. Sign-off charges
@@ -400,7 +401,8 @@ configuration, and takes 0.401 ohm a square for M8 and M9. The IR split
 check (``make check-ir-split``) charges every memory 1.5 mW, as the
 specification assumes, and takes 0.34 and 0.36 ohm a square. Both
 figures of the top are estimates. A tile's cells see at most
-0.37% + 0.31% = 0.68% on VDD in the IR split check.
+0.23% + 0.32% = 0.55% on VDD in the IR split check. The sign-off figure
+of the tile is its own run's, fed over its M5 pins.
 
 6.4 Power
 ---------
@@ -411,21 +413,21 @@ the following table.
 =================================  ==================  ================================================  ======
 Part                               Power (mW)          Basis                                             Run
 =================================  ==================  ================================================  ======
-One tile                           5.66                Tile's own workload run, of which 1.00 clock      R08
-16 tiles                           90.5                16 x 5.66                                         R10
-8 SRAM macros                      41.6                29.6 from the typical-only models plus 12.0 as    R10
+One tile                           5.66                Tile's own workload run, of which 1.00 clock      R12
+16 tiles                           90.5                16 x 5.66                                         R12
+8 SRAM macros                      41.6                29.6 from the typical-only models plus 12.0 as    R12
                                                        1.5 mW a macro, an estimate
-Top's own cells                    25.5                Clock 5.4, sequential 9.4, combinational 10.7     R10
-Engine total                       157.6               Sign-off, annotated from the workload             R10
+Top's own cells                    24.7                Clock 5.9, sequential 9.3, combinational 9.4      R12
+Engine total                       156.8               Sign-off, annotated from the workload             R12
 Engine, stalled pass               91.0                Render stream held back, every tile gate closed;  R10
                                                        156.5 with the gates open (Tulle-RDR power
                                                        distribution, section 6)
 =================================  ==================  ================================================  ======
 
-The engine therefore draws about 225 mA from VDD at 0.7 V, or 6.8 mA a
-VDD bump, and eight engines about 1.26 W. These follow from the
+The engine therefore draws about 224 mA from VDD at 0.7 V, or 6.8 mA a
+VDD bump, and eight engines about 1.25 W. These follow from the
 estimate above. With every net toggling once in ten cycles and no clock
-gating counted, the IR split check charges the top 183.5 mW (run R10).
+gating counted, the IR split check charges the top 184.6 mW (run R12).
 
 7. Placement
 ============
@@ -519,7 +521,7 @@ Render stream load in steady state   6 beats in 82 cycles
 ===================================  ======================================================
 
 The workload run of the testbench measured 585.4 pixels a kilocycle on
-the RTL (sign-off run of R10), against the requirement of 16 x 3 / 82.
+the RTL (sign-off run of R12), against the requirement of 16 x 3 / 82.
 
 The image computer was planned with 64-pixel strips, one per engine, so
 that eight engines cover 512 pixels of swath. At 48 pixels the eight
@@ -542,30 +544,20 @@ one at 976, which is three rounds of the eight engines.
 9. Known limitations and open items
 ===================================
 
-The block is not signed off. Run R10 ended in SIGNOFF FAIL, with 24
-checks passed, and each miss stands in ``signoff/pending``. The open
-items are listed in the following table.
+The block is not signed off. The open items of the top in the release
+run R12 stand in ``signoff/pending`` and are listed in the following
+table.
 
 ==========================  ============================================  =================================================  ======
 Item                        Figure                                        Cause                                              Run
 ==========================  ============================================  =================================================  ======
-Setup at SS                 -16.9 ps, 3 endpoints                         ``bus_in_data`` to bus stage 1 (bits 447, 481,     R10
-                                                                          464)
-Hold                        FF -40.6 ps (250 endpoints), TT -27.0 ps      Aligner to spine registers, clock leaves 158 ps    R10
-                            (55), SS -10.9 ps (15), both modes            (FF) after their level-5 buffers, which stand
-                                                                          about 100 um away
-Slew                        627 pins over 320 ps at SS, worst 475.5 ps,   No slew repair after detailed routing              R10
-                            155 at TT, 247 at FF
-Bus repeater input slew     399.1 ps against 320 ps (review item R10)     Stage 1 flop drives the wire to the repeater       R10
-                                                                          alone
-Clock slew                  168.4 ps against 60 ps at TT, 16 pins         Output queue registers                             R10
-Port skew                   58.2 ps against 47.05 ps at SS, 70 of         Tile reset registers in the west column            R10
-                            1,503 port registers
-Static IR drop              VDD 2.94%, VSS 2.86% against 2.0%             Output queue memories on the east edge             R10
-DRC                         M6.W.2 1,296 markers, V7.M7.EN.1 218          Centre column around y = 176 um                    R10
-                            markers
-Flat timing                 -129.1 ps setup at SS                         Spine register to tile 8 ``pin_pixels[4]``, a      R10
-                                                                          320 ps slew on 67.5 fF of wire
+Port skew                   73.1 ps at SS against 47.05 ps (515 of        About 660 ps of latency at SS, whose 5% derate     R12
+                            1,502 port registers), 67.0 ps TT, 63.0 FF    is 33 ps, with bus stage 1 set 35 ps early
+Hold                        FF -1.8 ps, 2 SI pins, both modes             Scan path across the die, passed over by the       R12
+                                                                          eco stage for want of setup room
+Slew at tile pins           2 tile inputs over 100 ps at SS (125.0 ps)    Spine wires lengthened by routing, no slew         R12
+                                                                          repair after routing
+DRC                         Not judged (274 of 354 windows read)          Deck still running when this was written           R12
 ==========================  ============================================  =================================================  ======
 
 The following limits hold beyond those items.
@@ -578,13 +570,11 @@ The following limits hold beyond those items.
   metal and vias to the cells' pins and extracted no device, because the
   kit has no LVS deck. The kit has no antenna rules, so antennas were not
   checked.
-* ``rnd_ready`` keeps only 4.1 ps of setup margin at SS (run R10), so the
+* ``rnd_ready`` keeps only 2.6 ps of setup margin at SS (run R12), so the
   render stream's 376 ps budget cannot grow.
-* The top's own abstract and timing models have not been written from
-  the routed top of run R10. Until they are, the chip works from the
-  R10 GDS, DEF and netlist.
-* The stages of run R10 up to global routing ran at four threads instead
-  of twelve, so a clean rebuild of the top will differ from R10.
+* The top's clock insertion delay is about 660 ps at SS (run R12), set
+  by the tile trunk's reach to the east tiles, and the chip's tree must
+  match it.
 * The flow times the shift paths through the functional constraints with
   ``scan_en`` free. Only sign-off and the flat timing check read the
   shift constraints.

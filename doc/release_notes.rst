@@ -1,0 +1,84 @@
+.. ==========================================================================
+.. release_notes.rst
+.. Release notes of Tulle-RDR
+.. ==========================================================================
+
+=========================
+Tulle-RDR release notes
+=========================
+
+1. Release 1.0
+==============
+
+Release 1.0 is built from commit ``26f616e`` (flow and sources, RTL of
+``f58fde9``) and marked on the commit that adds this file and
+``VERSION``. The commits between them change documents, run records,
+the committed views, the sign-off record and pending rows, the own
+checks' chain trace and the testbench's stall run, none of which is an
+input of a flow stage, so ``make signoff`` on the marked commit builds
+the same layout. The release run (run R12) rebuilt both levels from an empty
+build folder with ``make signoff``. The design is not signed off: the
+tile passes the release bars, and the top has open items, which are
+listed in section 4 and in ``signoff/pending``.
+
+2. Contents
+===========
+
+The release contains the items in the following table.
+
+======================================  ====================================================
+Item                                    Where
+======================================  ====================================================
+RTL of both levels                      ``rtl/``, frozen at ``f58fde9``
+Testbench and reference model           ``tb/``, ``model/``
+Constraints, two modes a level          ``constraints/``
+Flow (Yosys and OpenROAD, make)         ``flow/``, ``Makefile``, ``mk/``
+Sign-off configuration and open items   ``signoff/``
+Tile views (LEF, Liberty SS, TT, FF)    ``views/rdr_tile/``
+Top views (LEF, Liberty, netlists)      ``views/tulle_rdr/``
+GDS, DEF and SPEF                       ``make tulle_rdr-handoff`` (not committed)
+Specification and notes                 ``doc/``
+Run records                             ``runs/``
+======================================  ====================================================
+
+3. Sign-off verdicts
+====================
+
+The verdicts of the release run are given in the following table.
+
+==========  ==========================================  ==================================================
+Level       Run                                         Verdict
+==========  ==========================================  ==================================================
+rdr_tile    ``signoff run --release``                   SIGNOFF PASS, 29 checks
+tulle_rdr   ``signoff run --record``, every group       Still reading drc windows when this was written
+tulle_rdr   ``--record``, every group but drc, on       SIGNOFF PARTIAL: 27 groups passed; slack, clocks
+            R12's views and pending rows                and electrical open, every failure pending
+==========  ==========================================  ==================================================
+
+The own checks passed except flat timing (FF hold -1.8 ps at two SI
+pins, as in sign-off) and the tile interface check (first run, view
+against flat timing outside its limits). The main figures of the top
+are +2.6 ps of setup at SS, -1.8 ps of hold at FF, 1.94% of static IR
+drop, 156.8 mW on the workload at TT, 49,338 placed cells and 0 routing
+violations; they are in ``runs/signoff.csv`` and in the README.
+
+4. Open items
+=============
+
+The open items of the top, each with its figure and cause in
+``signoff/pending`` and the README, are the port skew (73.1 ps against
+47.05 ps at SS), hold at two SI pins (-1.8 ps at FF), slew at two tile
+inputs (125.0 ps against the tile views' 100 ps), DRC, which the release run had not judged when this was written, flat timing
+at FF (the same two hold misses) and the tile interface check. The
+block is not signed off.
+
+5. Rebuilding
+=============
+
+``make signoff RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile`` in a
+clean checkout rebuilds both levels to GDS and the hand-off views, runs
+the sign-off command at both levels and the own checks. It took
+about five hours on this machine (15 cores, 48 GB). The sign-off command
+takes ``--release`` and ``--record`` in runs of their own, so a level is
+named in at most one of the two lists. ``make test`` runs the checks of
+CI.

@@ -22,51 +22,59 @@ something are recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The design is **not signed off**. The tile is: `signoff run` on the
-tile ends in SIGNOFF PASS (29 checks, run R08's layout with the views
-rewritten in this pass). The top was rebuilt in run R11 with a clock
-tree designed from the floorplan, the bus drive fixed at the stage
-flops, tile views that carry input and clock slew limits, repair
-margins before routing, and a power grid with shorter via stacks and a
-denser mesh. It routes with no violation, and the sign-off groups that
-were run on it (timing, electrical, clocks, power and IR; DRC only in
-part) leave the misses in the table below, each in `signoff/pending`.
-The clocks and IR groups now pass. The full
-`signoff run` of the top, the release run and release 1.0 have not been
-made on R11.
-RTL freeze is declared at commit `f58fde9` (below).
+The design is **not signed off**. Release 1.0 is marked with open items
+(`VERSION`, [doc/release_notes.rst](doc/release_notes.rst)). Its release
+run, R12, rebuilt both levels from an empty build folder with `make
+signoff` on the flow of commit `26f616e` (RTL of `f58fde9`). The tile
+ends in SIGNOFF PASS with the release bars (`signoff run --release`, 29
+checks). The top's run recorded its figures into `runs/signoff.csv`
+(`--record`, since the command takes the two in runs of their own) and
+ended, without its drc group, in SIGNOFF PARTIAL with every failure on
+the pending list; the full run's drc group was still reading its windows
+when this was written. Every top miss is in `signoff/pending` with its
+figure and cause, and in the table below. RTL freeze is declared at
+commit `f58fde9`.
+
+R12 gave the tile clock pins a trunk of their own, balanced with the
+tile's internal insertion delay, so that the tiles' registers are
+clocked with the top's. It also fixed every register that takes `rst_n`
+beside the pin, buffered every wire over 100 um before routing and gave
+the SRAM clock pins 10 ps more hold margin in the flow's hold repair.
 
 The targets and the measured results are given in the following table.
-The tile's figures come from commit `a273cad` (run R08), with its
-sign-off repeated on commit `8a453d9` and again on `edfff8e` with the
-views of this pass. The top's figures of run R11 come from commit
-`25552b5` (RTL of `f58fde9`), those of run R10 from `8a453d9`.
+Figures of R12 come from commit `26f616e`. The tile's layout is that of
+run R08 (commit `a273cad`): R12 rebuilt it and its views equal the
+committed ones.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 29 checks | R08 |
-| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08 |
-| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08 |
+| Tile sign-off | SIGNOFF PASS, release bars | PASS, 29 checks, `--release` | R12 |
+| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08, R12 |
+| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08, R12 |
 | Tile static IR drop | 1.0% | 0.31% (fed over its M5 pins) | R08 |
-| Tile power on the workload | -- | 5.66 mW | R08 |
-| Top sign-off | SIGNOFF PASS | not run in full on R11; groups run: see below | R11 |
-| Top setup, sign-off | met in every mode and corner | -4.4 ps at SS, 1 endpoint (`rst_n` to the gather's reset register) | R11 |
-| Top hold, sign-off | met in every mode and corner | FF -3.8 ps, 4 SRAM input endpoints; SS and TT met | R11 |
-| Top slew | Liberty 320 ps | 18 pins over at SS (worst 394.8 ps), 13 at TT, 15 at FF | R11 |
-| Top clock slew and port skew | 60 ps at TT, 47.05 ps | 54.5 ps, 37.8 ps (clocks group passes) | R11 |
-| Top detailed routing | no violation | 0 after 7 iterations, 95 minutes at 12 threads, 28.5 GB | R11 |
-| Top DRC | clean | not judged: 18 of 354 windows read when this pass ended, none of R10's two rules there (R10: 100 markers in those windows) | R11 |
-| Top static IR drop | 2.0% | 1.94% VDD (13.58 mV at the output queue memories), ir group passes | R11 |
-| Bus slew (review item R10) | 320 ps | 356.1 ps at one bit (`bus_out_data[485]`), every other bit met | R11 |
-| Flat timing, both netlists and every tile's SPEF | met | func SS: setup -146.9 ps (310 endpoints), hold -40.5 ps; func FF: hold -41.8 ps; inside the tiles met (+6.3/+19.1 ps SS, +6.2 ps hold FF); shift and TT not run | R11 |
-| Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | bench, workload |
+| Tile power on the workload | -- | 5.66 mW | R08, R12 |
+| Top sign-off | SIGNOFF PASS | not signed off: PARTIAL without drc (27 groups pass; slack, clocks, electrical open) | R12 |
+| Top setup, sign-off | met in every mode and corner | met: worst +2.6 ps at SS (`rnd_ready`), every endpoint | R12 |
+| Top hold, sign-off | met in every mode and corner | FF -1.8 ps, 2 endpoints (SI pins of the gather's pixel registers), both modes; SS and TT met | R12 |
+| Top slew | Liberty 320 ps, tile pins 100 ps | 0 pins over 320 ps; 2 tile input pins over 100 ps at SS (worst 125.0 ps), 1 at TT and FF | R12 |
+| Top clock slew | 60 ps at TT | met | R12 |
+| Top port skew | 47.05 ps | 73.1 ps at SS (515 of 1,502 port registers over), 67.0 ps at TT, 63.0 ps at FF | R12 |
+| Top detailed routing | no violation | 0 after 7 iterations, 85.5 minutes at 12 threads, 29.1 GB | R12 |
+| Top DRC | clean | not judged: the release run's drc group had read 274 of 354 windows when this was written | R12 |
+| Top LVS | clean | passes (metal trace to the cells' pins) | R12 |
+| Top static IR drop | 2.0% | 1.94% VDD (13.6 mV), 1.61% VSS; ir group passes | R12 |
+| Top power on the workload | -- | 156.8 mW at TT (tiles 90.5, SRAM models and their allowance 41.6, own cells 24.7, of which clock 5.9) | R12 |
+| Bus slew (review item R10) | 320 ps | 120.6 ps worst over 7,708 bus nets, every bit; `make check-bus-slew` passes (R11: 356.1 ps) | R12 |
+| Flat timing, both netlists and every tile's SPEF | met | met at SS and TT in both modes (func SS setup +2.1 ps, hold +14.3 ps; R11 -146.9 ps); FF hold -1.8 ps at the 2 SI pins that sign-off reads, both modes | R12 |
+| Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | R12 bench |
 | Tile size | about 24,000 cells | 23,828 synthesized, 29,465 routed | R01, R08 |
-| Top size (own cells) | limit 34,000 at synthesis | 30,758 synthesized, 37,839 placed, 47,169 routed | R11 |
-| Tile outline | 46.224 x 125.820 um (locked goal 5,816 um2) | 5,815.9 um2, 57.8% | R02, R08 |
-| Top outline | 588.06 x 294.03 um (locked goal 172,908 um2) | 588.06 x 294.03 um | R11 |
-| SLVT share | at most 28% per level | tile 9.9%, top under 0.1% placed, 28 cells swapped after routing | R08, R11 |
-| Scan chains | at most 450 flops | tile 7 of 365 or 366, top 17 of 358 or 359 | R08, R07 |
+| Top size (own cells) | limit 34,000 at synthesis | 30,758 synthesized, 40,506 placed, 49,362 routed | R12 |
+| Tile outline | 46.224 x 125.820 um (locked goal 5,816 um2) | 5,815.9 um2, 57.8% | R02, R12 |
+| Top outline | 588.06 x 294.03 um (locked goal 172,908 um2) | 588.06 x 294.03 um | R12 |
+| SLVT share | at most 28% per level | tile 9.9%, top 0.1% (71 of 49,338 cells) | R08, R12 |
+| Scan chains | at most 450 flops | tile 7 of 365 or 366, top 17 of 358 or 359 | R08, R12 |
 | Plain channels | at most 12 um | 4.32 um, 12 of them | R07 |
+| Clock latency at SS, top registers | -- | 600.5 - 737.2 ps, mean 660.5 ps; tile registers 606.2 - 672.5 ps | R12 |
 | Clock gating in a stalled pass | plan: leakage and tree only | 71.3% of tile register clock cycles gated; engine 156.5 -> 91.0 mW at TT | R10 layout |
 
 Closed:
@@ -75,30 +83,36 @@ Closed:
   change. From here on, an RTL change needs a reason from a report, a
   review finding or a failing test, written in its commit.
 - Self-checking testbench of eleven runs from the specification, passing
-  on the RTL, with the Python reference model's vectors replayed, and a
-  twelfth run, `stall`, that holds the render stream back over a strip
-  for the clock gating measurement (not listed in the sign-off's bench,
-  and its own check of the stalled window has not been seen to fail).
-- The tile from RTL to GDS with its sign-off: SIGNOFF PASS in both modes,
-  its figures in `runs/signoff.csv`. Its routed views (LEF, netlist,
-  Liberty at SS, TT and FF, each written in a session of its own from
-  constraints without a driving cell) now take setup at a 100 ps input
-  slew and hold at ideal input slew with the clock pin at its limit, and
-  carry both limits, which the top is held to. They are committed under
-  `views/rdr_tile/` and compared with the build by the sign-off.
+  on the RTL and the netlists in sign-off, with the Python reference
+  model's vectors replayed, and a twelfth run, `stall`, that holds the
+  render stream back over a strip. Its checks of the stalled window (the
+  held beat, the closed mask stream and every tile clock gate closed)
+  are each seen to fail on an RTL patch (`make check-stall-case`, in
+  CI). The stall run is not among sign-off's bench runs.
+- The tile from RTL to GDS with its sign-off: SIGNOFF PASS with the
+  release bars in run R12, which rebuilt it from an empty build folder
+  to the same views. Its routed views (LEF, netlist, Liberty at SS, TT
+  and FF, each written in a session of its own from constraints without
+  a driving cell) take setup at a 100 ps input slew and hold at ideal
+  input slew with the clock pin at its limit, and carry both limits.
+  They are committed under `views/rdr_tile/`, and the top is built on
+  them.
 - The top's clock tree is designed from the floorplan (specification,
-  section 8.3; run R11): trunk from the west pin to a hub, one branch
-  and tap a region, tap delays balanced, own drivers for every SRAM and
-  tile clock pin. Latency at SS went from 509 - 785 ps to 392 - 533 ps,
-  the tree's hold buffers from 6,927 to 3,155, and sign-off's clocks
-  group passes: port skew 37.8 ps against 47.05 ps, clock slew 54.5 ps
-  at TT against 60 ps (run R11).
+  section 8.3): trunk from the west pin to a hub, one branch and tap a
+  region, a trunk of its own for the tile clock pins, tap and tile
+  delays balanced, own drivers for every SRAM and tile clock pin. The
+  tiles' registers are clocked at 606 - 673 ps at SS against the top's
+  mean of 660.5 ps (R11: about 150 ps after the top's). Clock slew
+  passes.
+- Top setup is met in every mode and corner, and no pin is over the
+  320 ps slew limit (run R12). The gather's reset register now stands
+  beside `rst_n` (+104.1 ps at that port).
 - The bus stage flops stand under their pins with their inverters, stage
   1 drives the north half with an INVx4, and the spine repeater is
   placed before global placement. Stage counts and pin order pass the
   bus check.
-- The grid's M5-M8 stacks take at most 8 rows of cuts (the M6.W.2 and
-  V7.M7.EN.1 markers of R10), and the M8/M9 mesh pitch is 5.4 um.
+- The grid's M5-M8 stacks take at most 8 rows of cuts and the M8/M9
+  mesh pitch is 5.4 um; the ir group passes at 1.94%.
 - Mutants: every survivor of the top (3) and of the tile (4, besides one
   caught by `test=limits`) is proven equivalent by induction
   (`make check-mutant-proofs`, with bad cases). The tile's slot 3 proof
@@ -108,54 +122,51 @@ Closed:
   level (`make check-scan-paths`) and on protocol assertions in the scan
   shift simulation, each with a bad case.
 - Clock gating is measured (`make clock-gating`, doc/power.rst section
-  6): in a stalled window every tile gate stays closed, and a tile
-  draws 1.67 mW against 5.77 mW with the gates open; the rest is its 734
-  ungated registers and the tree above the gates.
-- Hand-off views of the top (`make tulle_rdr-handoff`), with the checks
-  of the top's Liberty against the routed top and of the 16 tile
-  placements, and the integration notes (figures of run R10 so far).
+  6, on R10's layout): in a stalled window every tile gate stays closed,
+  and a tile draws 1.67 mW against 5.77 mW with the gates open.
+- Hand-off views of both levels, committed under `views/` and equal to
+  R12's build (sign-off's rebuilt check, run on them after the release
+  run), `make tulle_rdr-handoff` for GDS, DEF and SPEF, and the
+  integration notes with R12's figures.
 
 Open:
-- The full `signoff run` of the top on R11 has not been made: the
-  groups above were run one by one, and the project and level groups
-  (lock, levels, rebuilt, record) were not. The top's views of R11 are
-  committed under `views/tulle_rdr/`. Their timing models agree with the
-  routed top within 2 ps at SS and FF on input setup and hold and the
-  latest clock to output (`make check-liberty-view` passes on R11,
-  1,518 ports; its bad case was seen to fail on R10's layout). The
-  model has one clock-to-output arc, so the earliest clock to output
-  differs by up to 33.9 ps at SS (18.4 ps at FF) and is not judged. The
-  tile array check was not run on R11. Release 1.0 (`make signoff`
-  from a clean checkout with `signoff run --release`, `VERSION`, release
-  notes) is not made.
-- Top setup: `rst_n` to the gather's reset register misses by 4.4 ps at
-  SS. The placer set that register in the centre column, 290 um of wire
-  from the pin; the tile reset registers are fixed beside the pin before
-  global placement, and this one is not yet.
-- Top hold: 4 SRAM data inputs of the grid store miss by up to 3.8 ps at
-  FF after the eco stage's swaps (10 hold endpoints were passed over for
-  want of room in setup). The memories need about 50 ps of hold, so the
-  tree's repair still adds thousands of hold buffers, not hundreds.
-- Top slew: 18 pins over 320 ps at SS after routing, among them one bus
-  bit (`bus_out_data[485]`, 356.1 ps, review item R10) and the scan
-  enable of the row staging registers.
-- Post-route repair: `flow/tulle_rdr/route_repair.tcl` is a stage
-  (`make tulle_rdr-route_repair`) but not in the chain. On R11 its
-  repair was small (6 slew buffers, 156 hold buffers, 1 setup buffer),
-  but its incremental detailed route read guides for every net and stood
-  at 916,769 violations at 30% of its first iteration, and was stopped.
-  The eco stage's Vt swaps are the only repair after routing.
-- Flat timing fails on R11 at the ports. The tiles' registers are clocked
-  about 150 ps after the top's (tile clock pins at about 440 ps at SS
-  behind their drivers, plus about 210 ps inside the tile), and flat
-  timing, which counts the 41,000 tile registers in the mean arrival
-  that the port budgets refer to, takes a tile register as the
-  reference: every input loses that much setup (-146.9 ps at
-  `rst_n` to the gather's reset register) and every output that much
-  hold (-40.5 ps at SS, -41.8 ps at FF on `bus_out`). Sign-off, which
-  sees the tiles as macros, reads the top's own mean. The tiles need
-  their own earlier branch of the trunk; the check of the tile views
-  against flat timing (`make check-tile-interface`) was not run on R11.
+- Top port skew: 73.1 ps at SS against 47.05 ps (515 of 1,502 port
+  registers over), 67.0 ps at TT and 63.0 ps at FF (run R12; R11 passed
+  at 37.8 ps). The tile trunk set the top's latency at about 660 ps at
+  SS, whose 5% derate alone is 33 ps, and the bus stage 1 registers, set
+  35 ps early for input hold, pull the mean down, so the bus stage 2
+  registers stand past the limit. A faster trunk (upper metal) that
+  brings the whole tree down, or taps set closer to the mean, is the
+  next change.
+- Top hold: -1.8 ps at FF on 2 SI pins of the gather's pixel registers
+  (a scan path across the die), in both modes. The eco stage's Vt swaps
+  passed over 7 SI and SE endpoints for want of setup room.
+- Top slew at the tile pins: 2 tile inputs over the tile views' 100 ps
+  limit at SS (worst 125.0 ps at `gen_tile[2].u_tile/tap_coef[34]`);
+  no pin is over 320 ps.
+- Repair after routing: the post-route repair stage
+  (`make tulle_rdr-route_repair`) is not in the chain. In a session of
+  its own the router reroutes every net from the incremental global
+  route's guides (seen on the routed tile with no edit), so the stage
+  costs a whole detailed route of the top, about 100 minutes. The eco
+  stage's Vt swaps are the only repair after routing.
+- Top DRC: not judged in R12. The release run's drc group read its
+  windows at about three a minute beside the other groups and had read
+  274 of 354 when this was written; the raw markers there show no M6.W.2
+  or V7.M7.EN.1 (R10's two rules) but include classes that the tile's
+  judged run does not show (V5.M6.AUX.2, V7.M8.AUX.2, M5.S.5 and others),
+  which only the group's verdict can judge.
+- The release run was not one uninterrupted `make signoff`: global
+  routing was stopped once by a mistaken process kill and rerun from the
+  tree's checkpoint, the command refused `--release` with `--record` in
+  one run, and the top's recording run was made again without drc on
+  the same layout (commit `c4dfc4d`) while the full run's drc group was
+  still reading its windows. The own checks ran on the release layout,
+  two of them with a chain trace that is fixed since (section R12 of the
+  runs). `--release` was not run at the top, whose open items bar it.
+- The top's clock insertion delay at SS rose from 506 to 660 ps, which
+  the chip's tree must match (integration notes, section 3).
+- Clock gating was measured on R10's layout and not again on R12.
 - The flow never reads the shift constraints; sign-off and flat timing
   time shift.
 
