@@ -557,7 +557,6 @@ Hold                        FF -1.8 ps, 2 SI pins, both modes             Scan p
                                                                           eco stage for want of setup room
 Slew at tile pins           2 tile inputs over 100 ps at SS (125.0 ps)    Spine wires lengthened by routing, no slew         R12
                                                                           repair after routing
-DRC                         Not judged (274 of 354 windows read)          Deck still running when this was written           R12
 ==========================  ============================================  =================================================  ======
 
 The following limits hold beyond those items.

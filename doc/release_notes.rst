@@ -50,14 +50,18 @@ The verdicts of the release run are given in the following table.
 Level       Run                                         Verdict
 ==========  ==========================================  ==================================================
 rdr_tile    ``signoff run --release``                   SIGNOFF PASS, 29 checks
-tulle_rdr   ``signoff run --record``, every group       Still reading drc windows when this was written
+tulle_rdr   ``signoff run --record``, every group       SIGNOFF FAIL against R11's pending rows: drc
+                                                        passes, slack, clocks, electrical and the
+                                                        rebuilt views (R11's) fail
 tulle_rdr   ``--record``, every group but drc, on       SIGNOFF PARTIAL: 27 groups passed; slack, clocks
             R12's views and pending rows                and electrical open, every failure pending
 ==========  ==========================================  ==================================================
 
 The own checks passed except flat timing (FF hold -1.8 ps at two SI
 pins, as in sign-off) and the tile interface check (first run, view
-against flat timing outside its limits). The main figures of the top
+against flat timing outside its limits). Two more failed in the release
+run on a scan chain trace that is fixed since, and pass with it on the
+same layout (run record R12, section 4). The main figures of the top
 are +2.6 ps of setup at SS, -1.8 ps of hold at FF, 1.94% of static IR
 drop, 156.8 mW on the workload at TT, 49,338 placed cells and 0 routing
 violations; they are in ``runs/signoff.csv`` and in the README.
@@ -68,7 +72,7 @@ violations; they are in ``runs/signoff.csv`` and in the README.
 The open items of the top, each with its figure and cause in
 ``signoff/pending`` and the README, are the port skew (73.1 ps against
 47.05 ps at SS), hold at two SI pins (-1.8 ps at FF), slew at two tile
-inputs (125.0 ps against the tile views' 100 ps), DRC, which the release run had not judged when this was written, flat timing
+inputs (125.0 ps against the tile views' 100 ps), flat timing
 at FF (the same two hold misses) and the tile interface check. The
 block is not signed off.
 

@@ -18,8 +18,7 @@ and the router's violations after its first iteration, because its
 detailed route did not finish in the pass. R10 gives the sign-off
 command's slack and the router's violations at the end of routing, and
 R11 the same from the sign-off groups that were run on it one by one.
-R12 is the release run of both levels from an empty build folder; the
-top's DRC was not judged in it (record, section 3).
+R12 is the release run of both levels from an empty build folder.
 
 The runs are listed in the following table.
 
@@ -40,5 +39,5 @@ R10    tulle_rdr  GDS, sign-off       -16.9     -33.3     -40.6 FF   0         0
 R11    tulle_rdr  GDS, sign-off       -4.4      -4.4      -3.8 FF    0         0       172,907 die   r11_top_closure.rst
                   groups
 R12    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r12_release.rst
-R12    tulle_rdr  GDS, sign-off       +2.6      0         -1.8 FF    0         --      172,907 die   r12_release.rst
+R12    tulle_rdr  GDS, sign-off       +2.6      0         -1.8 FF    0         0       172,907 die   r12_release.rst
 =====  =========  ==================  ========  ========  =========  ========  ======  ============  ======================

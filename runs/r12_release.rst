@@ -126,13 +126,15 @@ passed; frozen, macros, antenna, levels and faults not applicable), with
 of R08's layout. Its views equal the committed ones.
 
 The top's full run with ``--record`` on the flow's commit read the
-groups in the following table. Its drc group was still reading windows
-when this record was written (274 of 354 windows read), so the figures were recorded again by
-a run of every other group on the same layout at commit ``c4dfc4d``,
-with the pending rows of this run and R12's views in ``views/``. That
+groups in the following table and ended in SIGNOFF FAIL against R11's
+pending rows (26 groups passed; slack, clocks, rebuilt and drc failed,
+drc only on its stale pending row). Its drc group read its 354 windows
+at about three a minute beside the other jobs and took 2 hours, so the
+figures were also recorded by a run of every other group on the same
+layout at commit ``c4dfc4d``, with R12's pending rows and views. That
 run ended in SIGNOFF PARTIAL: 27 groups passed, slack, clocks and
-electrical open with every failure on the pending list, and drc not
-run.
+electrical open with every failure on the pending list, and drc left
+out. Both runs recorded the same figures.
 
 ====================  ===========================================  ===========================================
 Group                 R11                                          R12
@@ -153,7 +155,8 @@ Bench, mutants,       not run                                      pass
 coverage, gatesim
 Rebuilt views         not run                                      fail in the full run (committed views were
                                                                    R11's), pass on R12's views
-DRC                   18 of 354 windows read                       not judged, 274 of 354 windows read
+DRC                   18 of 354 windows read                       clean on 354 windows (142,809 markers in
+                                                                   16 stock rules, not judged)
 ====================  ===========================================  ===========================================
 
 The port skew miss is new. The check measures each port register's

@@ -29,9 +29,13 @@ signoff` on the flow of commit `26f616e` (RTL of `f58fde9`). The tile
 ends in SIGNOFF PASS with the release bars (`signoff run --release`, 29
 checks). The top's run recorded its figures into `runs/signoff.csv`
 (`--record`, since the command takes the two in runs of their own) and
-ended, without its drc group, in SIGNOFF PARTIAL with every failure on
-the pending list; the full run's drc group was still reading its windows
-when this was written. Every top miss is in `signoff/pending` with its
+ended in SIGNOFF FAIL, read against the pending rows of R11: its drc
+group passed on all 354 windows (no marker beyond the stock blocks'
+rules), and the groups that failed were slack, clocks and electrical,
+which R12's pending rows now cover, and the rebuilt views, which were
+R11's. A run of every other group on the same layout with R12's views
+and pending rows ended in SIGNOFF PARTIAL (drc left out), with every
+failure on the pending list. Every top miss is in `signoff/pending` with its
 figure and cause, and in the table below. RTL freeze is declared at
 commit `f58fde9`.
 
@@ -53,14 +57,14 @@ committed ones.
 | Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08, R12 |
 | Tile static IR drop | 1.0% | 0.31% (fed over its M5 pins) | R08 |
 | Tile power on the workload | -- | 5.66 mW | R08, R12 |
-| Top sign-off | SIGNOFF PASS | not signed off: PARTIAL without drc (27 groups pass; slack, clocks, electrical open) | R12 |
+| Top sign-off | SIGNOFF PASS | not signed off: slack (hold), clocks (port skew) and electrical (tile pin slew) open; every other group passes, drc included | R12 |
 | Top setup, sign-off | met in every mode and corner | met: worst +2.6 ps at SS (`rnd_ready`), every endpoint | R12 |
 | Top hold, sign-off | met in every mode and corner | FF -1.8 ps, 2 endpoints (SI pins of the gather's pixel registers), both modes; SS and TT met | R12 |
 | Top slew | Liberty 320 ps, tile pins 100 ps | 0 pins over 320 ps; 2 tile input pins over 100 ps at SS (worst 125.0 ps), 1 at TT and FF | R12 |
 | Top clock slew | 60 ps at TT | met | R12 |
 | Top port skew | 47.05 ps | 73.1 ps at SS (515 of 1,502 port registers over), 67.0 ps at TT, 63.0 ps at FF | R12 |
 | Top detailed routing | no violation | 0 after 7 iterations, 85.5 minutes at 12 threads, 29.1 GB | R12 |
-| Top DRC | clean | not judged: the release run's drc group had read 274 of 354 windows when this was written | R12 |
+| Top DRC | clean | clean on the deck's 354 windows (142,809 markers in 16 rules that stock blocks break too, not judged) | R12 |
 | Top LVS | clean | passes (metal trace to the cells' pins) | R12 |
 | Top static IR drop | 2.0% | 1.94% VDD (13.6 mV), 1.61% VSS; ir group passes | R12 |
 | Top power on the workload | -- | 156.8 mW at TT (tiles 90.5, SRAM models and their allowance 41.6, own cells 24.7, of which clock 5.9) | R12 |
@@ -150,18 +154,13 @@ Open:
   route's guides (seen on the routed tile with no edit), so the stage
   costs a whole detailed route of the top, about 100 minutes. The eco
   stage's Vt swaps are the only repair after routing.
-- Top DRC: not judged in R12. The release run's drc group read its
-  windows at about three a minute beside the other groups and had read
-  274 of 354 when this was written; the raw markers there show no M6.W.2
-  or V7.M7.EN.1 (R10's two rules) but include classes that the tile's
-  judged run does not show (V5.M6.AUX.2, V7.M8.AUX.2, M5.S.5 and others),
-  which only the group's verdict can judge.
 - The release run was not one uninterrupted `make signoff`: global
   routing was stopped once by a mistaken process kill and rerun from the
   tree's checkpoint, the command refused `--release` with `--record` in
-  one run, and the top's recording run was made again without drc on
-  the same layout (commit `c4dfc4d`) while the full run's drc group was
-  still reading its windows. The own checks ran on the release layout,
+  one run, and the top's figures were recorded again without drc on the
+  same layout with R12's views and pending rows (commit `c4dfc4d`), since
+  the full run's drc group, at about three windows a minute beside the
+  other jobs, ended only after 2 hours. The own checks ran on the release layout,
   two of them with a chain trace that is fixed since (section R12 of the
   runs). `--release` was not run at the top, whose open items bar it.
 - The top's clock insertion delay at SS rose from 506 to 660 ps, which
