@@ -148,6 +148,14 @@ Open:
 - Top slew at the tile pins: 2 tile inputs over the tile views' 100 ps
   limit at SS (worst 125.0 ps at `gen_tile[2].u_tile/tap_coef[34]`);
   no pin is over 320 ps.
+- Flat timing (own check) fails at FF only, on the same 2 SI pins
+  (-1.8 ps, both modes); at SS and TT it passes in both modes.
+- The tile interface check (`make check-tile-interface`, first run on
+  R12) fails: against flat timing the tile views read input setup up to
+  about 90 ps pessimistic (limit 50 ps; the views take setup at the
+  100 ps input slew limit) and output hold up to 21.5 ps optimistic
+  (limit 5 ps). Flat timing shows no miss at the tile pins at SS and TT;
+  the cause of the optimism is not analysed yet.
 - Repair after routing: the post-route repair stage
   (`make tulle_rdr-route_repair`) is not in the chain. In a session of
   its own the router reroutes every net from the incremental global
@@ -160,9 +168,9 @@ Open:
   one run, and the top's figures were recorded again without drc on the
   same layout with R12's views and pending rows (commit `c4dfc4d`), since
   the full run's drc group, at about three windows a minute beside the
-  other jobs, ended only after 2 hours. The own checks ran on the release layout,
-  two of them with a chain trace that is fixed since (section R12 of the
-  runs). `--release` was not run at the top, whose open items bar it.
+  other jobs, ended only after 2 hours. The own checks ran on the
+  release layout, two of them with a chain trace that is fixed since
+  (run record R12, section 4). `--release` was not run at the top, whose open items bar it.
 - The top's clock insertion delay at SS rose from 506 to 660 ps, which
   the chip's tree must match (integration notes, section 3).
 - Clock gating was measured on R10's layout and not again on R12.
