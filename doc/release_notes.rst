@@ -11,8 +11,8 @@ Tulle-RDR release notes
 ==============
 
 Release 1.0 is built from commit ``26f616e`` (flow and sources, RTL of
-``f58fde9``) and marked on the commit that adds this file and
-``VERSION``. The commits between them change documents, run records,
+``f58fde9``) and marked by the ``VERSION`` file. The commits after
+``26f616e`` change documents, run records,
 the committed views, the sign-off record and pending rows, the own
 checks' chain trace and the testbench's stall run, none of which is an
 input of a flow stage, so ``make signoff`` on the marked commit builds
