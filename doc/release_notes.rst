@@ -12,14 +12,16 @@ Tulle-RDR release notes
 
 Release 1.0 is built from commit ``26f616e`` (flow and sources, RTL of
 ``f58fde9``) and marked by the ``VERSION`` file. The commits after
-``26f616e`` change documents, run records,
-the committed views, the sign-off record and pending rows, the own
-checks' chain trace and the testbench's stall run, none of which is an
-input of a flow stage, so ``make signoff`` on the marked commit builds
-the same layout. The release run (run R12) rebuilt both levels from an empty
-build folder with ``make signoff``. The design is not signed off: the
-tile passes the release bars, and the top has open items, which are
-listed in section 4 and in ``signoff/pending``.
+``26f616e`` change documents, run records, the committed views, the
+sign-off record and pending rows, the make rules of the sign-off runs
+and own checks, the own checks' chain trace, a comment of the post-route
+repair stage (not in the chain) and the testbench's stall run. None of
+them is an input of a stage that the release run built, so ``make
+signoff`` on the marked commit builds the same layout. The release run
+(run R12) rebuilt both levels from an empty build folder with ``make
+signoff``. The design is not signed off: the tile passes the release
+bars, and the top has open items, which are listed in section 4 and in
+``signoff/pending``.
 
 2. Contents
 ===========
