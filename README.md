@@ -148,6 +148,9 @@ Open:
 - Top slew at the tile pins: 2 tile inputs over the tile views' 100 ps
   limit at SS (worst 125.0 ps at `gen_tile[2].u_tile/tap_coef[34]`);
   no pin is over 320 ps.
+- Hold buffers: the routed top holds 6,976 (R11: 3,334), against the
+  target of hundreds; the cause of the rise with the tile trunk was not
+  analysed.
 - Flat timing (own check) fails at FF only, on the same 2 SI pins
   (-1.8 ps, both modes); at SS and TT it passes in both modes.
 - The tile interface check (`make check-tile-interface`, first run on
