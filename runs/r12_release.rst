@@ -109,13 +109,11 @@ Eco swaps, final           49,362      +11.3     +14.3     -1.8      62.6%
 =========================  ==========  ========  ========  ========  ===========
 
 The routed netlist holds 6,976 hold buffers (instances named ``hold``),
-against 3,334 in R11 (3,155 at the tree and 179 at global routing). The
-resizer's own messages in this run read 39 and 11 at the tree and 205 at
-global routing, which does not match the netlist, so the count here is
-by instance name. The cause of the doubling was not analysed in this
-pass. The top's latency rose by about 150 ps, and every port input's
-hold check carries the derate on the whole latency, and the SRAM inputs
-now carry 10 ps more margin in the flow.
+against 8,354 in R11's and 8,191 in R10's routed netlists counted the
+same way. The resizer's own messages read far fewer (39 and 11 at the
+tree and 205 at global routing here, 3,155 and 179 in R11), so the
+figures of earlier records that came from those messages understate the
+count. The target of hundreds is missed.
 
 Global routing ended with no overflow. Detailed routing ended with no
 violation after 7 iterations (8,613, 1,854, 1,154, 53, 6, 6, 0) in 85.5

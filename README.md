@@ -148,9 +148,10 @@ Open:
 - Top slew at the tile pins: 2 tile inputs over the tile views' 100 ps
   limit at SS (worst 125.0 ps at `gen_tile[2].u_tile/tap_coef[34]`);
   no pin is over 320 ps.
-- Hold buffers: the routed top holds 6,976 (R11: 3,334), against the
-  target of hundreds; the cause of the rise with the tile trunk was not
-  analysed.
+- Hold buffers: the routed top holds 6,976 by instance name (R11's
+  routed netlist 8,354, R10's 8,191), against the target of hundreds.
+  The resizer's own messages, which earlier records quoted (3,155 for
+  R11's tree), understate the count.
 - Flat timing (own check) fails at FF only, on the same 2 SI pins
   (-1.8 ps, both modes); at SS and TT it passes in both modes.
 - The tile interface check (`make check-tile-interface`, first run on
