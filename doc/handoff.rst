@@ -210,15 +210,17 @@ below the difference between two corners. ``LIBERTY_DRIVE=plan`` gives
 both sides the plan's driver instead, which measures the limits of the
 scalar input constraints (section 3) and is not judged.
 
-The results of run R10 are given in the following table, in ps, as the
-largest difference of the model from the routed top.
+The results of runs R10 and R12 are given in the following table, in ps,
+as the largest difference of the model from the routed top.
 
-======  =====  ======  ======  ==============  ==============  =======
-Corner  Ports  Setup   Hold    Clk to out max  Clk to out min  Verdict
-======  =====  ======  ======  ==============  ==============  =======
-SS      1518   0.0     -0.0    -0.9            +30.9           PASS
-FF      1518   0.0     -0.0    -0.9            +17.8           PASS
-======  =====  ======  ======  ==============  ==============  =======
+======  ===  =====  ======  ======  ==============  ==============  =======
+Corner  Run  Ports  Setup   Hold    Clk to out max  Clk to out min  Verdict
+======  ===  =====  ======  ======  ==============  ==============  =======
+SS      R10  1518   0.0     -0.0    -0.9            +30.9           PASS
+FF      R10  1518   0.0     -0.0    -0.9            +17.8           PASS
+SS      R12  1518   0.0     -0.0    -0.8            +38.1           PASS
+FF      R12  1518   0.0     -0.0    -0.8            +21.3           PASS
+======  ===  =====  ======  ======  ==============  ==============  =======
 
 The bad case raises the ``rnd_valid`` clock-to-output tables of the SS
 model by 20 ps. The check fails on that port alone, 19.8 ps over the
@@ -251,11 +253,12 @@ that reaches a tile pin is left out of the sum, because OpenSTA joins it
 to the top's part of the net outside. The check fails when no session's
 list is found.
 
-On run R10 every rule passes. The 8 R0 and 8 MX instances read the
-tile's SPEF and carry 29,319 inner nets of 16,449.7 fF each. That list
-comes from one ``func`` SS session, which was stopped after it had
-written the list, so it gave no timing figures. The other five flat
-timing sessions were not run for this check.
+On runs R10 and R12 every rule passes. The 8 R0 and 8 MX instances read
+the tile's SPEF and carry 29,319 inner nets of 16,449.7 fF each. On R10
+the list came from one ``func`` SS session, stopped after it had written
+the list. On R12 the check read the lists of the release run's flat
+timing sessions (``func`` and ``shift`` at SS and TT), and its bad case
+was caught.
 
 The placement case turns tile 12 upright where it stands and moves tile 3
 one site (54 nm) east. The check fails on orientation and grid alone.
