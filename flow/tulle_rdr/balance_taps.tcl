@@ -6,8 +6,12 @@
 # The mean slow-corner arrival at the registers of each tap is measured,
 # and each tap that comes earlier than the latest, after its offset, by
 # more than the tolerance gets buffers in series ahead of its tap buffer, placed beside
-# it. The first round stops short of the latest tap and the second rounds
-# to the nearest buffer, so that no tap overshoots.
+# it. The first round stops short of the latest tap and the later rounds
+# round to the nearest buffer, until a round adds nothing or
+# clock_balance_rounds have run. With two rounds only, the taps that the
+# second round moved set a new latest that nothing followed: run R12 left
+# the centre tap 24 ps and the bus input tap 23 ps short of where the
+# balance meant them (log of its tree stage).
 
 set block [ord::get_db_block]
 
@@ -110,7 +114,7 @@ if {$master eq "NULL"} {
   fail "clock balance cell $clock_balance_buffer is not in the libraries"
 }
 set added 0
-foreach round {1 2} {
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   set arrivals [dict merge [tap_arrivals] [tile_arrivals]]
   report_tap_arrivals "round $round" $arrivals
   set latest -1e9

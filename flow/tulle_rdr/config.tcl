@@ -173,16 +173,30 @@ set clock_tap_buffer        BUFx16f_ASAP7_75t_L
 set clock_balance_buffer    BUFx4_ASAP7_75t_L
 set clock_balance_step_ps   27.0
 set clock_balance_tolerance_ps 8.0
+set clock_balance_rounds    5
 
 # Registers that get a tap of their own wherever they stand, and taps set
 # earlier than the rest. An input port's hold check counts from the mean
 # arrival with no delay outside, so the registers that capture the bus
 # and the mask stream come early, within the port skew limit (47 ps):
 # with the reference register's clock early and the capturing one late,
-# an input's hold at FF missed by about 40 ps with the taps balanced.
-# The mask stream registers share the west tap with the parser.
+# an input's hold at FF missed by about 40 ps with the taps balanced, and
+# hold repair buffers the rest. The mask stream registers share the west
+# tap with the parser. The bus input tap was set 35 ps early in run R12,
+# and sign-off read its registers 53 ps before the mean of all registers
+# at SS (the port skew limit is 47): the bus regions come out 11 to 19 ps
+# earlier against the rest after routing than the tree's estimates give.
+# At 15 ps they are meant about 30 ps early at sign-off.
 set clock_named_regions     {bus_in {bus_mid_*} bus_out {bus_out_*}}
-set clock_tap_offsets       {bus_in -35.0 west -30.0}
+set clock_tap_offsets       {bus_in -15.0 west -30.0}
+
+# Registers on port paths (a port in their fan-in or fan-out, the scan
+# chains' ends among them) must sit within the port skew limit of the
+# mean register arrival. One whose slow-corner estimate after the tree
+# lies later than the mean by more than this moves from its leaf net to
+# the net that feeds the leaf buffer (port_registers.tcl). In run R12 two
+# chain ends on one slow leaf read 61 and 73 ps after the mean at SS.
+set clock_port_register_late_ps 25.0
 
 # SRAM clock pins hang one level above the leaves, which clocks them about
 # a buffer early: the memories' inputs need about 50 ps of hold.
@@ -210,6 +224,14 @@ set sram_hold_uncertainty_ps 18
 # ----------------------------------------------------------------------------
 
 set route_adjustments       {M2 0.4 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
+
+# Slew estimate after global routing above which a tile input pin gets a
+# buffer of its own beside it (tile_pin_buffers.tcl). The tile views
+# limit the pins to 100 ps; routing took pins that the repair had left
+# under 80 ps to 125 ps in run R12, about 1.6 times, so 55 ps leaves room
+# for that.
+set tile_pin_slew_target_ps 55.0
+set tile_pin_buffer         BUFx4_ASAP7_75t_L
 
 
 # ----------------------------------------------------------------------------

@@ -43,6 +43,8 @@ source flow/tulle_rdr/balance_taps.tcl
 # The reference register of the port budgets moves with the balance.
 read_sdc_strict $func_sdc
 estimate_parasitics -placement
+source flow/tulle_rdr/port_registers.tcl
+estimate_parasitics -placement
 timing_summary tree $reports/timing.txt
 
 # ----------------------------------------------------------------------------

@@ -166,6 +166,38 @@ proc hold_candidates {path_end} {
   return $found
 }
 
+# A hold path with no combinational cell left to slow (a scan path whose
+# cells are R hold buffers already: run R12 passed over two SI pins at
+# -1.8 ps this way) slows its launching register instead, where the
+# register's output keeps the same setup room.
+proc hold_register_candidate {path_end} {
+  global db slowed eco_hold_setup_room_ps
+  set found {}
+  set pin [lindex [[$path_end path] pins] 0]
+  set cell [[$pin instance] liberty_cell]
+  if {$cell eq "NULL"} {
+    return $found
+  }
+  set name [$cell name]
+  if {![regexp {^((DFF|SDF).*_ASAP7_75t_)(L|SL)$} $name -> stem]} {
+    return $found
+  }
+  set master  [$db findMaster ${stem}R]
+  set db_inst [sta::sta_to_db_inst [$pin instance]]
+  if {$master eq "NULL" || $db_inst eq "NULL" || [$db_inst isDoNotTouch]
+      || [dict exists $slowed [$db_inst getName]]} {
+    return $found
+  }
+  foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
+    set room [get_property $output slack_max]
+    if {$room eq "" || $room < $eco_hold_setup_room_ps} {
+      return $found
+    }
+  }
+  dict set found [$db_inst getName] [list $db_inst $name $master]
+  return $found
+}
+
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   set path_end ""
   foreach candidate [find_timing_paths -path_delay min -scenes FF -group_path_count 100 \
@@ -180,6 +212,9 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   }
   set endpoint [get_full_name [[$path_end path] pin]]
   set found [hold_candidates $path_end]
+  if {![dict size $found]} {
+    set found [hold_register_candidate $path_end]
+  }
   if {![dict size $found]} {
     dict set passed_over $endpoint 1
     continue
