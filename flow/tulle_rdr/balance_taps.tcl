@@ -8,10 +8,10 @@
 # more than the tolerance gets buffers in series ahead of its tap buffer, placed beside
 # it. The first round stops short of the latest tap and the later rounds
 # round to the nearest buffer, until a round adds nothing or
-# clock_balance_rounds have run. With two rounds only, the taps that the
-# second round moved set a new latest that nothing followed: run R12 left
-# the centre tap 24 ps and the bus input tap 23 ps short of where the
-# balance meant them (log of its tree stage).
+# clock_balance_rounds have run, all against the latest tap of the first
+# round. Run R12 took a new target in its second and last round from the
+# taps that that round had moved, and left the centre tap 24 ps and the
+# bus input tap 23 ps short of it (log of its tree stage).
 
 set block [ord::get_db_block]
 
@@ -117,9 +117,16 @@ set added 0
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   set arrivals [dict merge [tap_arrivals] [tile_arrivals]]
   report_tap_arrivals "round $round" $arrivals
-  set latest -1e9
-  dict for {region entry} $arrivals {
-    set latest [expr {max($latest, [lindex $entry 0] - [tap_offset $region])}]
+  # The target is the latest tap of the first round and stays there: a
+  # target taken again each round follows the taps that rounding to the
+  # nearest buffer carried past it, and the whole tree climbs (a trial of
+  # five such rounds took the tiles from 657 to 704 ps).
+  if {$round == 1} {
+    set latest -1e9
+    dict for {region entry} $arrivals {
+      set latest [expr {max($latest, [lindex $entry 0] - [tap_offset $region])}]
+    }
+    puts [format "balance taps: target %.1f ps at SS" $latest]
   }
   set changed 0
   dict for {region entry} $arrivals {

@@ -214,6 +214,9 @@ set tile_clock_driver       BUFx8_ASAP7_75t_L
 # As in the tile: flat timing reads hold a few ps worse than the top alone.
 set hold_margin_ps          6
 
+# Delay cells that hold repair alone may use (sram_hold.tcl)
+set hold_delay_cells        {HB*xp67_ASAP7_75t_R}
+
 # Hold uncertainty that the flow's hold repairs see at the SRAM clock pins
 # (sram_hold.tcl): the specification's 8 ps and 10 ps more, since the
 # routed SRAM clock wires read about 10 ps later than their estimates.

@@ -56,16 +56,16 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
   -max_wire_length $repair_max_wire_um
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
-sram_hold_margin 1
+hold_repair_settings 1
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
-sram_hold_margin 0
+hold_repair_settings 0
 
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
-sram_hold_margin 1
+hold_repair_settings 1
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
-sram_hold_margin 0
+hold_repair_settings 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

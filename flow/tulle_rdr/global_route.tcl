@@ -49,9 +49,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
-sram_hold_margin 1
+hold_repair_settings 1
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
-sram_hold_margin 0
+hold_repair_settings 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt

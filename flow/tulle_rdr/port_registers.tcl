@@ -50,8 +50,8 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set port_registers [dict create]
-foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
-    [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
   if {[$pin is_top_level_port]} {
     continue
   }

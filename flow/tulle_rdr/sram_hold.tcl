@@ -1,6 +1,7 @@
 # ============================================================================
 # sram_hold.tcl
-# Extra hold margin at the SRAM clock pins during the flow's hold repair
+# Settings of the flow's hold repair: extra hold margin at the SRAM clock
+# pins, and delay cells
 # ============================================================================
 
 # Run R11 repaired hold with a 6 ps margin and read +6.0 ps at FF after
@@ -38,4 +39,28 @@ proc sram_hold_margin {state} {
   } else {
     unset_clock_uncertainty -hold $pins
   }
+}
+
+# The kit's hold buffers (HB1xp67 to HB4xp67) fall under the placement's
+# dont-use list with every other weak cell (*xp*). Hold repair alone may
+# use those of hold_delay_cells: in run R12's routed top, 6,976 hold
+# buffers, all BUFx2 of about 14 ps at FF, delayed the bus inputs
+# (1,997, about four a bit), the SRAM inputs (994), the mask stream
+# inputs (717) and the gather's tile outputs (316); HB4xp67 gives about
+# 40 ps at FF for 1.4 times the area of BUFx2.
+proc hold_delay_cells {state} {
+  set cells [get_lib_cells $::hold_delay_cells]
+  if {[llength $cells] == 0} {
+    fail "no library cell matches hold_delay_cells ($::hold_delay_cells)"
+  }
+  if {$state} {
+    unset_dont_use $cells
+  } else {
+    set_dont_use $cells
+  }
+}
+
+proc hold_repair_settings {state} {
+  sram_hold_margin $state
+  hold_delay_cells $state
 }
