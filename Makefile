@@ -197,7 +197,7 @@ tulle_rdr_CTS_FILES       := flow/tulle_rdr/pre_cts.tcl flow/tulle_rdr/post_cts.
   flow/tulle_rdr/balance_taps.tcl flow/tulle_rdr/port_registers.tcl flow/tulle_rdr/query.tcl \
   flow/tulle_rdr/sram_hold.tcl
 tulle_rdr_GRT_FILES       := flow/tulle_rdr/sram_hold.tcl flow/tulle_rdr/tile_pin_buffers.tcl \
-  flow/tulle_rdr/query.tcl
+  flow/tulle_rdr/port_registers.tcl flow/tulle_rdr/query.tcl
 
 # ----------------------------------------------------------------------------
 # Bad cases

@@ -173,7 +173,7 @@ proc hold_candidates {path_end} {
 proc hold_register_candidate {path_end} {
   global db slowed eco_hold_setup_room_ps
   set found {}
-  set pin [lindex [[$path_end path] pins] 0]
+  set pin [lindex [[$path_end path] pins] end]
   set cell [[$pin instance] liberty_cell]
   if {$cell eq "NULL"} {
     return $found

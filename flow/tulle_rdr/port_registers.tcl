@@ -13,9 +13,11 @@
 #
 # Each register on a port path whose slow-corner arrival lies later than
 # the mean of all registers by more than clock_port_register_late_ps
-# moves from its leaf net to the net that feeds the leaf buffer. The move
-# stands only if it brings the register nearer the mean; otherwise it is
-# undone. Timing repair runs after this.
+# moves from its leaf net to the net that feeds the leaf buffer, where
+# the clock arrives at about the leaf buffer's input, if that is nearer
+# the mean. It runs after the tree on placement estimates and again after
+# global routing, whose clock wires come nearer the routed ones. Timing
+# repair runs after each.
 
 set block [ord::get_db_block]
 
@@ -58,7 +60,8 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
   set inst [$pin instance]
   set cell [$inst liberty_cell]
   if {$cell ne "NULL" && [string match {SDF*} [$cell name]]} {
-    dict set port_registers [get_full_name $inst] 1
+    set db_inst [sta::sta_to_db_inst $inst]
+    dict set port_registers [$db_inst getName] $db_inst
   }
 }
 set count [dict size $port_registers]
@@ -70,12 +73,12 @@ puts [format "port registers: %d on port paths, mean arrival of %d registers %.1
 
 set moved 0
 set limit $clock_port_register_late_ps
-foreach name [dict keys $port_registers] {
+# Names here are the database's, whose brackets are escaped for get_pins.
+dict for {name db_inst} $port_registers {
   set before [register_arrival $name]
   if {$before - $mean <= $limit} {
     continue
   }
-  set db_inst [$block findInst $name]
   set clock_pin [$db_inst findITerm CLK]
   set leaf_net [$clock_pin getNet]
   set leaf ""
@@ -90,18 +93,14 @@ foreach name [dict keys $port_registers] {
     continue
   }
   set feed [[$leaf findITerm A] getNet]
-  $clock_pin disconnect
-  $clock_pin connect $feed
-  estimate_parasitics -placement
-  set after [register_arrival $name]
-  if {abs($after - $mean) >= abs($before - $mean)} {
-    $clock_pin disconnect
-    $clock_pin connect $leaf_net
-    estimate_parasitics -placement
-    puts [format "port registers: %s stays on %s (%.1f ps from the mean there, %.1f one level up)" \
-      $name [$leaf_net getName] [expr {$before - $mean}] [expr {$after - $mean}]]
+  set after [get_property -object_type pin [get_pins [$leaf getName]/A] arrival_max_rise]
+  if {$after eq "" || abs($after - $mean) >= abs($before - $mean)} {
+    puts [format "port registers: %s stays on %s (%.1f ps from the mean)" \
+      $name [$leaf_net getName] [expr {$before - $mean}]]
     continue
   }
+  $clock_pin disconnect
+  $clock_pin connect $feed
   incr moved
   puts [format "port registers: %s from %s to %s, %.1f to %.1f ps from the mean" \
     $name [$leaf_net getName] [$feed getName] [expr {$before - $mean}] [expr {$after - $mean}]]
