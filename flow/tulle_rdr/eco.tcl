@@ -173,12 +173,21 @@ proc hold_candidates {path_end} {
 proc hold_register_candidate {path_end} {
   global db slowed eco_hold_setup_room_ps
   set found {}
-  set pin [lindex [[$path_end path] pins] end]
-  set cell [[$pin instance] liberty_cell]
-  if {$cell eq "NULL"} {
+  # The path's pins run from the endpoint back through the launching
+  # register to the clock port.
+  set pin ""
+  foreach candidate [lrange [[$path_end path] pins] 1 end] {
+    set inst [$candidate instance]
+    if {$inst ne "NULL" && [$inst liberty_cell] ne "NULL"
+        && [regexp {^(DFF|SDF)} [[$inst liberty_cell] name]]} {
+      set pin $candidate
+      break
+    }
+  }
+  if {$pin eq ""} {
     return $found
   }
-  set name [$cell name]
+  set name [[[$pin instance] liberty_cell] name]
   if {![regexp {^((DFF|SDF).*_ASAP7_75t_)(L|SL)$} $name -> stem]} {
     return $found
   }
