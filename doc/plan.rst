@@ -379,7 +379,7 @@ north         Row buffer logic and memories 0 and 1               0
 south         Row buffer memory 2, kernel and grid stores         0
 spine_east    Spine registers of the east tiles                   0
 east          Gather tail, CRC, output queue, render registers    0
-bus_in        Bus stage 1 (``bus_mid_*``), wherever it stands     -35 ps
+bus_in        Bus stage 1 (``bus_mid_*``), wherever it stands     -15 ps
 bus_out       Bus stage 2 (``bus_out_*``)                         0
 tiles         The 16 tile clock pins, on a trunk of their own     0, at the
                                                                   tile's
@@ -389,7 +389,12 @@ tiles         The 16 tile clock pins, on a trunk of their own     0, at the
 A tap stands at the centroid of its sinks. After the tree, the mean
 slow-corner arrival of each tap's registers is measured, and every tap
 that comes earlier than the latest, after its offset, gets ``BUFx4``
-delay buffers ahead of its tap buffer.
+delay buffers ahead of its tap buffer. The latest tap of the first
+measurement is the target of every later round, and the rounds go on
+until one adds nothing, so each tap ends within half a buffer (about
+13 ps) of the target. Run R12 stopped after two rounds and took a new
+target in the second, which left the centre and bus input taps about
+24 ps short.
 
 The tile clock pins have a trunk of their own. It leaves the root buffer
 beside the ``clk`` pin and runs east along the spine centre line with a
@@ -410,8 +415,20 @@ Two taps are set early on purpose. An input port's hold check starts
 from the reference register's early clock and ends at the capturing
 register's late clock, so that OCV on the whole latency works against
 it, and with balanced taps the bus and mask inputs missed hold at FF by
-about 40 ps each. The offsets stay inside the port skew limit of 5% of
-the period (47 ps) from the mean.
+about 40 ps each. The offsets must keep the port registers inside the
+port skew limit of 5% of the period (47 ps) from the mean arrival of all
+registers. In run R12 the bus input tap was set 35 ps early, and
+sign-off read its registers 53 ps before the mean at SS, because the bus
+regions come out 11 to 19 ps earlier against the rest after routing than
+the tree's estimates show. The offset is now 15 ps, and hold repair
+delays the bus inputs for the rest.
+
+Every register on a port path (1,502, the scan chain ends among them)
+is checked against the mean arrival after the tree and again after
+global routing. One that comes later than the mean by more than 25 ps at
+SS moves from its leaf net to the net that feeds the leaf buffer, where
+the clock arrives about one buffer earlier. In run R12 two chain ends on
+a slow leaf read 61 and 73 ps after the mean at sign-off.
 
 The SRAM clock pins are taken off the clock net before the tree, because
 the tree builder would put them on the macro branch with the tiles and
@@ -423,9 +440,21 @@ their inputs. The flow's hold repairs see 18 ps of hold uncertainty at
 the SRAM clock pins instead of 8 ps, because the routed clock wires to
 those pins came out about 10 ps later than their estimates (run R11).
 
+Hold repair alone may use the kit's delay cells (``HB1xp67`` to
+``HB4xp67`` in the R flavour), which the placement's dont-use list bars
+with every other weak cell. HB4xp67 delays about 40 ps at FF for 1.4
+times the area of ``BUFx2``. In run R12, 6,976 ``BUFx2`` hold buffers
+delayed mainly the bus inputs (1,997), the SRAM inputs (994), the mask
+stream inputs (717) and the gather's tile outputs (316).
+
 Every repair before routing keeps 20% of the slew and capacitance limits
 in hand and buffers any wire longer than 100 um, since the routed slew of
 long wires exceeded the estimates by more than the margin (run R11).
+Tile inputs are held tighter. After global routing, every tile input pin
+whose estimated slew exceeds 55 ps gets a ``BUFx4`` of its own beside the
+pin. In run R12 routing took two tile inputs that the repair had left
+under 80 ps to 125.0 and 102.6 ps, against the views' 100 ps. The first
+hung on a 22 fF net whose driver stood 64 um away.
 
 9. Timing budgets
 =================
