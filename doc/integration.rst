@@ -419,8 +419,8 @@ One tile                           5.66                Tile's own workload run, 
                                                        1.5 mW a macro, an estimate
 Top's own cells                    24.7                Clock 5.9, sequential 9.3, combinational 9.4      R12
 Engine total                       156.8               Sign-off, annotated from the workload             R12
-Engine, stalled pass               91.0                Render stream held back, every tile gate closed;  R10
-                                                       156.5 with the gates open (Tulle-RDR power
+Engine, stalled pass               89.6                Render stream held back, every tile gate closed;  R12
+                                                       155.1 with the gates open (Tulle-RDR power
                                                        distribution, section 6)
 =================================  ==================  ================================================  ======
 

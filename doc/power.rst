@@ -181,7 +181,7 @@ Each tile has nine clock gates (``rdr_clock_gate`` around the kit's
 ``ICGx1_ASAP7_75t_R``), whose test enable is ``scan_en``. Their registers
 fall into six groups, and the remaining tile registers run on the ungated
 clock. The groups of the routed tile of run R08, on which the top of run
-R10 is built, are listed in the following table.
+R12 is built, are listed in the following table.
 
 ======================  =========  =====  ==========================================
 Group                   Registers  Gates  Enable
@@ -244,7 +244,7 @@ product gate is held open.
 
 Power is taken at TT from gate-level activity. The testbench runs with
 tile 0 taken from the routed tile netlist and the other tiles in RTL, and
-again with the routed top netlist of run R10 and all tiles in RTL. Both
+again with the routed top netlist of run R12 and all tiles in RTL. Both
 pass every check. Every net of each netlist is annotated from its VCD
 with its toggle density and duty, over the whole run for the workload
 and over the stalled window for the stall, so no net is left at a default
@@ -282,13 +282,13 @@ clock edge whatever the enable, so they are estimates.
 =========================  =========  ========  ======  =====
 Case                       Top cells  Memories  Tiles   Total
 =========================  =========  ========  ======  =====
-Workload                   25.43      41.60     90.57   157.6
-Workload, gates open       25.43      41.60     138.12  205.2
-Stall                      22.68      41.59     26.75   91.0
-Stall, gates open          22.68      41.59     92.25   156.5
+Workload                   24.56      41.60     90.57   156.7
+Workload, gates open       24.56      41.60     138.12  204.3
+Stall                      21.24      41.59     26.75   89.6
+Stall, gates open          21.24      41.59     92.25   155.1
 =========================  =========  ========  ======  =====
 
-The workload total equals sign-off's power figure of run R10 (157.6 mW),
+The workload total equals sign-off's power figure of run R12 (156.8 mW),
 and the tile's workload figure is within 0.1% of the tile's own sign-off
 figure on the same database (5.657 mW).
 
@@ -314,11 +314,10 @@ stalled window. Clock gates on the pin registers of the node beat (on
 own valid bits), would remove most of the registers' share, up to about
 15 mW over 16 tiles. That is an RTL change and has not been made.
 
-For the whole engine a stall still draws 91.0 mW, 58% of the workload,
-because the top has no clock gates. Its own cells take 22.7 mW in a
-stall (5.4 mW clock tree, 9.2 mW registers, the two pass-through bus
-stages among them, which must keep running), and the memory models take
-41.6 mW whatever the traffic.
+For the whole engine a stall still draws 89.6 mW, 57% of the workload,
+because the top has no clock gates. Its own cells take 21.2 mW in a
+stall, the two pass-through bus stages among them, which must keep
+running, and the memory models take 41.6 mW whatever the traffic.
 
 6.4 Reproduction
 ----------------

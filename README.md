@@ -79,7 +79,7 @@ committed ones.
 | Scan chains | at most 450 flops | tile 7 of 365 or 366, top 17 of 358 or 359 | R08, R12 |
 | Plain channels | at most 12 um | 4.32 um, 12 of them | R07 |
 | Clock latency at SS, top registers | -- | 600.5 - 737.2 ps, mean 660.5 ps; tile registers 606.2 - 672.5 ps | R12 |
-| Clock gating in a stalled pass | plan: leakage and tree only | 71.3% of tile register clock cycles gated; engine 156.5 -> 91.0 mW at TT | R10 layout |
+| Clock gating in a stalled pass | plan: leakage and tree only | 71.3% of tile register clock cycles gated; engine 155.1 -> 89.6 mW at TT | R12 layout |
 
 Closed:
 - RTL of every unit at full size, `PIXELS` = 3 (run R01). RTL freeze is
@@ -126,7 +126,7 @@ Closed:
   level (`make check-scan-paths`) and on protocol assertions in the scan
   shift simulation, each with a bad case.
 - Clock gating is measured (`make clock-gating`, doc/power.rst section
-  6, on R10's layout): in a stalled window every tile gate stays closed,
+  6, on R12's layout): in a stalled window every tile gate stays closed,
   and a tile draws 1.67 mW against 5.77 mW with the gates open.
 - Hand-off views of both levels, committed under `views/` and equal to
   R12's build (sign-off's rebuilt check, run on them after the release
@@ -177,7 +177,6 @@ Open:
   (run record R12, section 4). `--release` was not run at the top, whose open items bar it.
 - The top's clock insertion delay at SS rose from 506 to 660 ps, which
   the chip's tree must match (integration notes, section 3).
-- Clock gating was measured on R10's layout and not again on R12.
 - The flow never reads the shift constraints; sign-off and flat timing
   time shift.
 
