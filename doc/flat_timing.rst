@@ -280,18 +280,41 @@ pessimism at the slew limits, up to 30 ps for a data input at SS and
 16 ps for the clock, with a few ps of wire. An input above the view's slew
 limit is not compared, because the view holds only within its limit.
 
-Note that the view carries no OCV derate, so it reads about 5% of the
-path inside the tile better than flat timing (17 ps at
-``win_pixels[4]`` at SS). The optimism rule shows this until the view
-allows for it.
+Both sessions read the SDC as sign-off does, except that a flat session
+takes the port reference register that the view session chose. The flat
+tiles' registers move the mean clock arrival (by 6 ps at SS and 17 ps at
+FF, run R12), and with it every top port budget, which the tiles' scan
+pins would show as an error of the view.
+
+The view has two known faults, which the check shows. The views stage
+uses ``write_timing_model``, which sets the derates aside, while the top
+derates only the view's delay arcs and never its checks, so each input's
+setup and hold check lacks the 5% on the tile's own data path and clock
+latency (15 to 22 ps at SS, 9 to 12 ps at FF, R12's tile). And each
+clock to output arc is built from the late arrival alone, while hold at
+the top is timed on the same arc, and the early arrival inside the tile
+lies 11 to 21 ps (SS) and 6 to 11 ps (FF) lower, because early analysis
+takes the kit's pin capacitances at the low end of their range. The
+outputs' hold therefore reads up to 15 ps better on the view than flat.
+A view with the checks offset by the derate's difference and the clock
+to output arcs at the early arrival was written from R12's tile and
+passed the check on R12's top but for three inputs over the slew limit.
+It has not been adopted, because it moves every view and the top would
+have to be rebuilt on it, and because with one Liberty file a corner
+the early arcs make output setup optimistic by 20 to 29 ps at SS, which
+the check would then have to allow.
 
 Slack at an inner pin is OpenSTA's pin slack, which is read once for all
-pins, where a path search takes about 0.5 s a pin. For hold it can lie
-above the worst path through the pin. At ``win_pixels[4]`` of tile 8,
-behind a 1.17 ns slew, the pin read 801.3 ps and the worst hold path
-746.7 ps (run R10, SS), while setup at the same pin equalled the worst
-path (-129.1 ps). At FF the first 76 inputs of tile 8 read the same hold
-slack both ways.
+pins, where a path search takes about 0.5 s a pin. Both sessions read it
+with clock reconvergence pessimism removal off. With it on, the required
+time at a pin inside a tile comes from the tile's own paths, whose launch
+shares the tile's clock tree with the capture, and it is applied to the
+path from the spine as well. At ``tap_last`` of tile 0 the pin read
+372.4 ps against 298.8 ps for the worst path through it (run R12, SS),
+and the first run of the check read the inputs' setup up to 90 ps
+pessimistic for this reason. The credit on a path across a tile pin lies
+in the top's tree, where both sessions find the same (4.8 ps on that
+path).
 
 7.2 Running
 -----------

@@ -123,6 +123,12 @@ for corner in $corners; do
     failed=1
     continue
   fi
+  reference=$(sed -n 's/^interface: port reference //p' "$out/view_$corner.log")
+  if [ -z "$reference" ]; then
+    echo "FAIL   view_$corner names no port reference"
+    failed=1
+    continue
+  fi
 
   tables=""
   for group in $groups; do
@@ -134,11 +140,12 @@ for corner in $corners; do
     tables+="$out/$name.tsv "
 
     # A flat table does not depend on the view under test, so one from an
-    # earlier run is taken while the netlists, parasitics and this script
-    # are unchanged. The other tiles' pins load shared nets by the view's
-    # pin capacitance, which the view's input slew does not change.
-    stamp=$(stat -L -c '%n %s %Y' "$top_dir/6_final.v" "$top_dir/6_final.spef" "$tile_dir/6_final.v" \
-      "$tile_dir/6_final.spef" scripts/tile_interface.tcl)
+    # earlier run is taken while the netlists, parasitics, this script and
+    # the port reference are unchanged. The other tiles' pins load shared
+    # nets by the view's pin capacitance, which the view's input slew does
+    # not change.
+    stamp="$(stat -L -c '%n %s %Y' "$top_dir/6_final.v" "$top_dir/6_final.spef" "$tile_dir/6_final.v" \
+      "$tile_dir/6_final.spef" scripts/tile_interface.tcl) $reference"
     if [ -n "$flat_from" ] && [ -s "$flat_from/$name.tsv" ] && [ -s "$flat_from/$name.stamp" ] \
       && [ "$(cat "$flat_from/$name.stamp")" = "$stamp" ]; then
       [ "$flat_from/$name.tsv" -ef "$out/$name.tsv" ] || cp "$flat_from/$name.tsv" "$out/$name.tsv"
@@ -146,7 +153,8 @@ for corner in $corners; do
       continue
     fi
     rm -f "$out/$name.stamp"
-    args="$common -role flat -corner $corner -tile_lib {$lib} -tiles {$tiles} -out {$out/$name.tsv}"
+    args="$common -role flat -corner $corner -tile_lib {$lib} -tiles {$tiles} -out {$out/$name.tsv}
+      -reference {$reference}"
     if session "$name" "$args"; then
       echo "$stamp" > "$out/$name.stamp"
     else

@@ -20,6 +20,7 @@ set options {
   -tiles         {}
   -work          build/tile_interface/work
   -out           build/tile_interface/view_SS.tsv
+  -reference     {}
 }
 
 proc stop {message} {
@@ -58,6 +59,9 @@ if {$corner ni {SS TT FF}} {
 }
 if {[llength $tiles] == 0} {
   stop "no tiles given"
+}
+if {$role eq "flat" && $reference eq ""} {
+  stop "no port reference given"
 }
 foreach file [list $config $tile_config] {
   if {![file readable $file]} {
@@ -169,6 +173,22 @@ if {$role eq "flat"} {
 }
 progress "parasitics read"
 
+# The port budgets of a flat session count from the register that the
+# view session chose. The flat tiles' registers move the mean clock
+# arrival, by 6 ps at SS and 17 ps at FF with tiles 0 to 3 and 8 to 11
+# flat (run R12), and every top port budget with it, which the tiles'
+# scan pins showed as up to 26 ps of view error. at_mean_arrival is
+# replaced each time the SDC has sourced it.
+proc fixed_reference {name args} {
+  proc ::at_mean_arrival {clock} "list -clock \$clock -reference_pin \[sta::find_pin [list $name]\]"
+}
+if {$role eq "flat"} {
+  if {[sta::find_pin $reference] in {"" NULL}} {
+    stop "port reference $reference is no pin of $top"
+  }
+  trace add execution source leave [list fixed_reference $reference]
+}
+
 # As in flat timing, the tree is built and the flow's free scan enable and
 # ideal input drive stay unset, which gives the sign-off form of func.
 set ::clock_tree_built 1
@@ -176,6 +196,23 @@ if {[catch {read_sdc $sdc} message]} {
   stop "$sdc: $message"
 }
 set_propagated_clock [all_clocks]
+if {$role eq "flat"} {
+  trace remove execution source leave [list fixed_reference $reference]
+} else {
+  set chosen [array names ::clock_arrival::chosen]
+  if {[llength $chosen] != 1} {
+    stop "the SDC chose [llength $chosen] port references"
+  }
+  puts "interface: port reference [lindex [split [lindex $chosen 0] ,] 1]"
+}
+
+# Pin slack is read without clock reconvergence pessimism removal. With
+# it, the required time at a pin inside a tile comes from the tile's own
+# paths, whose launch shares the tile's clock tree with the capture, so
+# an input's pin slack lay up to 75 ps above the worst path through it
+# (run R12, SS). The credit on a path across a tile pin lies in the top's
+# tree, where both sessions find the same.
+set sta_crpr_enabled 0
 progress "constraints read"
 
 # ----------------------------------------------------------------------------
