@@ -258,6 +258,11 @@ set eco_hold_target_ps      2
 set eco_hold_rounds         400
 set eco_hold_setup_room_ps  20
 
+# Slew at SS above which the eco moves a pin's driver to SL, under the
+# library's 320 ps by the difference between the flow's extraction and
+# sign-off's
+set eco_slew_limit_ps       300
+
 set fill_cells              {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # Layouts merged into the GDS beside the kit's cells. The fake SRAMs have

@@ -252,6 +252,61 @@ if {[dict size $passed_over]} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew swaps
+# ----------------------------------------------------------------------------
+
+# Routing can leave a pin just over the slew limit that the repairs before
+# it passed with their margin (run R13: one pin at 320.3 ps against 320 ps
+# at SS in sign-off). The driver of every input pin over eco_slew_limit_ps
+# moves to SL, the strongest flavour, unless that takes FF hold below its
+# floor.
+set strengthened {}
+set slew_hold_floor [expr {min([sta::worst_slack_scene [sta::find_scene FF] min], 0.0)}]
+foreach pin [get_pins -quiet */*] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $eco_slew_limit_ps} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [[$driver instance] liberty_cell]
+    if {$cell eq "NULL" || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$cell name] -> stem]
+        || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$cell name]]} {
+      continue
+    }
+    set master  [$db findMaster ${stem}SL]
+    set db_inst [sta::sta_to_db_inst [$driver instance]]
+    if {$master eq "NULL" || $db_inst eq "NULL" || [$db_inst isDoNotTouch] || [drives_clock $db_inst]
+        || [dict exists $strengthened [$db_inst getName]]} {
+      continue
+    }
+    set before [$cell name]
+    $db_inst swapMaster $master
+    if {[sta::worst_slack_scene [sta::find_scene FF] min] < $slew_hold_floor} {
+      $db_inst swapMaster [$db findMaster $before]
+      puts [format "eco: %s kept at %s, SL would break hold" [$db_inst getName] $before]
+      continue
+    }
+    dict set strengthened [$db_inst getName] "$before [$master getName]"
+    puts [format "eco: %s to SL for %.1f ps at %s" [$db_inst getName] $slew [get_full_name $pin]]
+  }
+}
+dict for {inst change} $strengthened {
+  if {[dict exists $swapped $inst]} {
+    dict set swapped $inst "[lindex [dict get $swapped $inst] 0] [lindex $change 1]"
+  } else {
+    dict set swapped $inst $change
+  }
+}
+puts "eco: [dict size $strengthened] drivers to SL for slew"
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
