@@ -258,10 +258,10 @@ set eco_hold_target_ps      2
 set eco_hold_rounds         400
 set eco_hold_setup_room_ps  20
 
-# Slew at SS above which the eco moves a pin's driver to SL, under the
-# library's 320 ps by the difference between the flow's extraction and
-# sign-off's
-set eco_slew_limit_ps       300
+# Slew at SS above which the eco moves a pin's driver to SL. Sign-off
+# read 320.3 ps at a pin that the eco's own extraction left under 300 ps
+# (run R13), so the limit stands well under the library's 320 ps.
+set eco_slew_limit_ps       270
 
 set fill_cells              {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
