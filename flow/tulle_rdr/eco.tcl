@@ -258,8 +258,17 @@ if {[dict size $passed_over]} {
 # Routing can leave a pin just over the slew limit that the repairs before
 # it passed with their margin (run R13: one pin at 320.3 ps against 320 ps
 # at SS in sign-off). The driver of every input pin over eco_slew_limit_ps
-# moves to SL, the strongest flavour, unless that takes FF hold below its
-# floor.
+# moves to SL, the strongest flavour, unless it is a hold buffer or the
+# swap takes a path through it below zero hold slack at FF.
+# Worst FF hold slack of the paths through a pin
+proc through_hold {pin} {
+  set path_end [lindex [find_timing_paths -path_delay min -scenes FF -through $pin] 0]
+  if {$path_end eq ""} {
+    return 1.0
+  }
+  return [$path_end slack]
+}
+
 set strengthened {}
 set slew_hold_floor [expr {min([sta::worst_slack_scene [sta::find_scene FF] min], 0.0)}]
 foreach pin [get_pins -quiet */*] {
@@ -277,7 +286,7 @@ foreach pin [get_pins -quiet */*] {
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set cell [[$driver instance] liberty_cell]
     if {$cell eq "NULL" || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$cell name] -> stem]
-        || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$cell name]]} {
+        || [regexp {^(DFF|SDF|ICG|DHL|DLL|HB)} [$cell name]]} {
       continue
     }
     set master  [$db findMaster ${stem}SL]
@@ -287,8 +296,11 @@ foreach pin [get_pins -quiet */*] {
       continue
     }
     set before [$cell name]
+    set through_before [through_hold $driver]
     $db_inst swapMaster $master
-    if {[sta::worst_slack_scene [sta::find_scene FF] min] < $slew_hold_floor} {
+    set through_after [through_hold $driver]
+    if {[sta::worst_slack_scene [sta::find_scene FF] min] < $slew_hold_floor
+        || ($through_after < 0 && $through_after < $through_before)} {
       $db_inst swapMaster [$db findMaster $before]
       puts [format "eco: %s kept at %s, SL would break hold" [$db_inst getName] $before]
       continue
