@@ -261,7 +261,7 @@ set eco_hold_setup_room_ps  20
 # Slew at SS above which the eco moves a pin's driver to SL. Sign-off
 # read 320.3 ps at a pin that the eco's own extraction left under 300 ps
 # (run R13), so the limit stands well under the library's 320 ps.
-set eco_slew_limit_ps       270
+set eco_slew_limit_ps       250
 
 set fill_cells              {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 

@@ -257,9 +257,10 @@ if {[dict size $passed_over]} {
 
 # Routing can leave a pin just over the slew limit that the repairs before
 # it passed with their margin (run R13: one pin at 320.3 ps against 320 ps
-# at SS in sign-off). The driver of every input pin over eco_slew_limit_ps
-# moves to SL, the strongest flavour, unless it is a hold buffer or the
-# swap takes a path through it below zero hold slack at FF.
+# at SS in sign-off, behind a scan flop's output). The driver of every
+# input pin over eco_slew_limit_ps, registers included, moves to SL, the
+# strongest flavour, unless it is a hold buffer or the swap takes a path
+# through it below zero hold slack at FF.
 # Worst FF hold slack of the paths through a pin
 proc through_hold {pin} {
   set path_end [lindex [find_timing_paths -path_delay min -scenes FF -through $pin] 0]
@@ -286,7 +287,7 @@ foreach pin [get_pins -quiet */*] {
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set cell [[$driver instance] liberty_cell]
     if {$cell eq "NULL" || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$cell name] -> stem]
-        || [regexp {^(DFF|SDF|ICG|DHL|DLL|HB)} [$cell name]]} {
+        || [regexp {^(ICG|DHL|DLL|HB)} [$cell name]]} {
       continue
     }
     set master  [$db findMaster ${stem}SL]
