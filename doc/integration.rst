@@ -25,9 +25,13 @@ in the Tulle-RDR interface document, and the structure in the Tulle-RDR
 specification. This document gives what the chip team needs to place,
 clock, feed and drive the block.
 
-Every figure below names the run that gave it. Top-level figures come
-from the release run R12 unless a row names another run. The tile's
-layout is that of run R08, which R12 rebuilt to the same views. The top
+Every figure below names the run that gave it. Top-level timing and
+clock figures come from run R13, whose views are committed, and the
+others from the release run R12 unless a row names another run. R13
+rebuilt the top from R12's placement with a new tree balance, hold delay
+cells and tile input buffers, so its floorplan, pins, grid and chains
+are R12's. The tile's layout is that of run R08, which R12 rebuilt to
+the same views. The top
 is not signed off, and its open items are listed in section 9. Figures that rest on the typical-only SRAM models
 are estimates.
 
@@ -102,31 +106,34 @@ Port budgets count from the mean clock arrival at the block's registers
 the ready signals included. Every minimum delay is 0. Every input,
 ``clk`` included, is assumed to be driven by ``BUFx4_ASAP7_75t_R``.
 Outputs carry 4 fF, and ``bus_out`` pins carry 10 fF because the
-comparator is distant. The budgets and the worst slack of run R12 at
+comparator is distant. The budgets and the worst slack of run R13 at
 each interface are given in the following table (sign-off, functional
 mode, setup at SS and hold at FF).
 
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
 Ports              Input max   Output max  Input max   Output max  Load (fF)  Setup (ps),  Hold (ps),
-                   func (ns)   func (ns)   shift (ns)  shift (ns)             SS, R12      FF, R12
+                   func (ns)   func (ns)   shift (ns)  shift (ns)             SS, R13      FF, R13
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
-``msk_*`` in       0.423       --          4.0         --          --         +140.0       +5.6
-``msk_ready``      --          0.423       --          4.0         4          +118.5       +168.2
-``rnd_ready``      0.376       --          4.0         --          --         +2.6         +9.4
-``rnd_*`` out      --          0.376       --          4.0         4          +322.5       +57.5
-``bus_in_*``       0.470       --          4.0         --          --         +129.9       +13.2
-``bus_out_*``      --          0.470       --          4.0         10         +265.1       +41.4
-``rst_n``          0.470       --          4.0         --          --         +104.1       +10.2
-``scan_in``        0.470       --          4.0         --          --         +5,066.9     +1.8
-``scan_out``       --          0.470       --          4.0         4          +5,016.0     +58.8
+``msk_*`` in       0.423       --          4.0         --          --         +87.6        +26.2
+``msk_ready``      --          0.423       --          4.0         4          +115.0       +168.8
+``rnd_ready``      0.376       --          4.0         --          --         +5.9         +17.6
+``rnd_*`` out      --          0.376       --          4.0         4          +363.0       +55.7
+``bus_in_*``       0.470       --          4.0         --          --         +47.7        +42.6
+``bus_out_*``      --          0.470       --          4.0         10         +246.6       +42.0
+``rst_n``          0.470       --          4.0         --          --         +6.0         +8.9
+``scan_in``        0.470       --          4.0         --          --         +5,061.1     +25.6
+``scan_out``       --          0.470       --          4.0         4          +5,020.3     +48.9
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
 
 The scan rows give setup in shift mode, because functional mode gives the
 scan ports ten cycles (section 5). ``scan_en`` is held by case analysis
 in both modes and has no timed path. The figures come from sign-off's
-timing facts by ``make integration-figures``. ``rnd_ready`` keeps the
-least setup margin (2.6 ps at SS), so the render consumer must meet its
-budget exactly.
+timing facts by ``make integration-figures``. ``rnd_ready`` and
+``rst_n`` keep the least setup margin (5.9 and 6.0 ps at SS), so the
+render consumer and the reset controller must meet their budgets
+exactly. The bus and mask inputs lost setup margin against R12 (129.9 to
+47.7 ps, 140.0 to 87.6 ps), because their hold delay is now made of
+``HB4xp67`` delay cells, which are slow at SS.
 
 The pin loads that the chip's drivers see are given in the following
 table (run R10, extracted, TT).
@@ -167,13 +174,13 @@ in ps, without derate.
 =========================================  =====================  =====================  =====================  ===========
 Clock pins                                 SS                     TT                     FF                     Run
 =========================================  =====================  =====================  =====================  ===========
-Top registers, mean                        660.5                  507.4                  417.5                  R12
-Top registers, earliest to latest          600.5 to 737.2         463.0 to 577.9         382.3 to 483.9         R12
-Top registers, spread                      136.8                  114.9                  101.6                  R12
-Tile clock pins                            431.9 to 468.0         321.4 to 377.2         256.9 to 325.9         R12
+Top registers, mean                        670.5                  516.5                  426.0                  R13
+Top registers, earliest to latest          606.1 to 758.3         468.5 to 597.4         387.4 to 502.1         R13
+Top registers, spread                      152.2                  128.9                  114.7                  R13
+Tile clock pins                            433.9 to 492.4         323.8 to 404.4         259.3 to 352.2         R13
 Tile internal insertion (Liberty)          174.3 to 204.5         130.6 to 153.3         105.5 to 126.7         R08
-Tile registers (pin plus internal)         606.2 to 672.5         452.0 to 530.5         362.3 to 452.6         R12, R08
-SRAM clock pins                            666.2 to 696.4         507.2 to 544.9         413.9 to 455.8         R12
+Tile registers (pin plus internal)         608.2 to 696.9         454.4 to 557.7         364.7 to 478.8         R13, R08
+SRAM clock pins                            664.0 to 719.7         508.9 to 565.3         417.5 to 474.6         R13
 =========================================  =====================  =====================  =====================  ===========
 
 The arrivals were read by ``make integration-figures``, one OpenSTA
@@ -184,8 +191,8 @@ output queue memories.
 The mean arrival at the top's registers is the insertion delay that the
 chip's tree must match. The port budgets of section 2.3 assume that the
 neighbour's registers are clocked at the same moment as that mean, so
-the chip's tree must deliver the edge to ``clk`` 660.5 ps (SS), 507.4 ps
-(TT) or 417.5 ps (FF) ahead of its own leaves (run R12). Any difference at a corner
+the chip's tree must deliver the edge to ``clk`` 670.5 ps (SS), 516.5 ps
+(TT) or 426.0 ps (FF) ahead of its own leaves (run R13). Any difference at a corner
 comes out of the port budgets of that corner.
 
 3.2 Modes
@@ -544,19 +551,16 @@ one at 976, which is three rounds of the eight engines.
 9. Known limitations and open items
 ===================================
 
-The block is not signed off. The open items of the top in the release
-run R12 stand in ``signoff/pending`` and are listed in the following
-table.
+The block is not signed off. The open items of the top in run R13
+stand in ``signoff/pending`` and are listed in the following table.
 
 ==========================  ============================================  =================================================  ======
 Item                        Figure                                        Cause                                              Run
 ==========================  ============================================  =================================================  ======
-Port skew                   73.1 ps at SS against 47.05 ps (515 of        About 660 ps of latency at SS, whose 5% derate     R12
-                            1,502 port registers), 67.0 ps TT, 63.0 FF    is 33 ps, with bus stage 1 set 35 ps early
-Hold                        FF -1.8 ps, 2 SI pins, both modes             Scan path across the die, passed over by the       R12
-                                                                          eco stage for want of setup room
-Slew at tile pins           2 tile inputs over 100 ps at SS (125.0 ps)    Spine wires lengthened by routing, no slew         R12
-                                                                          repair after routing
+Hold                        FF -2.2 ps, 8 gather inputs behind tile       Paths of R hold buffers from a tile output, with   R13
+                            outputs, both modes                           no cell left for the eco stage to slow
+Clock slew                  134.6 ps at TT against 60 ps, 2 scan chain    Moved onto a branch net of the tree to meet the    R13
+                            ends                                          port skew limit
 ==========================  ============================================  =================================================  ======
 
 The following limits hold beyond those items.
@@ -569,9 +573,9 @@ The following limits hold beyond those items.
   metal and vias to the cells' pins and extracted no device, because the
   kit has no LVS deck. The kit has no antenna rules, so antennas were not
   checked.
-* ``rnd_ready`` keeps only 2.6 ps of setup margin at SS (run R12), so the
-  render stream's 376 ps budget cannot grow.
-* The top's clock insertion delay is about 660 ps at SS (run R12), set
+* ``rnd_ready`` and ``rst_n`` keep only 5.9 and 6.0 ps of setup margin at
+  SS (run R13), so their budgets cannot grow.
+* The top's clock insertion delay is about 670 ps at SS (run R13), set
   by the tile trunk's reach to the east tiles, and the chip's tree must
   match it.
 * The flow times the shift paths through the functional constraints with

@@ -12,12 +12,13 @@ Tulle-RDR release notes
 
 Release 1.0 is built from commit ``26f616e`` (flow and sources, RTL of
 ``f58fde9``) and marked by the ``VERSION`` file. The commits after
-``26f616e`` change documents, run records, the committed views, the
-sign-off record and pending rows, the make rules of the sign-off runs
-and own checks, the own checks' chain trace, a comment of the post-route
-repair stage (not in the chain) and the testbench's stall run. None of
-them is an input of a stage that the release run built, so ``make
-signoff`` on the marked commit builds the same layout. The release run
+``26f616e`` up to ``2a9d2db`` change documents, run records, the
+committed views, the sign-off record and pending rows, the make rules of
+the sign-off runs and own checks, the own checks' chain trace, a comment
+of the post-route repair stage (not in the chain) and the testbench's
+stall run. None of them is an input of a stage that the release run
+built, so ``make signoff`` on the marked commit builds the same layout.
+Later commits change the top's flow and views (section 6). The release run
 (run R12) rebuilt both levels from an empty build folder with ``make
 signoff``. The design is not signed off: the tile passes the release
 bars, and the top has open items, which are listed in section 4 and in
@@ -88,3 +89,13 @@ about five hours on this machine (15 cores, 48 GB). The sign-off command
 takes ``--release`` and ``--record`` in runs of their own, so a level is
 named in at most one of the two lists. ``make test`` runs the checks of
 CI.
+
+6. After the release
+====================
+
+Run R13 rebuilt the top after the release on a changed flow (tree
+balance, bus input tap, late port registers, hold delay cells, tile
+input buffers, eco swaps), and the top's committed views are now R13's.
+The version stays 1.0, because the top is still not signed off. Its
+open items and figures are in the README and in the run record of R13,
+and ``runs/signoff.csv`` holds R13's figures.
