@@ -11,7 +11,7 @@ CRC-32 strip signature on a 96-bit render stream. One hardened tile
 top (`tulle_rdr`), which also holds eight SRAM macros and carries a
 512-bit pass-through bus. The target is ASAP7 at 1.0625 GHz.
 
-![Routed top level, run R11](runs/images/tulle_rdr_routed.png)
+![Routed top level, run R13](runs/images/tulle_rdr_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the chip integration notes in
@@ -23,32 +23,42 @@ something are recorded in [runs/](runs/index.rst).
 ## Status
 
 The design is **not signed off**. Release 1.0 is marked with open items
-(`VERSION`, [doc/release_notes.rst](doc/release_notes.rst)). Its release
+(`VERSION`, [doc/release_notes.rst](doc/release_notes.rst)); its release
 run, R12, rebuilt both levels from an empty build folder with `make
-signoff` on the flow of commit `26f616e` (RTL of `f58fde9`). The tile
-ends in SIGNOFF PASS with the release bars (`signoff run --release`, 29
-checks). The top's run recorded its figures into `runs/signoff.csv`
-(`--record`, since the command takes the two in runs of their own) and
-ended in SIGNOFF FAIL, read against the pending rows of R11: its drc
-group passed on all 354 windows (no marker beyond the stock blocks'
-rules), and the groups that failed were slack, clocks and electrical,
-which R12's pending rows now cover, and the rebuilt views, which were
-R11's. A run of every other group on the same layout with R12's views
-and pending rows ended in SIGNOFF PARTIAL (drc left out), with every
-failure on the pending list. Every top miss is in `signoff/pending` with its
-figure and cause, and in the table below. RTL freeze is declared at
-commit `f58fde9`.
+signoff` on the flow of commit `26f616e` (RTL of `f58fde9`), and the
+tile ended in SIGNOFF PASS with the release bars (`signoff run
+--release`, 29 checks).
 
-R12 gave the tile clock pins a trunk of their own, balanced with the
-tile's internal insertion delay, so that the tiles' registers are
-clocked with the top's. It also fixed every register that takes `rst_n`
-beside the pin, buffered every wire over 100 um before routing and gave
-the SRAM clock pins 10 ps more hold margin in the flow's hold repair.
+The top was rebuilt after the release in run R13, from R12's placement,
+on the flow of commit `06b818b`, and its views under `views/tulle_rdr/`
+are R13's. Its sign-off run of every group but drc recorded its figures
+into `runs/signoff.csv` (`--record`) and ended in SIGNOFF PARTIAL: 28
+groups passed, and slack and clocks are open with every failure on the
+pending list. The port skew and the slew at the tile inputs, open in
+R12, now pass. What is left open is hold at FF (-2.2 ps at 8 gather
+inputs behind tile outputs) and the clock slew at the two scan chain
+ends that the flow moved up the tree to meet the port skew limit
+(134.6 ps at TT against 60). DRC was not judged on R13: its drc group, run beside the other jobs on
+3 cores, had read 52 of the 354 windows in 53 minutes and was stopped so
+that the own checks could finish; R12's layout was clean. Every top miss is in
+`signoff/pending` with its figure and cause, and in the table below.
+RTL freeze is declared at commit `f58fde9`.
+
+R13 changed the top's flow only from the tree on. The tap balance keeps
+its first target and runs until it settles, the bus input tap is set
+15 ps early instead of 35, late registers on port paths move up one
+tree level, hold repair may use the kit's delay cells (2,925 hold
+buffers instead of 6,976), tile inputs with a slow estimated slew get a
+buffer at the pin, and the eco stage slows a hold path's launching
+register and strengthens the drivers of slow pins. The tile interface
+check now reads pin slack without CRPR and with one port reference in
+both roles, which removed its false pessimism; the views' own faults
+that it shows are described in the flat timing notes, section 7.
 
 The targets and the measured results are given in the following table.
-Figures of R12 come from commit `26f616e`. The tile's layout is that of
-run R08 (commit `a273cad`): R12 rebuilt it and its views equal the
-committed ones.
+Figures of R13 come from commit `06b818b` and those of R12 from commit
+`26f616e`. The tile's layout is that of run R08 (commit `a273cad`): R12
+rebuilt it and its views equal the committed ones.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,28 +67,29 @@ committed ones.
 | Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08, R12 |
 | Tile static IR drop | 1.0% | 0.31% (fed over its M5 pins) | R08 |
 | Tile power on the workload | -- | 5.66 mW | R08, R12 |
-| Top sign-off | SIGNOFF PASS | not signed off: slack (hold), clocks (port skew) and electrical (tile pin slew) open; every other group passes, drc included | R12 |
-| Top setup, sign-off | met in every mode and corner | met: worst +2.6 ps at SS (`rnd_ready`), every endpoint | R12 |
-| Top hold, sign-off | met in every mode and corner | FF -1.8 ps, 2 endpoints (SI pins of the gather's pixel registers), both modes; SS and TT met | R12 |
-| Top slew | Liberty 320 ps, tile pins 100 ps | 0 pins over 320 ps; 2 tile input pins over 100 ps at SS (worst 125.0 ps), 1 at TT and FF | R12 |
-| Top clock slew | 60 ps at TT | met | R12 |
-| Top port skew | 47.05 ps | 73.1 ps at SS (515 of 1,502 port registers over), 67.0 ps at TT, 63.0 ps at FF | R12 |
-| Top detailed routing | no violation | 0 after 7 iterations, 85.5 minutes at 12 threads, 29.1 GB | R12 |
-| Top DRC | clean | clean on the deck's 354 windows (142,809 markers in 16 rules that stock blocks break too, not judged) | R12 |
-| Top LVS | clean | passes (metal trace to the cells' pins) | R12 |
-| Top static IR drop | 2.0% | 1.94% VDD (13.6 mV), 1.61% VSS; ir group passes | R12 |
-| Top power on the workload | -- | 156.8 mW at TT (tiles 90.5, SRAM models and their allowance 41.6, own cells 24.7, of which clock 5.9) | R12 |
+| Top sign-off | SIGNOFF PASS | not signed off: slack (hold at FF) and clocks (clock slew at 2 pins) open; every other group passes, drc not judged on R13 | R13 |
+| Top setup, sign-off | met in every mode and corner | met: worst +5.9 ps at SS (`rnd_ready`), every endpoint | R13 |
+| Top hold, sign-off | met in every mode and corner | FF -2.2 ps, 8 endpoints (gather inputs behind tile outputs), both modes; SS and TT met | R13 |
+| Top slew | Liberty 320 ps, tile pins 100 ps | met: worst 300.1 ps at FF; tile inputs at most 95.6 ps at SS (R12: 125.0 ps) | R13 |
+| Top clock slew | 60 ps at TT | 134.6 ps at 2 of 6,096 clock pins (scan chain ends moved up the tree), the rest met | R13 |
+| Top port skew | 47.05 ps | 35.7 ps at SS, 31.7 ps at TT, 37.2 ps at FF (R12: 73.1 ps at SS) | R13 |
+| Top detailed routing | no violation | 0 after 8 iterations, 81.6 minutes at 12 threads, 29.0 GB | R13 |
+| Top hold buffers | hundreds | 2,925 `HB4xp67` (R12: 6,976 `BUFx2`): bus stage 1 1,024, SRAM inputs 836, staging registers 379, mask stream 248 | R13 |
+| Top DRC | clean | R12: clean on the deck's 354 windows (142,809 markers in 16 rules that stock blocks break too, not judged); R13 not judged | R12 |
+| Top LVS | clean | passes (metal trace to the cells' pins) | R13 |
+| Top static IR drop | 2.0% | 1.94% VDD (13.6 mV), 1.61% VSS; ir group passes | R13 |
+| Top power on the workload | -- | 156.4 mW at TT (tiles 90.5, SRAM models and their allowance 41.6, own cells about 24.2, of which clock 5.9) | R13 |
 | Bus slew (review item R10) | 320 ps | 120.6 ps worst over 7,708 bus nets, every bit; `make check-bus-slew` passes (R11: 356.1 ps) | R12 |
-| Flat timing, both netlists and every tile's SPEF | met | met at SS and TT in both modes (func SS setup +2.1 ps, hold +14.3 ps; R11 -146.9 ps); FF hold -1.8 ps at the 2 SI pins that sign-off reads, both modes | R12 |
+| Flat timing, both netlists and every tile's SPEF | met | met at SS and TT in both modes (func SS setup +4.0 ps, hold +10.3 ps); FF hold -8.2 ps at 31 gather inputs behind tile outputs, both modes | R13 |
 | Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | R12 bench |
 | Tile size | about 24,000 cells | 23,828 synthesized, 29,465 routed | R01, R08 |
-| Top size (own cells) | limit 34,000 at synthesis | 30,758 synthesized, 40,506 placed, 49,362 routed | R12 |
+| Top size (own cells) | limit 34,000 at synthesis | 30,734 synthesized, 40,506 placed (R12), 46,718 routed | R13 |
 | Tile outline | 46.224 x 125.820 um (locked goal 5,816 um2) | 5,815.9 um2, 57.8% | R02, R12 |
 | Top outline | 588.06 x 294.03 um (locked goal 172,908 um2) | 588.06 x 294.03 um | R12 |
-| SLVT share | at most 28% per level | tile 9.9%, top 0.1% (71 of 49,338 cells) | R08, R12 |
+| SLVT share | at most 28% per level | tile 9.9%, top 0.2% (108 of 46,694 cells) | R08, R13 |
 | Scan chains | at most 450 flops | tile 7 of 365 or 366, top 17 of 358 or 359 | R08, R12 |
 | Plain channels | at most 12 um | 4.32 um, 12 of them | R07 |
-| Clock latency at SS, top registers | -- | 600.5 - 737.2 ps, mean 660.5 ps; tile registers 606.2 - 672.5 ps | R12 |
+| Clock latency at SS, top registers | -- | 606.1 - 758.3 ps, mean 670.5 ps; tile registers 608.2 - 696.9 ps | R13 |
 | Clock gating in a stalled pass | plan: leakage and tree only | 71.3% of tile register clock cycles gated; engine 155.1 -> 89.6 mW at TT | R12 layout |
 
 Closed:
@@ -104,13 +115,17 @@ Closed:
 - The top's clock tree is designed from the floorplan (specification,
   section 8.3): trunk from the west pin to a hub, one branch and tap a
   region, a trunk of its own for the tile clock pins, tap and tile
-  delays balanced, own drivers for every SRAM and tile clock pin. The
-  tiles' registers are clocked at 606 - 673 ps at SS against the top's
-  mean of 660.5 ps (R11: about 150 ps after the top's). Clock slew
-  passes.
-- Top setup is met in every mode and corner, and no pin is over the
-  320 ps slew limit (run R12). The gather's reset register now stands
-  beside `rst_n` (+104.1 ps at that port).
+  delays balanced until the balance settles, own drivers for every SRAM
+  and tile clock pin. The tiles' registers are clocked at 608 - 697 ps
+  at SS against the top's mean of 670.5 ps (run R13).
+- Top port skew is met at every corner (35.7 ps at SS against 47.05 ps,
+  run R13; R12 73.1 ps): the bus input tap is set 15 ps early instead of
+  35, and late registers on port paths move up the tree.
+- Top setup is met in every mode and corner, and no pin is over its slew
+  limit: the tile inputs read at most 95.6 ps against 100 ps (R12: 125.0
+  ps) with a buffer at every tile input whose estimated slew exceeds
+  55 ps, and no other pin is over 320 ps after the eco's driver swaps
+  (run R13). The gather's reset register stands beside `rst_n`.
 - The bus stage flops stand under their pins with their inverters, stage
   1 drives the north half with an INVx4, and the spine repeater is
   placed before global placement. Stage counts and pin order pass the
@@ -128,55 +143,59 @@ Closed:
 - Clock gating is measured (`make clock-gating`, doc/power.rst section
   6, on R12's layout): in a stalled window every tile gate stays closed,
   and a tile draws 1.67 mW against 5.77 mW with the gates open.
-- Hand-off views of both levels, committed under `views/` and equal to
-  R12's build (sign-off's rebuilt check, run on them after the release
-  run), `make tulle_rdr-handoff` for GDS, DEF and SPEF, and the
-  integration notes with R12's figures.
+- Hand-off views of both levels, committed under `views/`: the tile's
+  equal to R12's rebuild, the top's equal to R13's build (sign-off's
+  rebuilt check), `make tulle_rdr-handoff` for GDS, DEF and SPEF, and
+  the integration notes with R13's timing and clock figures.
 
 Open:
-- Top port skew: 73.1 ps at SS against 47.05 ps (515 of 1,502 port
-  registers over), 67.0 ps at TT and 63.0 ps at FF (run R12; R11 passed
-  at 37.8 ps). The tile trunk set the top's latency at about 660 ps at
-  SS, whose 5% derate alone is 33 ps, and the bus stage 1 registers, set
-  35 ps early for input hold, pull the mean down, so the bus stage 2
-  registers stand past the limit. A faster trunk (upper metal) that
-  brings the whole tree down, or taps set closer to the mean, is the
-  next change.
-- Top hold: -1.8 ps at FF on 2 SI pins of the gather's pixel registers
-  (a scan path across the die), in both modes. The eco stage's Vt swaps
-  passed over 7 SI and SE endpoints for want of setup room.
-- Top slew at the tile pins: 2 tile inputs over the tile views' 100 ps
-  limit at SS (worst 125.0 ps at `gen_tile[2].u_tile/tap_coef[34]`);
-  no pin is over 320 ps.
-- Hold buffers: the routed top holds 6,976 by instance name (R11's
-  routed netlist 8,354, R10's 8,191), against the target of hundreds.
-  The resizer's own messages, which earlier records quoted (3,155 for
-  R11's tree), understate the count.
-- Flat timing (own check) fails at FF only, on the same 2 SI pins
-  (-1.8 ps, both modes); at SS and TT it passes in both modes.
-- The tile interface check (`make check-tile-interface`, first run on
-  R12) fails: against flat timing the tile views read input setup up to
-  about 90 ps pessimistic (limit 50 ps; the views take setup at the
-  100 ps input slew limit) and output hold up to 21.5 ps optimistic
-  (limit 5 ps). Flat timing shows no miss at the tile pins at SS and TT;
-  the cause of the optimism is not analysed yet.
+- Top hold: -2.2 ps at FF on 8 D pins of the gather's pixel registers
+  behind tile outputs (`gen_tile[3].u_tile/pix_data[4]` to
+  `gather_pix_data[112]`), in both modes (run R13). Their paths hold
+  only `HB4xp67` R hold buffers and start inside a tile, so the eco's Vt
+  swaps find no cell to slow; R12's two SI misses are gone.
+- Top clock slew: 134.6 ps at TT against 60 ps at 2 of 6,096 clock pins
+  (`gather_pix_data[289]` and `[290]`, the last flops of scan chain 13).
+  The flow moved them from their leaf onto the branch net that feeds it
+  to meet the port skew limit, and the far end of that net sees this
+  slew. A driver of their own fed from that net put them 29 ps late at
+  the tree and was not adopted.
+- Hold buffers: 2,925 `HB4xp67` in R13's routed netlist (R12: 6,976
+  `BUFx2`), against the target of hundreds. Most delay the bus and mask
+  inputs, whose hold check runs from the reference register's early
+  clock to the capturing register's late one over about 420 ps of
+  latency at FF, and the SRAM inputs, which need about 50 ps of hold.
+- DRC of R13: not judged (52 of 354 windows read when the run was
+  stopped, see above). R13 keeps R12's floorplan, grid and placement up
+  to the tree and differs in the cells placed after it (delay cells, tile
+  input buffers) and in all routing, so R12's clean DRC does not carry
+  over. The next sign-off run must include drc alone on the machine.
+- Flat timing (own check) fails at FF only: hold -8.2 ps at 31
+  endpoints in both modes (worst `gather_pix_data[112]`, behind
+  `gen_tile[3].u_tile/pix_data[4]`), where sign-off on the tile views
+  reads -2.2 ps at 8. The views' clock to output arcs come from the
+  tile's late arrival, and its early arrival lies 6 to 11 ps lower at FF
+  (flat timing notes, section 7), so sign-off's hold at the tile outputs
+  is optimistic. At SS and TT flat timing passes in both modes (func SS
+  setup +4.0 ps, hold +10.3 ps; inside the tiles +6.3 and +19.1 ps).
+- Tile interface check, views' Liberty against flat timing
+  (`check-tile-interface`), and the own checks of Liberty views, IR
+  split and bus slew: not run on R13. Their runs were cut off with the
+  machine that held R13's build, so R12's results stand for them (the
+  tile interface check fails on R12, see `signoff/pending`).
 - Repair after routing: the post-route repair stage
   (`make tulle_rdr-route_repair`) is not in the chain. In a session of
   its own the router reroutes every net from the incremental global
   route's guides (seen on the routed tile with no edit), so the stage
   costs a whole detailed route of the top, about 100 minutes. The eco
   stage's Vt swaps are the only repair after routing.
-- The release run was not one uninterrupted `make signoff`: global
-  routing was stopped once by a mistaken process kill and rerun from the
-  tree's checkpoint, the command refused `--release` with `--record` in
-  one run, and the top's figures were recorded again without drc on the
-  same layout with R12's views and pending rows (commit `c4dfc4d`), since
-  the full run's drc group, at about three windows a minute beside the
-  other jobs, ended only after 2 hours. The own checks ran on the
-  release layout, two of them with a chain trace that is fixed since
-  (run record R12, section 4). `--release` was not run at the top, whose open items bar it.
-- The top's clock insertion delay at SS rose from 506 to 660 ps, which
-  the chip's tree must match (integration notes, section 3).
+- R13 is not a clean rebuild: it started from R12's checkpoints up to
+  placement (whose inputs were unchanged), and its eco and finish stages
+  were run four times on the same route while their swaps were fixed.
+  The top's `--release` was not run, since its open items bar it.
+- The top's clock insertion delay at SS is about 670 ps (R11: 506 ps),
+  which the chip's tree must match (integration notes, section 3), and
+  `rnd_ready` and `rst_n` keep only 5.9 and 6.0 ps of setup margin at SS.
 - The flow never reads the shift constraints; sign-off and flat timing
   time shift.
 
