@@ -426,9 +426,14 @@ delays the bus inputs for the rest.
 Every register on a port path (1,502, the scan chain ends among them)
 is checked against the mean arrival after the tree and again after
 global routing. One that comes later than the mean by more than 25 ps at
-SS moves from its leaf net to the net that feeds the leaf buffer, where
-the clock arrives about one buffer earlier. In run R12 two chain ends on
-a slow leaf read 61 and 73 ps after the mean at sign-off.
+SS moves to the clock net whose arrival lies nearest the mean, among the
+other leaf nets of the same clock gate and polarity and the net that
+feeds its own leaf buffer, provided that the net's driver stands within
+30 um of it. In run R12 two chain ends on a slow leaf read 61 and 73 ps
+after the mean at sign-off. In run R13 they moved to the net that feeds
+their leaf buffer, a branch net whose driver stood farther away, and the
+clock slew at their pins read 134.6 ps at TT against 60; the reach bound
+keeps the slew of a leaf.
 
 The SRAM clock pins are taken off the clock net before the tree, because
 the tree builder would put them on the macro branch with the tiles and
@@ -439,6 +444,11 @@ buffer ahead of its registers. The memories need about 50 ps of hold on
 their inputs. The flow's hold repairs see 18 ps of hold uncertainty at
 the SRAM clock pins instead of 8 ps, because the routed clock wires to
 those pins came out about 10 ps later than their estimates (run R11).
+They see 20 ps at the clock pins of the registers that capture tile
+outputs, because routing took about 6 ps from those paths in run R13 and
+the tile views' clock to output arcs at FF lie up to 11 ps above the
+tile's early clock arrival, so that flat timing read -8.2 ps where
+sign-off on the views read -2.2 ps.
 
 Hold repair alone may use the kit's delay cells (``HB1xp67`` to
 ``HB4xp67`` in the R flavour), which the placement's dont-use list bars

@@ -194,9 +194,17 @@ set clock_tap_offsets       {bus_in -15.0 west -30.0}
 # chains' ends among them) must sit within the port skew limit of the
 # mean register arrival. One whose slow-corner estimate after the tree
 # lies later than the mean by more than this moves from its leaf net to
-# the net that feeds the leaf buffer (port_registers.tcl). In run R12 two
+# the clock net nearby whose arrival is nearest the mean, of the same
+# clock gate and polarity (port_registers.tcl). In run R12 two
 # chain ends on one slow leaf read 61 and 73 ps after the mean at SS.
 set clock_port_register_late_ps 25.0
+
+# Farthest driver, centre to centre and Manhattan, of a clock net that a
+# late port register may move to. A leaf buffer's registers stand within
+# the cluster diameter of it (15 um), so a net within 30 um keeps the
+# clock slew of a leaf. In run R13 the two registers on the far end of a
+# branch net read 134.6 ps of clock slew at TT.
+set clock_port_register_reach_um 30.0
 
 # SRAM clock pins hang one level above the leaves, which clocks them about
 # a buffer early: the memories' inputs need about 50 ps of hold.
@@ -221,6 +229,13 @@ set hold_delay_cells        {HB*xp67_ASAP7_75t_R}
 # (sram_hold.tcl): the specification's 8 ps and 10 ps more, since the
 # routed SRAM clock wires read about 10 ps later than their estimates.
 set sram_hold_uncertainty_ps 18
+
+# Hold uncertainty that the flow's hold repairs see at the registers that
+# capture tile outputs (sram_hold.tcl): the specification's 8 ps and 12 ps
+# more, for the about 6 ps that routing took from these paths in run R13
+# and the up to 11 ps by which the tile views' clock to output arcs at FF
+# lie above the tile's early clock arrival.
+set tile_capture_hold_uncertainty_ps 20
 
 # ----------------------------------------------------------------------------
 # Global routing

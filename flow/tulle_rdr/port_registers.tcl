@@ -1,6 +1,6 @@
 # ============================================================================
 # port_registers.tcl
-# Late registers on port paths move one level up the clock tree
+# Late registers on port paths move to an earlier clock net nearby
 # ============================================================================
 
 # Sign-off holds every register on a port path within the port skew limit
@@ -13,11 +13,14 @@
 #
 # Each register on a port path whose slow-corner arrival lies later than
 # the mean of all registers by more than clock_port_register_late_ps
-# moves from its leaf net to the net that feeds the leaf buffer, where
-# the clock arrives at about the leaf buffer's input, if that is nearer
-# the mean. It runs after the tree on placement estimates and again after
-# global routing, whose clock wires come nearer the routed ones. Timing
-# repair runs after each.
+# moves to the clock net whose arrival is nearest the mean, among the
+# other leaf nets and the net that feeds its own leaf buffer, whose
+# driver stands within clock_port_register_reach_um of it. In run R13
+# the move to the feed net alone put two chain ends at the far end of a
+# branch net whose driver stood farther away, where the clock slew read
+# 134.6 ps at TT against 60. It runs after the tree on placement
+# estimates and again after global routing, whose clock wires come
+# nearer the routed ones. Timing repair runs after each.
 
 set block [ord::get_db_block]
 
@@ -29,14 +32,82 @@ proc register_arrival {inst_name} {
   return $value
 }
 
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock net above a net's buffers and inverters (a clock gate's output,
+# or the clock port's net) and the count of inverters up to it: a register
+# moves only between nets of one gate and one polarity.
+set ::clock_net_sources [dict create]
+proc clock_net_source {net} {
+  set name [$net getName]
+  if {[dict exists $::clock_net_sources $name]} {
+    return [dict get $::clock_net_sources $name]
+  }
+  set inverters 0
+  set current $net
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [clock_net_driver $current]
+    if {$driver eq "" || [$driver getInst] eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master] || [$inst findITerm A] eq "NULL"} {
+      break
+    }
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inverters
+    }
+    set current [[$inst findITerm A] getNet]
+    if {$current eq "NULL"} {
+      fail "port registers: clock buffer [$inst getName] has no input net"
+    }
+  }
+  set source [list [$current getName] [expr {$inverters % 2}]]
+  dict set ::clock_net_sources $name $source
+  return $source
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Leaf nets: clock nets that a buffer drives into registers, with the mean
+# arrival of their registers and their driver's place.
 set registers {}
 set sum 0.0
+set leaf_sum [dict create]
+set leaf_count [dict create]
 foreach inst [$block getInsts] {
   if {[string match {SDF*} [[$inst getMaster] getName]]} {
     set arrival [register_arrival [$inst getName]]
     set sum [expr {$sum + $arrival}]
     lappend registers [$inst getName]
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      dict incr leaf_count [$net getName]
+      dict set leaf_sum [$net getName] \
+        [expr {([dict exists $leaf_sum [$net getName]] ? [dict get $leaf_sum [$net getName]] : 0.0) + $arrival}]
+    }
   }
+}
+set leaves {}
+dict for {net_name count} $leaf_count {
+  set net [$block findNet $net_name]
+  set driver [clock_net_driver $net]
+  if {$driver eq "" || [$driver getInst] eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  lappend leaves [list $net [inst_centre [$driver getInst]] \
+    [expr {[dict get $leaf_sum $net_name] / $count}]]
 }
 if {[llength $registers] == 0} {
   fail "port registers: no register found"
@@ -73,6 +144,7 @@ puts [format "port registers: %d on port paths, mean arrival of %d registers %.1
 
 set moved 0
 set limit $clock_port_register_late_ps
+set reach [expr {round($clock_port_register_reach_um * [$block getDbUnitsPerMicron])}]
 # Names here are the database's, whose brackets are escaped for get_pins.
 dict for {name db_inst} $port_registers {
   set before [register_arrival $name]
@@ -81,28 +153,46 @@ dict for {name db_inst} $port_registers {
   }
   set clock_pin [$db_inst findITerm CLK]
   set leaf_net [$clock_pin getNet]
-  set leaf ""
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf [$iterm getInst]
+  lassign [inst_centre $db_inst] x y
+  # Candidates: every other leaf net whose driver is within reach, and the
+  # net that feeds this register's leaf buffer if its driver is.
+  set best ""
+  set best_arrival $before
+  set source [clock_net_source $leaf_net]
+  foreach leaf $leaves {
+    lassign $leaf net place arrival
+    lassign $place lx ly
+    if {$net eq $leaf_net || abs($lx - $x) + abs($ly - $y) > $reach || [clock_net_source $net] ne $source} {
+      continue
+    }
+    if {abs($arrival - $mean) < abs($best_arrival - $mean)} {
+      set best $net
+      set best_arrival $arrival
     }
   }
-  if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} {
-    puts [format "port registers: %s %.1f ps after the mean, its leaf has no buffer to climb" \
-      $name [expr {$before - $mean}]]
-    continue
+  set leaf_driver [clock_net_driver $leaf_net]
+  set leaf [expr {$leaf_driver eq "" ? "NULL" : [$leaf_driver getInst]}]
+  if {$leaf ne "NULL" && [$leaf findITerm A] ne "NULL"} {
+    set feed [[$leaf findITerm A] getNet]
+    set feed_driver [clock_net_driver $feed]
+    set after [get_property -object_type pin [get_pins [$leaf getName]/A] arrival_max_rise]
+    if {$feed_driver ne "" && [$feed_driver getInst] ne "NULL" && $after ne ""} {
+      lassign [inst_centre [$feed_driver getInst]] fx fy
+      if {abs($fx - $x) + abs($fy - $y) <= $reach && abs($after - $mean) < abs($best_arrival - $mean)} {
+        set best $feed
+        set best_arrival $after
+      }
+    }
   }
-  set feed [[$leaf findITerm A] getNet]
-  set after [get_property -object_type pin [get_pins [$leaf getName]/A] arrival_max_rise]
-  if {$after eq "" || abs($after - $mean) >= abs($before - $mean)} {
-    puts [format "port registers: %s stays on %s (%.1f ps from the mean)" \
+  if {$best eq ""} {
+    puts [format "port registers: %s stays on %s (%.1f ps from the mean), no earlier clock net within reach" \
       $name [$leaf_net getName] [expr {$before - $mean}]]
     continue
   }
   $clock_pin disconnect
-  $clock_pin connect $feed
+  $clock_pin connect $best
   incr moved
-  puts [format "port registers: %s from %s to %s, %.1f to %.1f ps from the mean" \
-    $name [$leaf_net getName] [$feed getName] [expr {$before - $mean}] [expr {$after - $mean}]]
+  puts [format "port registers: %s from %s to %s, %.1f to about %.1f ps from the mean" \
+    $name [$leaf_net getName] [$best getName] [expr {$before - $mean}] [expr {$best_arrival - $mean}]]
 }
 puts "port registers: $moved moved"

@@ -1,7 +1,7 @@
 # ============================================================================
 # sram_hold.tcl
 # Settings of the flow's hold repair: extra hold margin at the SRAM clock
-# pins, and delay cells
+# pins and behind tile outputs, and delay cells
 # ============================================================================
 
 # Run R11 repaired hold with a 6 ps margin and read +6.0 ps at FF after
@@ -41,6 +41,59 @@ proc sram_hold_margin {state} {
   }
 }
 
+# Run R13 read -2.2 ps of hold at FF at sign-off, on the tile views, and
+# -8.2 ps in flat timing, at the gather's pixel registers behind tile
+# outputs: the repair after global routing left +3.6 ps there, routing
+# took about 6 ps, and the views' clock to output arcs at FF come from
+# the tile's late clock arrival, 6 to 11 ps above its early one (flat
+# timing notes, section 7). Hold repair therefore sees a larger hold
+# uncertainty at the clock pins of the registers that capture tile
+# outputs, taken off again after the repair like the SRAM pins'.
+set ::tile_capture_clock_pins {}
+proc tile_capture_clock_pin_names {} {
+  if {[llength $::tile_capture_clock_pins] > 0} {
+    return $::tile_capture_clock_pins
+  }
+  set outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "rdr_tile"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set names [dict create]
+  foreach pin [get_fanout -from [get_pins $outputs] -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [$pin instance]
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL" || ![string match {*DF*} [$cell name]]} {
+      continue
+    }
+    dict set names "[get_full_name $inst]/CLK" 1
+  }
+  set ::tile_capture_clock_pins [dict keys $names]
+  if {[llength $::tile_capture_clock_pins] == 0} {
+    fail "no register captures a tile output ([llength $outputs] tile outputs)"
+  }
+  puts "tile capture registers: [llength $::tile_capture_clock_pins] behind [llength $outputs] tile outputs"
+  return $::tile_capture_clock_pins
+}
+
+proc tile_capture_hold_margin {state} {
+  set pins [get_pins [tile_capture_clock_pin_names]]
+  if {$state} {
+    set_clock_uncertainty -hold $::tile_capture_hold_uncertainty_ps $pins
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}
+
 # The kit's hold buffers (HB1xp67 to HB4xp67) fall under the placement's
 # dont-use list with every other weak cell (*xp*). Hold repair alone may
 # use those of hold_delay_cells: in run R12's routed top, 6,976 hold
@@ -62,5 +115,6 @@ proc hold_delay_cells {state} {
 
 proc hold_repair_settings {state} {
   sram_hold_margin $state
+  tile_capture_hold_margin $state
   hold_delay_cells $state
 }
