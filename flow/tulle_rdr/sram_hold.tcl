@@ -49,44 +49,34 @@ proc sram_hold_margin {state} {
 # timing notes, section 7). Hold repair therefore sees a larger hold
 # uncertainty at the clock pins of the registers that capture tile
 # outputs, taken off again after the repair like the SRAM pins'.
-set ::tile_capture_clock_pins {}
-proc tile_capture_clock_pin_names {} {
-  if {[llength $::tile_capture_clock_pins] > 0} {
-    return $::tile_capture_clock_pins
+# The pins are found again at each call, since repair may swap the
+# registers' cells between calls.
+proc tile_capture_clock_pins {} {
+  set outputs [get_pins -of_objects [get_cells -filter "ref_name == rdr_tile"] -filter "direction == output"]
+  if {[llength $outputs] == 0} {
+    fail "no tile output pin found"
   }
-  set outputs {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "rdr_tile"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend outputs "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  set names [dict create]
-  foreach pin [get_fanout -from [get_pins $outputs] -endpoints_only -flat] {
+  set registers {}
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
     if {[$pin is_top_level_port]} {
       continue
     }
     set inst [$pin instance]
     set cell [$inst liberty_cell]
-    if {$cell eq "NULL" || ![string match {*DF*} [$cell name]]} {
-      continue
+    if {$cell ne "NULL" && [string match {*DF*} [$cell name]]} {
+      lappend registers $inst
     }
-    dict set names "[get_full_name $inst]/CLK" 1
   }
-  set ::tile_capture_clock_pins [dict keys $names]
-  if {[llength $::tile_capture_clock_pins] == 0} {
+  if {[llength $registers] == 0} {
     fail "no register captures a tile output ([llength $outputs] tile outputs)"
   }
-  puts "tile capture registers: [llength $::tile_capture_clock_pins] behind [llength $outputs] tile outputs"
-  return $::tile_capture_clock_pins
+  set pins [get_pins -of_objects $registers -filter "name == CLK"]
+  puts "tile capture registers: [llength $pins] behind [llength $outputs] tile outputs"
+  return $pins
 }
 
 proc tile_capture_hold_margin {state} {
-  set pins [get_pins [tile_capture_clock_pin_names]]
+  set pins [tile_capture_clock_pins]
   if {$state} {
     set_clock_uncertainty -hold $::tile_capture_hold_uncertainty_ps $pins
   } else {
