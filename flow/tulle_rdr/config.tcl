@@ -206,6 +206,11 @@ set clock_port_register_late_ps 25.0
 # branch net read 134.6 ps of clock slew at TT.
 set clock_port_register_reach_um 30.0
 
+# Most sinks that a clock net may hold after taking late port registers:
+# the tree's clusters hold up to 20 registers, and four more keep a
+# leaf's load and slew near the others'.
+set clock_port_register_net_sinks 24
+
 # SRAM clock pins hang one level above the leaves, which clocks them about
 # a buffer early: the memories' inputs need about 50 ps of hold.
 set sram_clock_above_leaf   1

@@ -18,7 +18,10 @@
 # driver stands within clock_port_register_reach_um of it. In run R13
 # the move to the feed net alone put two chain ends at the far end of a
 # branch net whose driver stood farther away, where the clock slew read
-# 134.6 ps at TT against 60. It runs after the tree on placement
+# 134.6 ps at TT against 60. A net takes registers only up to
+# clock_port_register_net_sinks sinks: on the global routing estimates
+# of the first run with this rule, the east region's registers stood 25
+# to 29 ps after the mean, and 72 of them went to one leaf net. It runs after the tree on placement
 # estimates and again after global routing, whose clock wires come
 # nearer the routed ones. Timing repair runs after each.
 
@@ -162,7 +165,8 @@ dict for {name db_inst} $port_registers {
   foreach leaf $leaves {
     lassign $leaf net place arrival
     lassign $place lx ly
-    if {$net eq $leaf_net || abs($lx - $x) + abs($ly - $y) > $reach || [clock_net_source $net] ne $source} {
+    if {$net eq $leaf_net || abs($lx - $x) + abs($ly - $y) > $reach || [clock_net_source $net] ne $source
+        || [llength [$net getITerms]] - 1 >= $clock_port_register_net_sinks} {
       continue
     }
     if {abs($arrival - $mean) < abs($best_arrival - $mean)} {
@@ -178,14 +182,15 @@ dict for {name db_inst} $port_registers {
     set after [get_property -object_type pin [get_pins [$leaf getName]/A] arrival_max_rise]
     if {$feed_driver ne "" && [$feed_driver getInst] ne "NULL" && $after ne ""} {
       lassign [inst_centre [$feed_driver getInst]] fx fy
-      if {abs($fx - $x) + abs($fy - $y) <= $reach && abs($after - $mean) < abs($best_arrival - $mean)} {
+      if {abs($fx - $x) + abs($fy - $y) <= $reach && abs($after - $mean) < abs($best_arrival - $mean)
+          && [llength [$feed getITerms]] - 1 < $clock_port_register_net_sinks} {
         set best $feed
         set best_arrival $after
       }
     }
   }
   if {$best eq ""} {
-    puts [format "port registers: %s stays on %s (%.1f ps from the mean), no earlier clock net within reach" \
+    puts [format "port registers: %s stays on %s (%.1f ps from the mean), no earlier clock net with room within reach" \
       $name [$leaf_net getName] [expr {$before - $mean}]]
     continue
   }
