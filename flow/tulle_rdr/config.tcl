@@ -256,6 +256,14 @@ set route_adjustments       {M2 0.4 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
 set tile_pin_slew_target_ps 55.0
 set tile_pin_buffer         BUFx4_ASAP7_75t_L
 
+# Reach of the late port registers' move after global routing
+# (port_registers.tcl), wider than after the tree: in the first run with
+# the reach bound, two chain ends on a leaf of their own near the west
+# edge read 46 ps after the mean at global routing against the limit of
+# 47, and the nearest leaves that came early enough stood about 60 um
+# away. 60 um of clock wire adds about 12 fF to a BUFx8 leaf.
+set clock_port_register_reach_grt_um 70.0
+
 
 # ----------------------------------------------------------------------------
 # Detailed routing

@@ -43,6 +43,7 @@ timing_summary grt $reports/timing.txt
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
   -max_wire_length $repair_max_wire_um
 global_route -start_incremental
+set clock_port_register_reach_um $clock_port_register_reach_grt_um
 source flow/tulle_rdr/port_registers.tcl
 source flow/tulle_rdr/tile_pin_buffers.tcl
 detailed_placement

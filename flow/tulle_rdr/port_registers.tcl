@@ -21,7 +21,12 @@
 # 134.6 ps at TT against 60. A net takes registers only up to
 # clock_port_register_net_sinks sinks: on the global routing estimates
 # of the first run with this rule, the east region's registers stood 25
-# to 29 ps after the mean, and 72 of them went to one leaf net. It runs after the tree on placement
+# to 29 ps after the mean, and 72 of them went to one leaf net. Of the
+# nets that bring a register within the late limit, the nearest wins.
+# After global routing the reach is clock_port_register_reach_grt_um:
+# in that run two chain ends on a leaf of their own near the west edge
+# read 46 ps after the mean at global routing, where the west tap's
+# leaves, about 60 um away, came about 25 ps before it. It runs after the tree on placement
 # estimates and again after global routing, whose clock wires come
 # nearer the routed ones. Timing repair runs after each.
 
@@ -161,17 +166,25 @@ dict for {name db_inst} $port_registers {
   # net that feeds this register's leaf buffer if its driver is.
   set best ""
   set best_arrival $before
+  set best_distance 0
   set source [clock_net_source $leaf_net]
   foreach leaf $leaves {
     lassign $leaf net place arrival
     lassign $place lx ly
-    if {$net eq $leaf_net || abs($lx - $x) + abs($ly - $y) > $reach || [clock_net_source $net] ne $source
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$net eq $leaf_net || $distance > $reach || [clock_net_source $net] ne $source
         || [llength [$net getITerms]] - 1 >= $clock_port_register_net_sinks} {
       continue
     }
-    if {abs($arrival - $mean) < abs($best_arrival - $mean)} {
+    # Within the late limit the nearest net wins, else the one nearest
+    # the mean.
+    set inside [expr {abs($arrival - $mean) <= $limit}]
+    set best_inside [expr {$best ne "" && abs($best_arrival - $mean) <= $limit}]
+    if {($inside && (!$best_inside || $distance < $best_distance))
+        || (!$inside && !$best_inside && abs($arrival - $mean) < abs($best_arrival - $mean))} {
       set best $net
       set best_arrival $arrival
+      set best_distance $distance
     }
   }
   set leaf_driver [clock_net_driver $leaf_net]
@@ -189,7 +202,7 @@ dict for {name db_inst} $port_registers {
       }
     }
   }
-  if {$best eq ""} {
+  if {$best eq "" || abs($best_arrival - $mean) >= abs($before - $mean)} {
     puts [format "port registers: %s stays on %s (%.1f ps from the mean), no earlier clock net with room within reach" \
       $name [$leaf_net getName] [expr {$before - $mean}]]
     continue
