@@ -291,6 +291,11 @@ set eco_hold_setup_room_ps  20
 # (run R13), so the limit stands well under the library's 320 ps.
 set eco_slew_limit_ps       250
 
+# Slew at SS above which the eco strengthens the driver of a tile input,
+# whose views take setup at 100 ps: sign-off read 101.9 ps at one tile
+# input of run R14.
+set eco_tile_pin_slew_ps    90
+
 set fill_cells              {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # Layouts merged into the GDS beside the kit's cells. The fake SRAMs have

@@ -260,7 +260,11 @@ if {[dict size $passed_over]} {
 # at SS in sign-off, behind a scan flop's output). The driver of every
 # input pin over eco_slew_limit_ps, registers included, moves to SL, the
 # strongest flavour, unless it is a hold buffer or the swap takes a path
-# through it below zero hold slack at FF.
+# through it below zero hold slack at FF. A hold buffer moves one flavour
+# only, from R to L, under the same hold rule: in run R14 sign-off read
+# 333.6 ps at SS on the 14 fF net of an HB4xp67 R hold buffer. Tile
+# inputs are held to eco_tile_pin_slew_ps, under the tile views' 100 ps
+# (run R14: 101.9 ps at one tile input in sign-off).
 # Worst FF hold slack of the paths through a pin
 proc through_hold {pin} {
   set path_end [lindex [find_timing_paths -path_delay min -scenes FF -through $pin] 0]
@@ -277,7 +281,9 @@ foreach pin [get_pins -quiet */*] {
     continue
   }
   set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $eco_slew_limit_ps} {
+  set cell [[$pin instance] liberty_cell]
+  set limit [expr {$cell ne "NULL" && [$cell name] eq "rdr_tile" ? $eco_tile_pin_slew_ps : $eco_slew_limit_ps}]
+  if {$slew eq "" || $slew <= $limit} {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
@@ -286,11 +292,18 @@ foreach pin [get_pins -quiet */*] {
   }
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set cell [[$driver instance] liberty_cell]
-    if {$cell eq "NULL" || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$cell name] -> stem]
-        || [regexp {^(ICG|DHL|DLL|HB)} [$cell name]]} {
+    if {$cell eq "NULL" || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$cell name] -> stem flavour]
+        || [regexp {^(ICG|DHL|DLL)} [$cell name]]} {
       continue
     }
-    set master  [$db findMaster ${stem}SL]
+    if {[regexp {^HB} [$cell name]]} {
+      if {$flavour ne "R"} {
+        continue
+      }
+      set master [$db findMaster ${stem}L]
+    } else {
+      set master [$db findMaster ${stem}SL]
+    }
     set db_inst [sta::sta_to_db_inst [$driver instance]]
     if {$master eq "NULL" || $db_inst eq "NULL" || [$db_inst isDoNotTouch] || [drives_clock $db_inst]
         || [dict exists $strengthened [$db_inst getName]]} {
@@ -303,11 +316,11 @@ foreach pin [get_pins -quiet */*] {
     if {[sta::worst_slack_scene [sta::find_scene FF] min] < $slew_hold_floor
         || ($through_after < 0 && $through_after < $through_before)} {
       $db_inst swapMaster [$db findMaster $before]
-      puts [format "eco: %s kept at %s, SL would break hold" [$db_inst getName] $before]
+      puts [format "eco: %s kept at %s, %s would break hold" [$db_inst getName] $before [$master getName]]
       continue
     }
     dict set strengthened [$db_inst getName] "$before [$master getName]"
-    puts [format "eco: %s to SL for %.1f ps at %s" [$db_inst getName] $slew [get_full_name $pin]]
+    puts [format "eco: %s to %s for %.1f ps at %s" [$db_inst getName] [$master getName] $slew [get_full_name $pin]]
   }
 }
 dict for {inst change} $strengthened {
@@ -317,7 +330,7 @@ dict for {inst change} $strengthened {
     dict set swapped $inst $change
   }
 }
-puts "eco: [dict size $strengthened] drivers to SL for slew"
+puts "eco: [dict size $strengthened] drivers strengthened for slew"
 
 # ----------------------------------------------------------------------------
 # Checks
