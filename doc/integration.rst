@@ -26,10 +26,11 @@ specification. This document gives what the chip team needs to place,
 clock, feed and drive the block.
 
 Every figure below names the run that gave it. Top-level timing and
-clock figures come from run R13, whose views are committed, and the
-others from the release run R12 unless a row names another run. R13
-rebuilt the top from R12's placement with a new tree balance, hold delay
-cells and tile input buffers, so its floorplan, pins, grid and chains
+clock figures come from run R14, whose views are committed, and the
+others from the release run R12 unless a row names another run. R14
+rebuilt both levels from an empty build folder on the flow of R13 with
+changed port register moves, hold margins and eco swaps, so its
+floorplan, pins, grid and chains
 are R12's. The tile's layout is that of run R08, which R12 rebuilt to
 the same views. The top
 is not signed off, and its open items are listed in section 9. Figures that rest on the typical-only SRAM models
@@ -106,34 +107,34 @@ Port budgets count from the mean clock arrival at the block's registers
 the ready signals included. Every minimum delay is 0. Every input,
 ``clk`` included, is assumed to be driven by ``BUFx4_ASAP7_75t_R``.
 Outputs carry 4 fF, and ``bus_out`` pins carry 10 fF because the
-comparator is distant. The budgets and the worst slack of run R13 at
+comparator is distant. The budgets and the worst slack of run R14 at
 each interface are given in the following table (sign-off, functional
 mode, setup at SS and hold at FF).
 
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
 Ports              Input max   Output max  Input max   Output max  Load (fF)  Setup (ps),  Hold (ps),
-                   func (ns)   func (ns)   shift (ns)  shift (ns)             SS, R13      FF, R13
+                   func (ns)   func (ns)   shift (ns)  shift (ns)             SS, R14      FF, R14
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
-``msk_*`` in       0.423       --          4.0         --          --         +87.6        +26.2
-``msk_ready``      --          0.423       --          4.0         4          +115.0       +168.8
-``rnd_ready``      0.376       --          4.0         --          --         +5.9         +17.6
-``rnd_*`` out      --          0.376       --          4.0         4          +363.0       +55.7
-``bus_in_*``       0.470       --          4.0         --          --         +47.7        +42.6
-``bus_out_*``      --          0.470       --          4.0         10         +246.6       +42.0
-``rst_n``          0.470       --          4.0         --          --         +6.0         +8.9
-``scan_in``        0.470       --          4.0         --          --         +5,061.1     +25.6
-``scan_out``       --          0.470       --          4.0         4          +5,020.3     +48.9
+``msk_*`` in       0.423       --          4.0         --          --         +99.9        +15.1
+``msk_ready``      --          0.423       --          4.0         4          +106.7       +170.7
+``rnd_ready``      0.376       --          4.0         --          --         +3.3         +18.3
+``rnd_*`` out      --          0.376       --          4.0         4          +364.6       +55.4
+``bus_in_*``       0.470       --          4.0         --          --         +48.7        +42.1
+``bus_out_*``      --          0.470       --          4.0         10         +263.6       +41.5
+``rst_n``          0.470       --          4.0         --          --         +105.8       +4.1
+``scan_in``        0.470       --          4.0         --          --         +5,045.8     +4.8
+``scan_out``       --          0.470       --          4.0         4          +4,997.9     +60.5
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
 
 The scan rows give setup in shift mode, because functional mode gives the
 scan ports ten cycles (section 5). ``scan_en`` is held by case analysis
 in both modes and has no timed path. The figures come from sign-off's
-timing facts by ``make integration-figures``. ``rnd_ready`` and
-``rst_n`` keep the least setup margin (5.9 and 6.0 ps at SS), so the
-render consumer and the reset controller must meet their budgets
-exactly. The bus and mask inputs lost setup margin against R12 (129.9 to
-47.7 ps, 140.0 to 87.6 ps), because their hold delay is now made of
-``HB4xp67`` delay cells, which are slow at SS.
+timing facts by ``make integration-figures``. ``rnd_ready`` keeps the
+least setup margin (3.3 ps at SS), so the render consumer must meet its
+budget exactly; ``rst_n`` and ``scan_in`` keep the least hold margin
+(4.1 and 4.8 ps at FF). The bus and mask inputs lost setup margin against
+R12 (129.9 to 48.7 ps, 140.0 to 99.9 ps), because their hold delay is
+made of ``HB4xp67`` delay cells since run R13, which are slow at SS.
 
 The pin loads that the chip's drivers see are given in the following
 table (run R10, extracted, TT).
@@ -174,13 +175,13 @@ in ps, without derate.
 =========================================  =====================  =====================  =====================  ===========
 Clock pins                                 SS                     TT                     FF                     Run
 =========================================  =====================  =====================  =====================  ===========
-Top registers, mean                        670.5                  516.5                  426.0                  R13
-Top registers, earliest to latest          606.1 to 758.3         468.5 to 597.4         387.4 to 502.1         R13
-Top registers, spread                      152.2                  128.9                  114.7                  R13
-Tile clock pins                            433.9 to 492.4         323.8 to 404.4         259.3 to 352.2         R13
+Top registers, mean                        651.4                  499.8                  411.1                  R14
+Top registers, earliest to latest          580.5 to 726.9         444.9 to 569.6         365.7 to 476.8         R14
+Top registers, spread                      146.4                  124.7                  111.2                  R14
+Tile clock pins                            429.3 to 460.2         322.3 to 372.0         257.5 to 321.8         R14
 Tile internal insertion (Liberty)          174.3 to 204.5         130.6 to 153.3         105.5 to 126.7         R08
-Tile registers (pin plus internal)         608.2 to 696.9         454.4 to 557.7         364.7 to 478.8         R13, R08
-SRAM clock pins                            664.0 to 719.7         508.9 to 565.3         417.5 to 474.6         R13
+Tile registers (pin plus internal)         603.6 to 664.6         452.9 to 525.3         362.9 to 448.4         R14, R08
+SRAM clock pins                            635.7 to 697.2         483.9 to 545.6         395.3 to 457.2         R14
 =========================================  =====================  =====================  =====================  ===========
 
 The arrivals were read by ``make integration-figures``, one OpenSTA
@@ -191,8 +192,8 @@ output queue memories.
 The mean arrival at the top's registers is the insertion delay that the
 chip's tree must match. The port budgets of section 2.3 assume that the
 neighbour's registers are clocked at the same moment as that mean, so
-the chip's tree must deliver the edge to ``clk`` 670.5 ps (SS), 516.5 ps
-(TT) or 426.0 ps (FF) ahead of its own leaves (run R13). Any difference at a corner
+the chip's tree must deliver the edge to ``clk`` 651.4 ps (SS), 499.8 ps
+(TT) or 411.1 ps (FF) ahead of its own leaves (run R14). Any difference at a corner
 comes out of the port budgets of that corner.
 
 3.2 Modes
@@ -551,17 +552,23 @@ one at 976, which is three rounds of the eight engines.
 9. Known limitations and open items
 ===================================
 
-The block is not signed off. The open items of the top in run R13
-stand in ``signoff/pending`` and are listed in the following table.
+The block is not signed off. The open items of run R14 are listed in
+the following table; ``signoff/pending`` holds the ones that have a
+figure.
 
 ==========================  ============================================  =================================================  ======
 Item                        Figure                                        Cause                                              Run
 ==========================  ============================================  =================================================  ======
-Hold                        FF -2.2 ps, 8 gather inputs behind tile       Paths of R hold buffers from a tile output, with   R13
-                            outputs, both modes                           no cell left for the eco stage to slow
-Clock slew                  134.6 ps at TT against 60 ps, 2 scan chain    Moved onto a branch net of the tree to meet the    R13
-                            ends                                          port skew limit
+Top sign-off                drc, mutants and record had not ended when    drc, on 354 windows, is most of a sign-off run     R14
+                            these notes were written; every other group   of the top
+                            passed
+Tile views against flat     Input setup up to about 90 ps pessimistic,    Checks written without derate, clock to output     R12
+timing                      output hold up to 21.5 ps optimistic          arcs from the tile's late clock arrival
 ==========================  ============================================  =================================================  ======
+
+The top's hold repair holds the registers behind tile outputs to 20 ps
+of hold uncertainty for the second item, and flat timing of R14 passes
+at every corner in both modes.
 
 The following limits hold beyond those items.
 
@@ -573,9 +580,10 @@ The following limits hold beyond those items.
   metal and vias to the cells' pins and extracted no device, because the
   kit has no LVS deck. The kit has no antenna rules, so antennas were not
   checked.
-* ``rnd_ready`` and ``rst_n`` keep only 5.9 and 6.0 ps of setup margin at
-  SS (run R13), so their budgets cannot grow.
-* The top's clock insertion delay is about 670 ps at SS (run R13), set
+* ``rnd_ready`` keeps only 3.3 ps of setup margin at SS, and ``rst_n``
+  and ``scan_in`` only 4.1 and 4.8 ps of hold margin at FF (run R14), so
+  their budgets cannot grow.
+* The top's clock insertion delay is about 651 ps at SS (run R14), set
   by the tile trunk's reach to the east tiles, and the chip's tree must
   match it.
 * The flow times the shift paths through the functional constraints with

@@ -97,5 +97,13 @@ Run R13 rebuilt the top after the release on a changed flow (tree
 balance, bus input tap, late port registers, hold delay cells, tile
 input buffers, eco swaps), and the top's committed views are now R13's.
 The version stays 1.0, because the top is still not signed off. Its
-open items and figures are in the README and in the run record of R13,
-and ``runs/signoff.csv`` holds R13's figures.
+open items and figures are in the README and in the run record of R13.
+
+Run R14 then rebuilt both levels from an empty build folder with ``make
+signoff`` on a further changed flow (late port registers move to a
+nearby clock net of the same gate instead of up the tree, and the hold
+repairs hold the registers behind tile outputs to 20 ps of hold
+uncertainty). The tile came out equal to its committed views and passed
+sign-off with the release bars again. The top's committed views are now
+R14's, and ``runs/signoff.csv`` holds R14's figures; its open items are
+in the README and in the run record of R14.

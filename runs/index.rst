@@ -18,9 +18,10 @@ and the router's violations after its first iteration, because its
 detailed route did not finish in the pass. R10 gives the sign-off
 command's slack and the router's violations at the end of routing, and
 R11 the same from the sign-off groups that were run on it one by one.
-R12 is the release run of both levels from an empty build folder, and
-R13 a rebuild of the top from R12's placement, with the sign-off
-command's slack.
+R12 is the release run of both levels from an empty build folder, R13
+a rebuild of the top from R12's placement, and R14 a rebuild of both
+levels from an empty build folder, each with the sign-off command's
+slack.
 
 The runs are listed in the following table.
 
@@ -43,4 +44,6 @@ R11    tulle_rdr  GDS, sign-off       -4.4      -4.4      -3.8 FF    0         0
 R12    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r12_release.rst
 R12    tulle_rdr  GDS, sign-off       +2.6      0         -1.8 FF    0         0       172,907 die   r12_release.rst
 R13    tulle_rdr  GDS, sign-off       +6.0      0         -2.2 FF    0         0       172,907 die   r13_closure.rst
+R14    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r14_release.rst
+R14    tulle_rdr  GDS, sign-off       +3.3      0         +2.6 FF    0         0       172,907 die   r14_release.rst
 =====  =========  ==================  ========  ========  =========  ========  ======  ============  ======================

@@ -11,7 +11,7 @@ CRC-32 strip signature on a 96-bit render stream. One hardened tile
 top (`tulle_rdr`), which also holds eight SRAM macros and carries a
 512-bit pass-through bus. The target is ASAP7 at 1.0625 GHz.
 
-![Routed top level, run R13](runs/images/tulle_rdr_routed.png)
+![Routed top level, run R14](runs/images/tulle_rdr_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the chip integration notes in
@@ -25,71 +25,71 @@ something are recorded in [runs/](runs/index.rst).
 The design is **not signed off**. Release 1.0 is marked with open items
 (`VERSION`, [doc/release_notes.rst](doc/release_notes.rst)); its release
 run, R12, rebuilt both levels from an empty build folder with `make
-signoff` on the flow of commit `26f616e` (RTL of `f58fde9`), and the
-tile ended in SIGNOFF PASS with the release bars (`signoff run
---release`, 29 checks).
+signoff` on the flow of commit `26f616e` (RTL of `f58fde9`).
 
-The top was rebuilt after the release in run R13, from R12's placement,
-on the flow of commit `06b818b`, and its views under `views/tulle_rdr/`
-are R13's. Its sign-off run of every group but drc recorded its figures
-into `runs/signoff.csv` (`--record`) and ended in SIGNOFF PARTIAL: 28
-groups passed, and slack and clocks are open with every failure on the
-pending list. The port skew and the slew at the tile inputs, open in
-R12, now pass. What is left open is hold at FF (-2.2 ps at 8 gather
-inputs behind tile outputs) and the clock slew at the two scan chain
-ends that the flow moved up the tree to meet the port skew limit
-(134.6 ps at TT against 60). DRC was not judged on R13: its drc group, run beside the other jobs on
-3 cores, had read 52 of the 354 windows in 53 minutes and was stopped so
-that the own checks could finish; R12's layout was clean. Every top miss is in
-`signoff/pending` with its figure and cause, and in the table below.
+Run R14 rebuilt both levels again from an empty build folder, at the
+pinned thread counts, on the flow of commit `8799071` up to routing and
+of commit `4253b1c` for the top's eco and finish stages (run record
+[runs/r14_release.rst](runs/r14_release.rst)). The tile came out equal
+to its committed views and ended in SIGNOFF PASS with the release bars
+(`signoff run --release`, 28 checks). The top's sign-off run of R14
+with `--record` had passed every group that had read its result when
+this was written (setup, hold, slew and capacitance, clocks with the
+port skew and clock slew limits, IR, LVS, power, bench, equivalence and
+the rest), with no pending row left for it; its drc, mutants and record
+groups were still running, so the top is not signed off yet and
+`runs/signoff.csv` still holds R13's figures. The own checks on R14
+pass where they have ended (section Open lists the rest).
 RTL freeze is declared at commit `f58fde9`.
 
-R13 changed the top's flow only from the tree on. The tap balance keeps
-its first target and runs until it settles, the bus input tap is set
-15 ps early instead of 35, late registers on port paths move up one
-tree level, hold repair may use the kit's delay cells (2,925 hold
-buffers instead of 6,976), tile inputs with a slow estimated slew get a
-buffer at the pin, and the eco stage slows a hold path's launching
-register and strengthens the drivers of slow pins. The tile interface
-check now reads pin slack without CRPR and with one port reference in
-both roles, which removed its false pessimism; the views' own faults
-that it shows are described in the flat timing notes, section 7.
+R14 changed the top's flow from the tree on. Late registers on port
+paths move to the nearest clock net of the same gate and polarity whose
+arrival brings them within 25 ps of the mean, within 30 um after the
+tree and 70 um after global routing and up to 24 sinks a net, in place
+of R13's move up the tree, which had put two scan chain ends at the far
+end of a branch net (134.6 ps of clock slew at TT). The hold repairs
+hold the 592 registers that capture tile outputs to 20 ps of hold
+uncertainty instead of 8, for routing's loss and the tile views'
+optimism on those paths (R13: -2.2 ps at sign-off, -8.2 ps flat). The
+eco stage may move a hold buffer from R to L and holds tile inputs to
+90 ps, after R14's first eco left three pins over their slew limits.
 
 The targets and the measured results are given in the following table.
-Figures of R13 come from commit `06b818b` and those of R12 from commit
-`26f616e`. The tile's layout is that of run R08 (commit `a273cad`): R12
-rebuilt it and its views equal the committed ones.
+Figures of R14 come from commits `8799071` (flow to routing) and
+`4253b1c` (eco and finish), those of R13 from `06b818b` and those of R12
+from `26f616e`. The tile's layout is that of run R08 (commit `a273cad`):
+R12 and R14 rebuilt it, and its views equal the committed ones.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS, release bars | PASS, 29 checks, `--release` | R12 |
-| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08, R12 |
-| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08, R12 |
+| Tile sign-off | SIGNOFF PASS, release bars | PASS, 28 checks, `--release` | R14 |
+| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08, R14 |
+| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08, R14 |
 | Tile static IR drop | 1.0% | 0.31% (fed over its M5 pins) | R08 |
-| Tile power on the workload | -- | 5.66 mW | R08, R12 |
-| Top sign-off | SIGNOFF PASS | not signed off: slack (hold at FF) and clocks (clock slew at 2 pins) open; every other group passes, drc not judged on R13 | R13 |
-| Top setup, sign-off | met in every mode and corner | met: worst +5.9 ps at SS (`rnd_ready`), every endpoint | R13 |
-| Top hold, sign-off | met in every mode and corner | FF -2.2 ps, 8 endpoints (gather inputs behind tile outputs), both modes; SS and TT met | R13 |
-| Top slew | Liberty 320 ps, tile pins 100 ps | met: worst 300.1 ps at FF; tile inputs at most 95.6 ps at SS (R12: 125.0 ps) | R13 |
-| Top clock slew | 60 ps at TT | 134.6 ps at 2 of 6,096 clock pins (scan chain ends moved up the tree), the rest met | R13 |
-| Top port skew | 47.05 ps | 35.7 ps at SS, 31.7 ps at TT, 37.2 ps at FF (R12: 73.1 ps at SS) | R13 |
-| Top detailed routing | no violation | 0 after 8 iterations, 81.6 minutes at 12 threads, 29.0 GB | R13 |
-| Top hold buffers | hundreds | 2,925 `HB4xp67` (R12: 6,976 `BUFx2`): bus stage 1 1,024, SRAM inputs 836, staging registers 379, mask stream 248 | R13 |
-| Top DRC | clean | R12: clean on the deck's 354 windows (142,809 markers in 16 rules that stock blocks break too, not judged); R13 not judged | R12 |
-| Top LVS | clean | passes (metal trace to the cells' pins) | R13 |
-| Top static IR drop | 2.0% | 1.94% VDD (13.6 mV), 1.61% VSS; ir group passes | R13 |
-| Top power on the workload | -- | 156.4 mW at TT (tiles 90.5, SRAM models and their allowance 41.6, own cells about 24.2, of which clock 5.9) | R13 |
-| Bus slew (review item R10) | 320 ps | 120.6 ps worst over 7,708 bus nets, every bit; `make check-bus-slew` passes (R11: 356.1 ps) | R12 |
-| Flat timing, both netlists and every tile's SPEF | met | met at SS and TT in both modes (func SS setup +4.0 ps, hold +10.3 ps); FF hold -8.2 ps at 31 gather inputs behind tile outputs, both modes | R13 |
-| Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | R12 bench |
+| Tile power on the workload | -- | 5.66 mW | R08, R14 |
+| Top sign-off | SIGNOFF PASS | not yet: every group that has ended passes; drc, mutants and record still running at this commit | R14 |
+| Top setup, sign-off | met in every mode and corner | met: worst +3.3 ps at SS (`rnd_ready` to `rnd_data[16]`) | R14 |
+| Top hold, sign-off | met in every mode and corner | met: worst +2.6 ps at FF (`u_aligner.window[70]` to `tile_win_pixels[70]`), +11.2 ps TT, +19.3 ps SS, both modes | R14 |
+| Top slew | Liberty 320 ps, tile pins 100 ps | met: tile inputs at most 97.4 ps at SS; the first eco's three misses (333.6 ps, 101.9 ps) fixed by the eco's swaps | R14 |
+| Top clock slew | 60 ps at TT | met at every clock pin (R13: 134.6 ps at 2 pins) | R14 |
+| Top port skew | 47.05 ps | met (clocks group passes; R13: 35.7 ps at SS) | R14 |
+| Top detailed routing | no violation | 0 after 8 iterations, 95.3 minutes at 12 threads, 28.1 GB | R14 |
+| Top hold buffers | hundreds | 3,402 `HB4xp67` (R13: 2,925): bus stage 1 1,024, SRAM inputs 836.5, staging registers 378.7, gather scan inputs 376.2, mask stream 248, gather data inputs 219 | R14 |
+| Top DRC | clean | R12: clean on the deck's 354 windows (142,809 markers in 16 rules that stock blocks break too, not judged); R14 running at this commit | R12 |
+| Top LVS | clean | passes (metal trace to the cells' pins) | R14 |
+| Top static IR drop | 2.0% | ir group passes (R13: 1.94% VDD, 1.61% VSS) | R14 |
+| Top power on the workload | -- | power group passes; R13: 156.4 mW at TT | R13 |
+| Bus slew (review item R10) | 320 ps | 141.0 ps worst over 6,725 bus nets, every bit; `make check-bus-slew` passes (R11: 356.1 ps) | R14 |
+| Flat timing, both netlists and every tile's SPEF | met | met at every corner in both modes: func SS setup +4.2 ps, hold +19.1 ps; FF hold +2.6 ps; inside the tiles setup +6.3 ps, hold +6.2 ps at FF (R13: FF hold -8.2 ps) | R14 |
+| Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | R14 bench |
 | Tile size | about 24,000 cells | 23,828 synthesized, 29,465 routed | R01, R08 |
-| Top size (own cells) | limit 34,000 at synthesis | 30,734 synthesized, 40,506 placed (R12), 46,718 routed | R13 |
-| Tile outline | 46.224 x 125.820 um (locked goal 5,816 um2) | 5,815.9 um2, 57.8% | R02, R12 |
+| Top size (own cells) | limit 34,000 at synthesis | 30,734 synthesized, 40,506 placed, 47,185 routed | R14 |
+| Tile outline | 46.224 x 125.820 um (locked goal 5,816 um2) | 5,815.9 um2, 57.8% | R02, R14 |
 | Top outline | 588.06 x 294.03 um (locked goal 172,908 um2) | 588.06 x 294.03 um | R12 |
-| SLVT share | at most 28% per level | tile 9.9%, top 0.2% (108 of 46,694 cells) | R08, R13 |
+| SLVT share | at most 28% per level | tile 9.9%, top 0.2% (R13: 108 of 46,694 cells) | R08, R13 |
 | Scan chains | at most 450 flops | tile 7 of 365 or 366, top 17 of 358 or 359 | R08, R12 |
 | Plain channels | at most 12 um | 4.32 um, 12 of them | R07 |
-| Clock latency at SS, top registers | -- | 606.1 - 758.3 ps, mean 670.5 ps; tile registers 608.2 - 696.9 ps | R13 |
+| Clock latency at SS, top registers | -- | 580.5 - 726.9 ps, mean 651.4 ps; tile registers 603.6 - 664.6 ps | R14 |
 | Clock gating in a stalled pass | plan: leakage and tree only | 71.3% of tile register clock cycles gated; engine 155.1 -> 89.6 mW at TT | R12 layout |
 
 Closed:
@@ -105,8 +105,8 @@ Closed:
   are each seen to fail on an RTL patch (`make check-stall-case`, in
   CI). The stall run is not among sign-off's bench runs.
 - The tile from RTL to GDS with its sign-off: SIGNOFF PASS with the
-  release bars in run R12, which rebuilt it from an empty build folder
-  to the same views. Its routed views (LEF, netlist, Liberty at SS, TT
+  release bars in runs R12 and R14, each of which rebuilt it from an
+  empty build folder to the same views. Its routed views (LEF, netlist, Liberty at SS, TT
   and FF, each written in a session of its own from constraints without
   a driving cell) take setup at a 100 ps input slew and hold at ideal
   input slew with the clock pin at its limit, and carry both limits.
@@ -116,22 +116,28 @@ Closed:
   section 8.3): trunk from the west pin to a hub, one branch and tap a
   region, a trunk of its own for the tile clock pins, tap and tile
   delays balanced until the balance settles, own drivers for every SRAM
-  and tile clock pin. The tiles' registers are clocked at 608 - 697 ps
-  at SS against the top's mean of 670.5 ps (run R13).
-- Top port skew is met at every corner (35.7 ps at SS against 47.05 ps,
-  run R13; R12 73.1 ps): the bus input tap is set 15 ps early instead of
-  35, and late registers on port paths move up the tree.
+  and tile clock pin. The tiles' registers are clocked at 604 - 665 ps
+  at SS against the top's mean of 651.4 ps (run R14).
+- Top port skew and clock slew are met at every corner and clock pin
+  (run R14; R12 read 73.1 ps of port skew, R13 134.6 ps of clock slew at
+  two pins): the bus input tap is set 15 ps early instead of 35, and late
+  registers on port paths move to a nearby clock net of the same gate
+  whose arrival is nearer the mean, with a reach and a sink bound.
+- Top hold is met in every mode and corner at sign-off (run R14, worst
+  +2.6 ps at FF), with the registers behind tile outputs repaired to
+  20 ps of hold uncertainty (R13: -2.2 ps at 8 gather inputs).
 - Top setup is met in every mode and corner, and no pin is over its slew
-  limit: the tile inputs read at most 95.6 ps against 100 ps (R12: 125.0
+  limit: the tile inputs read at most 97.4 ps against 100 ps (R12: 125.0
   ps) with a buffer at every tile input whose estimated slew exceeds
-  55 ps, and no other pin is over 320 ps after the eco's driver swaps
-  (run R13). The gather's reset register stands beside `rst_n`.
+  55 ps and the eco's swaps above 90 ps, and no other pin is over 320 ps
+  after the eco's driver swaps (run R14). The gather's reset register
+  stands beside `rst_n`.
 - The bus stage flops stand under their pins with their inverters, stage
   1 drives the north half with an INVx4, and the spine repeater is
   placed before global placement. Stage counts and pin order pass the
   bus check.
 - The grid's M5-M8 stacks take at most 8 rows of cuts and the M8/M9
-  mesh pitch is 5.4 um; the ir group passes at 1.94%.
+  mesh pitch is 5.4 um; the ir group passes (R13: 1.94%, R14 passes).
 - Mutants: every survivor of the top (3) and of the tile (4, besides one
   caught by `test=limits`) is proven equivalent by induction
   (`make check-mutant-proofs`, with bad cases). The tile's slot 3 proof
@@ -144,58 +150,47 @@ Closed:
   6, on R12's layout): in a stalled window every tile gate stays closed,
   and a tile draws 1.67 mW against 5.77 mW with the gates open.
 - Hand-off views of both levels, committed under `views/`: the tile's
-  equal to R12's rebuild, the top's equal to R13's build (sign-off's
+  equal to R14's rebuild, the top's equal to R14's build (sign-off's
   rebuilt check), `make tulle_rdr-handoff` for GDS, DEF and SPEF, and
-  the integration notes with R13's timing and clock figures.
+  the integration notes with R14's timing and clock figures.
 
 Open:
-- Top hold: -2.2 ps at FF on 8 D pins of the gather's pixel registers
-  behind tile outputs (`gen_tile[3].u_tile/pix_data[4]` to
-  `gather_pix_data[112]`), in both modes (run R13). Their paths hold
-  only `HB4xp67` R hold buffers and start inside a tile, so the eco's Vt
-  swaps find no cell to slow; R12's two SI misses are gone.
-- Top clock slew: 134.6 ps at TT against 60 ps at 2 of 6,096 clock pins
-  (`gather_pix_data[289]` and `[290]`, the last flops of scan chain 13).
-  The flow moved them from their leaf onto the branch net that feeds it
-  to meet the port skew limit, and the far end of that net sees this
-  slew. A driver of their own fed from that net put them 29 ps late at
-  the tree and was not adopted.
-- Hold buffers: 2,925 `HB4xp67` in R13's routed netlist (R12: 6,976
-  `BUFx2`), against the target of hundreds. Most delay the bus and mask
-  inputs, whose hold check runs from the reference register's early
-  clock to the capturing register's late one over about 420 ps of
-  latency at FF, and the SRAM inputs, which need about 50 ps of hold.
-- DRC of R13: not judged (52 of 354 windows read when the run was
-  stopped, see above). R13 keeps R12's floorplan, grid and placement up
-  to the tree and differs in the cells placed after it (delay cells, tile
-  input buffers) and in all routing, so R12's clean DRC does not carry
-  over. The next sign-off run must include drc alone on the machine.
-- Flat timing (own check) fails at FF only: hold -8.2 ps at 31
-  endpoints in both modes (worst `gather_pix_data[112]`, behind
-  `gen_tile[3].u_tile/pix_data[4]`), where sign-off on the tile views
-  reads -2.2 ps at 8. The views' clock to output arcs come from the
-  tile's late arrival, and its early arrival lies 6 to 11 ps lower at FF
-  (flat timing notes, section 7), so sign-off's hold at the tile outputs
-  is optimistic. At SS and TT flat timing passes in both modes (func SS
-  setup +4.0 ps, hold +10.3 ps; inside the tiles +6.3 and +19.1 ps).
-- Tile interface check, views' Liberty against flat timing
-  (`check-tile-interface`), and the own checks of Liberty views, IR
-  split and bus slew: not run on R13. Their runs were cut off with the
-  machine that held R13's build, so R12's results stand for them (the
-  tile interface check fails on R12, see `signoff/pending`).
+- Top sign-off of R14: its run with `--record` was still in drc,
+  mutants and record when this was written; every other group had
+  passed. Until it ends, R14's DRC is not judged and `runs/signoff.csv`
+  holds R13's figures.
+- Tile interface check (`check-tile-interface`): fails on R12 (the tile
+  views read input setup up to about 90 ps pessimistic and output hold
+  up to 21.5 ps optimistic against flat timing); its run on R14 had not
+  ended when this was written. The views' faults (no derate in the
+  checks, clock to output arcs from the late clock arrival) are
+  described in the flat timing notes, section 7; correcting them means
+  writing the tile's views again and rebuilding the top on them. Until
+  then the top's hold repair holds the registers behind tile outputs to
+  20 ps of hold uncertainty, and flat timing passes.
+- Hold buffers: 3,402 `HB4xp67` in R14's routed netlist (R13: 2,925,
+  R12: 6,976 `BUFx2`), against the target of hundreds. Most delay the
+  bus and mask inputs, whose hold check runs from the reference
+  register's early clock to the capturing register's late one over about
+  410 ps of latency at FF, the SRAM inputs, which need about 50 ps of
+  hold, and the gather's registers (595), which the tile capture margin
+  holds to 20 ps on their scan inputs too.
+- The flow's own timing after the eco reads -5.5 ps of hold at FF at the
+  16 tile reset registers and the aligner's, behind `rst_n`, where
+  sign-off and flat timing read the `rst_n` interface met (+4.1 ps).
+  The flow times the port budgets against a single reference register
+  near the mean arrival, sign-off against the mean itself. Hold repair
+  after global routing did not mend them (RSZ-0064, cause not found).
 - Repair after routing: the post-route repair stage
   (`make tulle_rdr-route_repair`) is not in the chain. In a session of
   its own the router reroutes every net from the incremental global
   route's guides (seen on the routed tile with no edit), so the stage
   costs a whole detailed route of the top, about 100 minutes. The eco
   stage's Vt swaps are the only repair after routing.
-- R13 is not a clean rebuild: it started from R12's checkpoints up to
-  placement (whose inputs were unchanged), and its eco and finish stages
-  were run four times on the same route while their swaps were fixed.
-  The top's `--release` was not run, since its open items bar it.
-- The top's clock insertion delay at SS is about 670 ps (R11: 506 ps),
+- The top's clock insertion delay at SS is about 651 ps (R11: 506 ps),
   which the chip's tree must match (integration notes, section 3), and
-  `rnd_ready` and `rst_n` keep only 5.9 and 6.0 ps of setup margin at SS.
+  `rnd_ready` keeps only 3.3 ps of setup margin at SS, `rst_n` and
+  `scan_in` only 4.1 and 4.8 ps of hold margin at FF.
 - The flow never reads the shift constraints; sign-off and flat timing
   time shift.
 
