@@ -173,12 +173,23 @@ Both pending rows were removed, and the eco was changed (section 1.3).
 -----------------------------------
 
 The second eco's sign-off run with ``--record`` started with the pending
-hold and clock slew rows removed. When this record was written, drc,
-mutants and the record were still running, and every group that had
-ended passed: rebuilt, size, placement, structure, design, equiv,
-parasitics, electrical, corners, slack, grid, bench, crossings,
-coverage, gatesim, power, macros, exceptions, clocks, constrained, sdc,
-ir, lvs, rtl and routing. The timing reports of the run read the
+hold and clock slew rows removed, and ended in SIGNOFF FAIL: 29 groups
+passed and levels failed (``rdr_tile: no run of its own has judged this
+GDS``). The tile's sign-off run had been made in the first clone, and
+only its verdict file was copied into this clone so that make would not
+run it again; the levels group looks for the tile's run itself. For the
+same reason the power group counted each tile only with what its
+Liberty view states, and the recorded power (65.9 mW) leaves out the
+tiles' own power. Every other group passed: rebuilt, size, placement,
+structure, design, equiv, parasitics, electrical, corners, slack, grid,
+bench, crossings, coverage, gatesim, power, macros, exceptions, clocks,
+constrained, sdc, ir, lvs, rtl, routing, mutants, drc (354 of the die's
+1,770 windows, 140,645 markers in 16 rules that stock blocks break too,
+not judged), goals and faults. A run of the levels and power groups alone (``--only levels,power``, which
+the command counts as no sign-off), with the tile's run folder from the
+first clone copied into the build, passed both and read 156.4 mW of
+power at TT (R13: 156.4 mW).
+The timing reports of the run read the
 following (ps).
 
 =====  ======  ======  ======  ======  ======  ======
@@ -234,15 +245,22 @@ flat-timing                                    pass at every corner in both mode
                                                inside the tiles setup +6.3 ps at SS, hold
                                                +6.2 ps at FF (R13: FF hold -8.2 ps)
 check-own-cases                                pass
-check-flat-timing-case                         not ended when this was written
-check-tile-interface and its bad-input case    not ended when this was written
+check-flat-timing-case                         pass
+check-tile-interface                           fails: against flat timing the tile views read
+                                               slack at tile outputs optimistic by more than
+                                               5 ps at 1,328 pin checks at SS and 489 at FF
+                                               (11.1 ps the most among the 20 listed at
+                                               each corner), none pessimistic by more than
+                                               50 ps
+check-tile-interface-case                      pass
 =============================================  ==============================================
 
 5. What is still open
 =====================
 
-- The top's sign-off verdict of R14, its DRC and its recorded figures
-  were not in when this record was written.
+- The top's sign-off of R14 failed on levels alone, for the procedural
+  reason above; a run of ``make signoff`` that signs off both levels in
+  one build is still to be made.
 - The tile views' faults (checks without derate, clock to output arcs
   from the late clock arrival) stand; the top's hold repair holds the
   registers behind tile outputs to 20 ps of hold uncertainty instead.

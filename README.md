@@ -33,13 +33,19 @@ of commit `4253b1c` for the top's eco and finish stages (run record
 [runs/r14_release.rst](runs/r14_release.rst)). The tile came out equal
 to its committed views and ended in SIGNOFF PASS with the release bars
 (`signoff run --release`, 28 checks). The top's sign-off run of R14
-with `--record` had passed every group that had read its result when
-this was written (setup, hold, slew and capacitance, clocks with the
-port skew and clock slew limits, IR, LVS, power, bench, equivalence and
-the rest), with no pending row left for it; its drc, mutants and record
-groups were still running, so the top is not signed off yet and
-`runs/signoff.csv` still holds R13's figures. The own checks on R14
-pass where they have ended (section Open lists the rest).
+with `--record` ended in SIGNOFF FAIL with 29 groups passed and one
+failed, levels: the tile's own sign-off run had been made in the first
+clone of R14 and only its verdict was carried into the clone that
+signed off the top, so the command found no run of the tile that had
+judged its GDS. Every other group passes, with no pending row left for
+it: setup and hold in both modes at every corner, slew and capacitance,
+the clocks group with the port skew and clock slew limits, DRC on the
+deck's 354 windows, LVS, IR, power, bench, equivalence and the rest.
+A run of the levels and power groups alone (`--only`, so no sign-off)
+with the tile's run folder copied into that build passed levels and read
+156.4 mW at TT. `runs/signoff.csv` holds that run's figures; its power
+figure (65.9 mW) leaves out the tiles' own power for the same reason.
+The own checks on R14 pass except the tile interface check.
 RTL freeze is declared at commit `f58fde9`.
 
 R14 changed the top's flow from the tree on. Late registers on port
@@ -67,7 +73,7 @@ R12 and R14 rebuilt it, and its views equal the committed ones.
 | Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08, R14 |
 | Tile static IR drop | 1.0% | 0.31% (fed over its M5 pins) | R08 |
 | Tile power on the workload | -- | 5.66 mW | R08, R14 |
-| Top sign-off | SIGNOFF PASS | not yet: every group that has ended passes; drc, mutants and record still running at this commit | R14 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on levels alone (the tile's run folder was not in the top's build), 29 groups pass | R14 |
 | Top setup, sign-off | met in every mode and corner | met: worst +3.3 ps at SS (`rnd_ready` to `rnd_data[16]`) | R14 |
 | Top hold, sign-off | met in every mode and corner | met: worst +2.6 ps at FF (`u_aligner.window[70]` to `tile_win_pixels[70]`), +11.2 ps TT, +19.3 ps SS, both modes | R14 |
 | Top slew | Liberty 320 ps, tile pins 100 ps | met: tile inputs at most 97.4 ps at SS; the first eco's three misses (333.6 ps, 101.9 ps) fixed by the eco's swaps | R14 |
@@ -75,10 +81,10 @@ R12 and R14 rebuilt it, and its views equal the committed ones.
 | Top port skew | 47.05 ps | met (clocks group passes; R13: 35.7 ps at SS) | R14 |
 | Top detailed routing | no violation | 0 after 8 iterations, 95.3 minutes at 12 threads, 28.1 GB | R14 |
 | Top hold buffers | hundreds | 3,402 `HB4xp67` (R13: 2,925): bus stage 1 1,024, SRAM inputs 836.5, staging registers 378.7, gather scan inputs 376.2, mask stream 248, gather data inputs 219 | R14 |
-| Top DRC | clean | R12: clean on the deck's 354 windows (142,809 markers in 16 rules that stock blocks break too, not judged); R14 running at this commit | R12 |
+| Top DRC | clean | clean on the deck's 354 windows of 1,770 (140,645 markers in 16 rules that stock blocks break too, not judged) | R14 |
 | Top LVS | clean | passes (metal trace to the cells' pins) | R14 |
 | Top static IR drop | 2.0% | ir group passes (R13: 1.94% VDD, 1.61% VSS) | R14 |
-| Top power on the workload | -- | power group passes; R13: 156.4 mW at TT | R13 |
+| Top power on the workload | -- | R13: 156.4 mW at TT (tiles 90.5, SRAM models and their allowance 41.6, own cells about 24.2); R14's recorded 65.9 mW leaves out the tiles' own power | R13, R14 |
 | Bus slew (review item R10) | 320 ps | 141.0 ps worst over 6,725 bus nets, every bit; `make check-bus-slew` passes (R11: 356.1 ps) | R14 |
 | Flat timing, both netlists and every tile's SPEF | met | met at every corner in both modes: func SS setup +4.2 ps, hold +19.1 ps; FF hold +2.6 ps; inside the tiles setup +6.3 ps, hold +6.2 ps at FF (R13: FF hold -8.2 ps) | R14 |
 | Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | R14 bench |
@@ -155,19 +161,19 @@ Closed:
   the integration notes with R14's timing and clock figures.
 
 Open:
-- Top sign-off of R14: its run with `--record` was still in drc,
-  mutants and record when this was written; every other group had
-  passed. Until it ends, R14's DRC is not judged and `runs/signoff.csv`
-  holds R13's figures.
-- Tile interface check (`check-tile-interface`): fails on R12 (the tile
-  views read input setup up to about 90 ps pessimistic and output hold
-  up to 21.5 ps optimistic against flat timing); its run on R14 had not
-  ended when this was written. The views' faults (no derate in the
-  checks, clock to output arcs from the late clock arrival) are
-  described in the flat timing notes, section 7; correcting them means
-  writing the tile's views again and rebuilding the top on them. Until
-  then the top's hold repair holds the registers behind tile outputs to
-  20 ps of hold uncertainty, and flat timing passes.
+- Top sign-off of R14: SIGNOFF FAIL on the levels group alone, because
+  the build that signed off the top held only the tile's verdict and not
+  its run folder (see above). A top sign-off run in the same build as
+  the tile's, as `make signoff` makes it, is what is left to show.
+- Tile interface check (`check-tile-interface`, own check): fails on
+  R14 at SS and FF. Against flat timing the tile views read slack at the
+  tile outputs optimistic by more than 5 ps at 1,328 pin checks at SS
+  and 489 at FF (11.1 ps the most among those listed). The views' faults
+  (no derate in the checks, clock to output arcs from the late clock
+  arrival) are described in the flat timing notes, section 7; correcting
+  them means writing the tile's views again and rebuilding the top on
+  them. Until then the top's hold repair holds the registers behind tile
+  outputs to 20 ps of hold uncertainty, and flat timing passes.
 - Hold buffers: 3,402 `HB4xp67` in R14's routed netlist (R13: 2,925,
   R12: 6,976 `BUFx2`), against the target of hundreds. Most delay the
   bus and mask inputs, whose hold check runs from the reference
