@@ -559,8 +559,8 @@ figure.
 ==========================  ============================================  =================================================  ======
 Item                        Figure                                        Cause                                              Run
 ==========================  ============================================  =================================================  ======
-Top sign-off                SIGNOFF FAIL on the levels group alone; 29    The build that signed off the top held the tile's  R14
-                            groups pass, DRC clean on 354 windows         verdict but not its run folder
+Top sign-off                SIGNOFF PASS on the second record run; the    The first run's build held the tile's verdict but  R14
+                            first failed the levels group alone           not its run folder
 Tile views against flat     Input setup up to about 90 ps pessimistic,    Checks written without derate, clock to output     R12
 timing                      output hold up to 21.5 ps optimistic          arcs from the tile's late clock arrival
 ==========================  ============================================  =================================================  ======

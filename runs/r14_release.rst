@@ -188,7 +188,9 @@ constrained, sdc, ir, lvs, rtl, routing, mutants, drc (354 of the die's
 not judged), goals and faults. A run of the levels and power groups alone (``--only levels,power``, which
 the command counts as no sign-off), with the tile's run folder from the
 first clone copied into the build, passed both and read 156.4 mW of
-power at TT (R13: 156.4 mW).
+power at TT (R13: 156.4 mW). The top's sign-off was then run again in
+full with ``--record`` in that build, and ended in SIGNOFF PASS; its
+figures are in ``runs/signoff.csv``.
 The timing reports of the run read the
 following (ps).
 

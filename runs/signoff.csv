@@ -21,7 +21,7 @@ tulle_rdr,exceptions,6
 tulle_rdr,hold_slack_ns,0.002563
 tulle_rdr,multicycles,19
 tulle_rdr,period_ns,0.941
-tulle_rdr,power_mw,65.8638
+tulle_rdr,power_mw,156.376
 tulle_rdr,setup_slack_ns,0.00334
 tulle_rdr,synth_cells,30734
 tulle_rdr,timed_endpoints,35680

@@ -22,7 +22,10 @@ something are recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is marked with open items
+Both levels end in SIGNOFF PASS in run R14 (the top on its second
+record run, below); the own tile interface check still fails, and the
+two levels were signed off in two clones rather than by one `make
+signoff`. Release 1.0 is marked with open items
 (`VERSION`, [doc/release_notes.rst](doc/release_notes.rst)); its release
 run, R12, rebuilt both levels from an empty build folder with `make
 signoff` on the flow of commit `26f616e` (RTL of `f58fde9`).
@@ -43,8 +46,9 @@ the clocks group with the port skew and clock slew limits, DRC on the
 deck's 354 windows, LVS, IR, power, bench, equivalence and the rest.
 A run of the levels and power groups alone (`--only`, so no sign-off)
 with the tile's run folder copied into that build passed levels and read
-156.4 mW at TT. `runs/signoff.csv` holds that run's figures; its power
-figure (65.9 mW) leaves out the tiles' own power for the same reason.
+156.4 mW at TT. A second full run of the top's sign-off with `--record`, in the
+same build with the tile's run folder present, then ended in SIGNOFF
+PASS, and `runs/signoff.csv` holds its figures.
 The own checks on R14 pass except the tile interface check.
 RTL freeze is declared at commit `f58fde9`.
 
@@ -73,7 +77,7 @@ R12 and R14 rebuilt it, and its views equal the committed ones.
 | Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08, R14 |
 | Tile static IR drop | 1.0% | 0.31% (fed over its M5 pins) | R08 |
 | Tile power on the workload | -- | 5.66 mW | R08, R14 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on levels alone (the tile's run folder was not in the top's build), 29 groups pass | R14 |
+| Top sign-off | SIGNOFF PASS | PASS on the second record run, with the tile's run folder in the build (the first failed levels alone without it) | R14 |
 | Top setup, sign-off | met in every mode and corner | met: worst +3.3 ps at SS (`rnd_ready` to `rnd_data[16]`) | R14 |
 | Top hold, sign-off | met in every mode and corner | met: worst +2.6 ps at FF (`u_aligner.window[70]` to `tile_win_pixels[70]`), +11.2 ps TT, +19.3 ps SS, both modes | R14 |
 | Top slew | Liberty 320 ps, tile pins 100 ps | met: tile inputs at most 97.4 ps at SS; the first eco's three misses (333.6 ps, 101.9 ps) fixed by the eco's swaps | R14 |
@@ -84,7 +88,7 @@ R12 and R14 rebuilt it, and its views equal the committed ones.
 | Top DRC | clean | clean on the deck's 354 windows of 1,770 (140,645 markers in 16 rules that stock blocks break too, not judged) | R14 |
 | Top LVS | clean | passes (metal trace to the cells' pins) | R14 |
 | Top static IR drop | 2.0% | ir group passes (R13: 1.94% VDD, 1.61% VSS) | R14 |
-| Top power on the workload | -- | R13: 156.4 mW at TT (tiles 90.5, SRAM models and their allowance 41.6, own cells about 24.2); R14's recorded 65.9 mW leaves out the tiles' own power | R13, R14 |
+| Top power on the workload | -- | 156.4 mW at TT (R13: 156.4 mW; tiles 90.5, SRAM models and their allowance 41.6, own cells about 24.2 in R13) | R14 |
 | Bus slew (review item R10) | 320 ps | 141.0 ps worst over 6,725 bus nets, every bit; `make check-bus-slew` passes (R11: 356.1 ps) | R14 |
 | Flat timing, both netlists and every tile's SPEF | met | met at every corner in both modes: func SS setup +4.2 ps, hold +19.1 ps; FF hold +2.6 ps; inside the tiles setup +6.3 ps, hold +6.2 ps at FF (R13: FF hold -8.2 ps) | R14 |
 | Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | R14 bench |
@@ -161,10 +165,10 @@ Closed:
   the integration notes with R14's timing and clock figures.
 
 Open:
-- Top sign-off of R14: SIGNOFF FAIL on the levels group alone, because
-  the build that signed off the top held only the tile's verdict and not
-  its run folder (see above). A top sign-off run in the same build as
-  the tile's, as `make signoff` makes it, is what is left to show.
+- One `make signoff` from a clean checkout that signs off both levels in
+  one build and runs the own checks in it: R14 ran the top's eco twice
+  and signed off the top in a second clone, with the tile's run copied
+  in from the first.
 - Tile interface check (`check-tile-interface`, own check): fails on
   R14 at SS and FF. Against flat timing the tile views read slack at the
   tile outputs optimistic by more than 5 ps at 1,328 pin checks at SS
