@@ -15,6 +15,11 @@ corners=${TILE_INTERFACE_CORNERS:-"SS FF"}
 threads=${TILE_INTERFACE_THREADS:-2}
 optimism=${TILE_INTERFACE_OPTIMISM_PS:-5}
 pessimism=${TILE_INTERFACE_PESSIMISM_PS:-50}
+# The outputs' check for which a corner's clock to output arcs are not
+# written (flow/rdr_tile/views.tcl) reads them off by the spread between
+# the tile's late arrival, with the clock at its slew limit, and its
+# early one: 35 ps at SS (hold) and 18 ps at FF (setup) on run R14.
+other_optimism=${TILE_INTERFACE_OTHER_OPTIMISM_PS:-40}
 time_limit=${TILE_INTERFACE_TIME_LIMIT:-1800}
 flat_from=${TILE_INTERFACE_FLAT_FROM:-}
 
@@ -162,8 +167,15 @@ for corner in $corners; do
     fi
   done
 
+  arcs=$(printf 'set corner %s\nsource flow/rdr_tile/views.tcl\nputs $view_output_arcs\n' "$corner" | tclsh 2>&1)
+  case $arcs in
+    setup) other_check="output hold" ;;
+    hold)  other_check="output setup" ;;
+    *)     echo "FAIL   flow/rdr_tile/views.tcl names no output arcs for $corner: $arcs"; failed=1; continue ;;
+  esac
   tclsh scripts/tile_interface_compare.tcl -corner "$corner" -view "$out/view_$corner.tsv" \
     -flat "$tables" -optimism "$optimism" -pessimism "$pessimism" -slew_limit "$limit" -clock_limit "$clock_limit" -orient "$orient" \
+    -other_check "$other_check" -other_optimism "$other_optimism" \
     -out "$out/summary_$corner.txt" -deltas "$out/deltas_$corner.tsv" || failed=1
 done
 

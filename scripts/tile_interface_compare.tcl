@@ -9,13 +9,18 @@
 # Where the view states an input slew limit (-slew_limit), an input above
 # it fails as such, and its slack is not compared, because the view holds
 # only within its limit. A clock pin above the view's clock limit fails
-# too (-clock_limit).
+# too (-clock_limit). The view holds one clock to output arc a pin, written
+# at each corner for the check that binds there (flow/rdr_tile/views.tcl):
+# the outputs' other check (-other_check, for example "output hold") is
+# judged against -other_optimism instead of -optimism.
 set options {
   -corner     SS
   -view       {}
   -flat       {}
   -optimism   5
   -pessimism  50
+  -other_check {}
+  -other_optimism 40
   -slew_limit {}
   -clock_limit {}
   -orient     {}
@@ -123,7 +128,8 @@ dict for {pin flat_row} $flat_table {
     lassign [dict get $tiles $key] worst_view worst_flat most least count
     dict set tiles $key [list [expr {min($worst_view, $on_view)}] [expr {min($worst_flat, $on_flat)}] \
       [expr {max($most, $delta)}] [expr {min($least, $delta)}] [incr count]]
-    if {$delta > $optimism} {
+    set limit [expr {"$direction $check" eq $other_check ? $other_optimism : $optimism}]
+    if {$delta > $limit} {
       lappend faults [format "%s %s: view %.1f ps, flat %.1f ps, view optimistic by %.1f ps (slew %s ps)" \
         $pin $check $on_view $on_flat $delta [lindex $flat_row 3]]
     } elseif {-$delta > $pessimism} {
@@ -165,6 +171,10 @@ set limit_text [expr {$slew_limit eq "" ? "none" : "$slew_limit ps"}]
 set clock_text [expr {$clock_limit eq "" ? "none" : "$clock_limit ps"}]
 puts [format "interface: %s, %d pins compared, optimism limit %s ps, pessimism limit %s ps, input slew limit %s" \
   $corner [dict size $flat_table] $optimism $pessimism $limit_text]
+if {$other_check ne ""} {
+  puts [format "interface: %s, %s judged at an optimism limit of %s ps (the view's arcs are written for the other check)" \
+    $corner $other_check $other_optimism]
+}
 if {[llength $clock_slews]} {
   puts [format "interface: %s, clock pin slew %.1f to %.1f ps, clock limit %s" $corner \
     [tcl::mathfunc::min {*}$clock_slews] [tcl::mathfunc::max {*}$clock_slews] $clock_text]

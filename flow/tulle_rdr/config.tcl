@@ -236,11 +236,12 @@ set hold_delay_cells        {HB*xp67_ASAP7_75t_R}
 set sram_hold_uncertainty_ps 18
 
 # Hold uncertainty that the flow's hold repairs see at the registers that
-# capture tile outputs (sram_hold.tcl): the specification's 8 ps and 12 ps
-# more, for the about 6 ps that routing took from these paths in run R13
-# and the up to 11 ps by which the tile views' clock to output arcs at FF
-# lie above the tile's early clock arrival.
-set tile_capture_hold_uncertainty_ps 20
+# capture tile outputs (sram_hold.tcl): the specification's 8 ps and 6 ps
+# more, for the about 6 ps that routing took from these paths in run R13.
+# Runs R13 and R14 added 6 ps more for the tile views' clock to output
+# arcs at FF, which lay up to 11 ps above the tile's early clock arrival;
+# the views now hold the early arrival at TT and FF (final_views.tcl).
+set tile_capture_hold_uncertainty_ps 14
 
 # ----------------------------------------------------------------------------
 # Global routing

@@ -44,9 +44,10 @@ proc sram_hold_margin {state} {
 # Run R13 read -2.2 ps of hold at FF at sign-off, on the tile views, and
 # -8.2 ps in flat timing, at the gather's pixel registers behind tile
 # outputs: the repair after global routing left +3.6 ps there, routing
-# took about 6 ps, and the views' clock to output arcs at FF come from
+# took about 6 ps, and the views' clock to output arcs at FF came from
 # the tile's late clock arrival, 6 to 11 ps above its early one (flat
-# timing notes, section 7). Hold repair therefore sees a larger hold
+# timing notes, section 7; the views now hold the early arrival at TT
+# and FF). Hold repair therefore sees a larger hold
 # uncertainty at the clock pins of the registers that capture tile
 # outputs, taken off again after the repair like the SRAM pins'.
 # The pins are found again at each call, since repair may swap the
