@@ -266,6 +266,7 @@ A corner passes when every rule in the following table holds.
 Rule               Requirement
 =================  ============================================================================
 Optimism           The view reads no pin's setup or hold slack more than 5 ps above flat timing
+Other check        Outputs: 40 ps in place of 5 ps in the check the corner's arcs are not for
 Pessimism          The view reads no pin's slack more than 50 ps below flat timing
 Input slew         No input above the view's ``max_transition``, where it states one
 Clock slew         No tile clock pin above the view's clock ``max_transition``
@@ -286,23 +287,45 @@ tiles' registers move the mean clock arrival (by 6 ps at SS and 17 ps at
 FF, run R12), and with it every top port budget, which the tiles' scan
 pins would show as an error of the view.
 
-The view has two known faults, which the check shows. The views stage
-uses ``write_timing_model``, which sets the derates aside, while the top
-derates only the view's delay arcs and never its checks, so each input's
-setup and hold check lacks the 5% on the tile's own data path and clock
-latency (15 to 22 ps at SS, 9 to 12 ps at FF, R12's tile). And each
-clock to output arc is built from the late arrival alone, while hold at
-the top is timed on the same arc, and the early arrival inside the tile
-lies 11 to 21 ps (SS) and 6 to 11 ps (FF) lower, because early analysis
-takes the kit's pin capacitances at the low end of their range. The
-outputs' hold therefore reads up to 15 ps better on the view than flat.
-A view with the checks offset by the derate's difference and the clock
-to output arcs at the early arrival was written from R12's tile and
-passed the check on R12's top but for three inputs over the slew limit.
-It has not been adopted, because it moves every view and the top would
-have to be rebuilt on it, and because with one Liberty file a corner
-the early arcs make output setup optimistic by 20 to 29 ps at SS, which
-the check would then have to allow.
+``write_timing_model`` sets the SDC's derates aside, while the top
+derates only the view's delay arcs and never its checks. Up to run R14
+the views therefore had two faults, which this check showed: each
+input's setup and hold check lacked the 5% on the tile's own data path
+and clock latency (15 to 22 ps at SS, 9 to 12 ps at FF, R12's tile), and
+each clock to output arc was built from the late arrival alone, while
+hold at the top is timed on the same arc and the early arrival inside
+the tile lies 11 to 21 ps (SS) and 6 to 11 ps (FF) lower, because early
+analysis takes the kit's pin capacitances at the low end of their range.
+On R14 the outputs read up to 15.8 ps better on the view than flat, and
+the check failed at 1,328 pin checks at SS and 489 at FF.
+
+The views stage (``flow/common/final_views.tcl``) now measures, in the
+session that writes each corner's view, how much each pin's slack or
+arrival moves when the derates are set aside, with the same input and
+clock slews as the view's checks and with the inputs counted from the
+clock port (the SDC counts them from a register inside the tile, whose
+arrival the derates move too). It adds that change to each input's
+setup and hold check (``scripts/view_derate_offsets.py``). One Liberty
+file a corner holds one clock to output arc a pin, which the top times
+for setup and hold alike, so each corner's arc is written for the check
+that binds there (``flow/rdr_tile/views.tcl``): at SS the late arrival
+with the clock at its slew limit, divided by the top's late derate; at
+TT and FF the early arrival with an ideal clock, divided by the early
+derate. The other check of the outputs then reads the arc off by the
+spread between those two arrivals, in the direction that hides a miss:
+hold at SS and setup at FF. The check judges that one check against an
+optimism limit of 40 ps (on R14's top with the new views: 34.8 ps at SS,
+18.4 ps at FF), where those paths keep at least 21.7 ps of hold at SS
+and 602 ps of setup at FF in flat timing, and flat timing judges them in
+full. On R14's tile the offsets were, at SS, 0 to 21.5 ps on the setup
+checks (101.9 ps at ``scan_en``, whose path is timed over ten cycles),
+14.7 to 21.2 ps on the hold checks and +19.0 to +20.0 ps on the arcs; at
+FF 0 to 65.1 ps, 8.3 to 11.8 ps and -10.6 to -5.8 ps. With those views
+and the top of run R14 (built on the earlier views) the check passed at
+both corners: no input or binding output check read optimistic, the
+inputs read up to 41 ps (SS) and 23 ps (FF) pessimistic, most of it the
+clock slew limit of the hold checks (85 ps at SS against 24 ps at the
+tile clock pins), and the outputs' setup at SS up to 18 ps pessimistic.
 
 Slack at an inner pin is OpenSTA's pin slack, which is read once for all
 pins, where a path search takes about 0.5 s a pin. Both sessions read it

@@ -119,7 +119,13 @@ and the functional constraints with ``scan_en`` free (so that the scan
 arcs are kept), the clock tree built and no driving cell. A driving cell
 on ``clk`` would be counted into every arc. The model writer sets the
 port delays, loads and derates aside, so the arcs are nominal and the
-chip applies its own derates to them. The SRAM views are typical only,
+chip applies its own derates to them. A timer derates a model's delay
+arcs but not its setup and hold checks, so the checks of these models
+lack the 5% on the top's own data paths and clock latency behind each
+input, which the chip must allow for. The tile's views, which the top
+is timed on, carry that derate in their checks since run R15 (flat
+timing notes, section 7); the top's models do not yet, because the
+Liberty check below compares them without derate. The SRAM views are typical only,
 so every arc through a memory is an estimate.
 
 The arcs of each model are listed in the following table, with the

@@ -444,11 +444,13 @@ buffer ahead of its registers. The memories need about 50 ps of hold on
 their inputs. The flow's hold repairs see 18 ps of hold uncertainty at
 the SRAM clock pins instead of 8 ps, because the routed clock wires to
 those pins came out about 10 ps later than their estimates (run R11).
-They see 20 ps at the clock pins of the registers that capture tile
-outputs, because routing took about 6 ps from those paths in run R13 and
-the tile views' clock to output arcs at FF lie up to 11 ps above the
-tile's early clock arrival, so that flat timing read -8.2 ps where
-sign-off on the views read -2.2 ps.
+They see 14 ps at the clock pins of the registers that capture tile
+outputs, because routing took about 6 ps from those paths in run R13.
+Runs R13 and R14 used 20 ps there, 6 ps more for the tile views' clock
+to output arcs at FF, which lay up to 11 ps above the tile's early clock
+arrival, so that flat timing read -8.2 ps where sign-off on the views
+read -2.2 ps (R13). From run R15 the views hold the early arrival at TT
+and FF and the derates in their checks (flat timing notes, section 7).
 
 Hold repair alone may use the kit's delay cells (``HB1xp67`` to
 ``HB4xp67`` in the R flavour), which the placement's dont-use list bars

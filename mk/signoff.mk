@@ -57,16 +57,38 @@ signoff-tulle_rdr: $(SIGNOFF_OUT)/tulle_rdr.verdict
 # ----------------------------------------------------------------------------
 
 # The checks read both routed levels and the hand-off, so under make -j
-# they start once those are built, beside the top's sign-off run.
-own-checks: $(BUILD)/rdr_tile/6_final.odb $(BUILD)/rdr_tile/final_views/rdr_tile.lef \
+# they start once those are built, beside the top's sign-off run. They run
+# in four lanes, each in order, since a bad case reads its check's tables;
+# the lanes were balanced on the checks' times in run R14 (the longest,
+# flat timing and its case, about 51 minutes), so that make -j 5 signoff
+# ends the checks within the top's sign-off run.
+OWN_LANE_A := check-mutant-proofs check-mutant-proof-case rdr_tile-final-check tulle_rdr-final-check \
+  tulle_rdr-bus check-cases check-lef-case tulle_rdr-check-cases check-scan-shift check-scan-paths \
+  check-reset-x check-own-cases
+OWN_LANE_B := flat-timing check-flat-timing-case
+OWN_LANE_C := check-tile-interface check-tile-interface-case check-bus-slew check-bus-slew-case \
+  check-liberty-view check-liberty-view-case check-tile-array check-tile-array-case
+OWN_LANE_D := check-ir-split check-ir-split-case
+OWN_LANES  := A B C D
+ifneq ($(sort $(OWN_CHECKS)),$(sort $(foreach lane,$(OWN_LANES),$(OWN_LANE_$(lane)))))
+$(error the own check lanes do not hold every own check once)
+endif
+
+own-lane-%: FORCE $(BUILD)/rdr_tile/6_final.odb $(BUILD)/rdr_tile/final_views/rdr_tile.lef \
   $(BUILD)/tulle_rdr/6_final.odb tulle_rdr-handoff
 	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_OUT)/own_checks.txt
-	@for target in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$target > $(SIGNOFF_OUT)/$$target.log 2>&1; then \
-	    echo "pass  $$target" >> $(SIGNOFF_OUT)/own_checks.txt; \
-	  else echo "FAIL  $$target" >> $(SIGNOFF_OUT)/own_checks.txt; fi; \
+	@rm -f $(SIGNOFF_OUT)/own_lane_$*.txt
+	@for target in $(OWN_LANE_$*); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target > $(SIGNOFF_OUT)/$$target.log 2>&1; then result=pass; \
+	  else result=FAIL; fi; \
+	  echo "$$result  $$target  $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_OUT)/own_lane_$*.txt; \
 	done
+
+own-checks: $(foreach lane,$(OWN_LANES),own-lane-$(lane))
+	@cat $(foreach lane,$(OWN_LANES),$(SIGNOFF_OUT)/own_lane_$(lane).txt) > $(SIGNOFF_OUT)/own_checks.txt
+	@test $$(wc -l < $(SIGNOFF_OUT)/own_checks.txt) -eq $(words $(OWN_CHECKS)) \
+	  || { echo "own checks: $$(wc -l < $(SIGNOFF_OUT)/own_checks.txt) results for $(words $(OWN_CHECKS)) checks"; exit 1; }
 	@cat $(SIGNOFF_OUT)/own_checks.txt
 
 # ----------------------------------------------------------------------------
