@@ -552,22 +552,26 @@ one at 976, which is three rounds of the eight engines.
 9. Known limitations and open items
 ===================================
 
-The block is not signed off. The open items of run R14 are listed in
+The block is not signed off. The open items of run R15 are listed in
 the following table; ``signoff/pending`` holds the ones that have a
 figure.
 
 ==========================  ============================================  =================================================  ======
 Item                        Figure                                        Cause                                              Run
 ==========================  ============================================  =================================================  ======
-Top sign-off                SIGNOFF PASS on the second record run; the    The first run's build held the tile's verdict but  R14
-                            first failed the levels group alone           not its run folder
-Tile views against flat     Input setup up to about 90 ps pessimistic,    Checks written without derate, clock to output     R12
-timing                      output hold up to 21.5 ps optimistic          arcs from the tile's late clock arrival
+Top slew                    162 pins at FF over 320 ps (up to 376.8 ps)   Resistive routed wire of three placement buffer    R15
+                                                                          nets with clustered sinks
+Top port skew               One register 66.7 ps before the mean at SS    Moved after global routing onto the net that fed   R15
+                            (limit 47.05 ps)                              its leaf buffer
+Tile input slew, flat       103.4 ps at one tile input (limit 100 ps)     The view's lumped pin load; the eco held it to     R15
+                                                                          90 ps on the view
 ==========================  ============================================  =================================================  ======
 
-The top's hold repair holds the registers behind tile outputs to 20 ps
-of hold uncertainty for the second item, and flat timing of R14 passes
-at every corner in both modes.
+Run R14, on the earlier tile views, ended in SIGNOFF PASS at both
+levels. The timing and clock figures of these notes are R14's. Since
+R15 the tile views carry the derates in their checks and the binding
+clock edge in their arcs, and flat timing reads the worst top hold path
+at FF as sign-off does on the views (+2.0 ps).
 
 The following limits hold beyond those items.
 

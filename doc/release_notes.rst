@@ -107,3 +107,12 @@ uncertainty). The tile came out equal to its committed views and passed
 sign-off with the release bars again. The top's committed views are now
 R14's, and ``runs/signoff.csv`` holds R14's figures; its open items are
 in the README and in the run record of R14.
+
+Run R15 wrote the tile's views again with the derates in their checks
+and each corner's clock to output arcs at the edge that binds there, and
+rebuilt the top on them from its floorplan. The tile passed sign-off
+with the release bars on the new views. The top's sign-off failed on
+slew at three placement buffer nets and on port skew at one register,
+and every other group passed. The committed views of both levels are
+R15's, and ``runs/signoff.csv`` holds R15's figures; its open items are
+in the README and in the run record of R15.

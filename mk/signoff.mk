@@ -3,7 +3,7 @@
 # Whole rebuild to GDS, sign-off runs and own checks
 # ============================================================================
 
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT  := $(BUILD)/signoff
 OWN_CHECKS   := rdr_tile-final-check tulle_rdr-final-check tulle_rdr-bus check-cases check-lef-case tulle_rdr-check-cases \
   check-scan-shift check-scan-paths check-reset-x check-own-cases check-mutant-proofs \

@@ -3,7 +3,7 @@
 # Checks that every landing runs
 # ============================================================================
 
-SIGNOFF_JOBS ?= 4
+TEST_SIGNOFF_JOBS ?= 4
 CI_OUT       := $(BUILD)/ci
 
 .PHONY: test test-model test-signoff-top test-signoff-tile test-flow test-stall
@@ -27,12 +27,12 @@ test-model:
 # layout.
 test-signoff-top:
 	signoff run signoff/tulle_rdr.toml --only lock,design,bench,coverage,mutants,faults \
-	  -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tulle_rdr > $(CI_OUT)/tulle_rdr.log 2>&1; \
+	  -j $(TEST_SIGNOFF_JOBS) --out $(CI_OUT)/tulle_rdr > $(CI_OUT)/tulle_rdr.log 2>&1; \
 	  status=$$?; cat $(CI_OUT)/tulle_rdr.log; exit $$status
 
 test-signoff-tile:
 	signoff run signoff/rdr_tile.toml --only lock,design,bench,mutants \
-	  -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rdr_tile > $(CI_OUT)/rdr_tile.log 2>&1; \
+	  -j $(TEST_SIGNOFF_JOBS) --out $(CI_OUT)/rdr_tile > $(CI_OUT)/rdr_tile.log 2>&1; \
 	  status=$$?; cat $(CI_OUT)/rdr_tile.log; exit $$status
 
 # ----------------------------------------------------------------------------

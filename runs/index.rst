@@ -19,8 +19,9 @@ detailed route did not finish in the pass. R10 gives the sign-off
 command's slack and the router's violations at the end of routing, and
 R11 the same from the sign-off groups that were run on it one by one.
 R12 is the release run of both levels from an empty build folder, R13
-a rebuild of the top from R12's placement, and R14 a rebuild of both
-levels from an empty build folder, each with the sign-off command's
+a rebuild of the top from R12's placement, R14 a rebuild of both
+levels from an empty build folder, and R15 new tile views with the top
+rebuilt on them from its floorplan, each with the sign-off command's
 slack.
 
 The runs are listed in the following table.
@@ -46,4 +47,6 @@ R12    tulle_rdr  GDS, sign-off       +2.6      0         -1.8 FF    0         0
 R13    tulle_rdr  GDS, sign-off       +6.0      0         -2.2 FF    0         0       172,907 die   r13_closure.rst
 R14    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r14_release.rst
 R14    tulle_rdr  GDS, sign-off       +3.3      0         +2.6 FF    0         0       172,907 die   r14_release.rst
+R15    rdr_tile   views, release      +3.3      0         +6.2       0         0       5,816 die     r15_views.rst
+R15    tulle_rdr  GDS, sign-off       +14.8     0         +2.0 FF    0         DRCX    172,907 die   r15_views.rst
 =====  =========  ==================  ========  ========  =========  ========  ======  ============  ======================

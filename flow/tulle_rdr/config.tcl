@@ -294,8 +294,11 @@ set eco_slew_limit_ps       250
 
 # Slew at SS above which the eco strengthens the driver of a tile input,
 # whose views take setup at 100 ps: sign-off read 101.9 ps at one tile
-# input of run R14.
-set eco_tile_pin_slew_ps    90
+# input of run R14. Flat timing reads a tile input's slew up to about 15%
+# above the view-based figure, since the tile's own wire behind the pin
+# is not a lumped load (run R15: 103.4 ps flat at
+# gen_tile[10].u_tile/tap_coef[44], held to 90 ps on the view).
+set eco_tile_pin_slew_ps    80
 
 set fill_cells              {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 

@@ -14,8 +14,8 @@
 # Each register on a port path whose slow-corner arrival lies later than
 # the mean of all registers by more than clock_port_register_late_ps
 # moves to the clock net whose arrival is nearest the mean, among the
-# other leaf nets and the net that feeds its own leaf buffer, whose
-# driver stands within clock_port_register_reach_um of it. In run R13
+# other leaf nets whose driver stands within clock_port_register_reach_um
+# of it (up to run R15 also the net that feeds its own leaf buffer). In run R13
 # the move to the feed net alone put two chain ends at the far end of a
 # branch net whose driver stood farther away, where the clock slew read
 # 134.6 ps at TT against 60. A net takes registers only up to
@@ -29,6 +29,16 @@
 # leaves, about 60 um away, came about 25 ps before it. It runs after the tree on placement
 # estimates and again after global routing, whose clock wires come
 # nearer the routed ones. Timing repair runs after each.
+#
+# A register moves only to a leaf net, one that feeds no clock buffer,
+# and no longer to the net that feeds its own leaf buffer. In run R15
+# the move after global routing put u_parser.msk_data_pin[102] on the
+# net that fed its leaf buffer, the west tap's root net, 12.8 ps before
+# the mean on the estimates, and sign-off read the register 66.7 ps
+# before the mean at SS against 47: the estimates put the leaf
+# registers' arrivals later than the routed tree does (their mean 695.5
+# ps at global routing, 623.2 ps in sign-off), and a register near the
+# root gets little of that error.
 
 set block [ord::get_db_block]
 
@@ -107,11 +117,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+proc feeds_clock_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set leaves {}
 dict for {net_name count} $leaf_count {
   set net [$block findNet $net_name]
   set driver [clock_net_driver $net]
-  if {$driver eq "" || [$driver getInst] eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+  if {$driver eq "" || [$driver getInst] eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"
+      || [feeds_clock_buffer $net]} {
     continue
   }
   lappend leaves [list $net [inst_centre [$driver getInst]] \
@@ -162,8 +181,7 @@ dict for {name db_inst} $port_registers {
   set clock_pin [$db_inst findITerm CLK]
   set leaf_net [$clock_pin getNet]
   lassign [inst_centre $db_inst] x y
-  # Candidates: every other leaf net whose driver is within reach, and the
-  # net that feeds this register's leaf buffer if its driver is.
+  # Candidates: every other leaf net whose driver is within reach.
   set best ""
   set best_arrival $before
   set best_distance 0
@@ -185,21 +203,6 @@ dict for {name db_inst} $port_registers {
       set best $net
       set best_arrival $arrival
       set best_distance $distance
-    }
-  }
-  set leaf_driver [clock_net_driver $leaf_net]
-  set leaf [expr {$leaf_driver eq "" ? "NULL" : [$leaf_driver getInst]}]
-  if {$leaf ne "NULL" && [$leaf findITerm A] ne "NULL"} {
-    set feed [[$leaf findITerm A] getNet]
-    set feed_driver [clock_net_driver $feed]
-    set after [get_property -object_type pin [get_pins [$leaf getName]/A] arrival_max_rise]
-    if {$feed_driver ne "" && [$feed_driver getInst] ne "NULL" && $after ne ""} {
-      lassign [inst_centre [$feed_driver getInst]] fx fy
-      if {abs($fx - $x) + abs($fy - $y) <= $reach && abs($after - $mean) < abs($best_arrival - $mean)
-          && [llength [$feed getITerms]] - 1 < $clock_port_register_net_sinks} {
-        set best $feed
-        set best_arrival $after
-      }
     }
   }
   if {$best eq "" || abs($best_arrival - $mean) >= abs($before - $mean)} {

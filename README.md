@@ -11,7 +11,7 @@ CRC-32 strip signature on a 96-bit render stream. One hardened tile
 top (`tulle_rdr`), which also holds eight SRAM macros and carries a
 512-bit pass-through bus. The target is ASAP7 at 1.0625 GHz.
 
-![Routed top level, run R14](runs/images/tulle_rdr_routed.png)
+![Routed top level, run R15](runs/images/tulle_rdr_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the chip integration notes in
@@ -22,78 +22,75 @@ something are recorded in [runs/](runs/index.rst).
 
 ## Status
 
-Both levels end in SIGNOFF PASS in run R14 (the top on its second
-record run, below); the own tile interface check still fails, and the
-two levels were signed off in two clones rather than by one `make
-signoff`. Release 1.0 is marked with open items
-(`VERSION`, [doc/release_notes.rst](doc/release_notes.rst)); its release
-run, R12, rebuilt both levels from an empty build folder with `make
-signoff` on the flow of commit `26f616e` (RTL of `f58fde9`).
+Run R15 (record [runs/r15_views.rst](runs/r15_views.rst)) wrote the
+tile's views again with the derates in their checks and each corner's
+clock to output arcs at the edge that binds there, and rebuilt the top
+on them from its floorplan. The tile ends in SIGNOFF PASS with the
+release bars on those views. The top's sign-off run of R15, made by one
+`make -j5 signoff RECORD_LEVELS=tulle_rdr` in the build that holds the
+tile's run, with the own checks beside it, ends in SIGNOFF FAIL on two
+groups: electrical (162 pins at FF, 97 at SS, over the 320 ps slew
+limit on three placement buffer nets whose routed wire is too resistive
+for their 60 to 114 clustered sinks) and clocks (one port register
+66.7 ps before the mean at SS against 47.05 ps, moved there after global
+routing). Every other group passes, setup and hold among them (+14.8 ps
+and +2.0 ps). The own checks pass except the tile interface check, which
+fails on one tile input's slew in flat timing (103.4 ps against 100 ps);
+no pin reads the views optimistic beyond its limits any more. The
+committed views are R15's, so the repository's top stands at SIGNOFF
+FAIL until the top is repaired or rebuilt; the flow changes for both
+misses made after the run are described in the record, section 5, and
+have not been run through routing.
 
-Run R14 rebuilt both levels again from an empty build folder, at the
-pinned thread counts, on the flow of commit `8799071` up to routing and
-of commit `4253b1c` for the top's eco and finish stages (run record
-[runs/r14_release.rst](runs/r14_release.rst)). The tile came out equal
-to its committed views and ended in SIGNOFF PASS with the release bars
-(`signoff run --release`, 28 checks). The top's sign-off run of R14
-with `--record` ended in SIGNOFF FAIL with 29 groups passed and one
-failed, levels: the tile's own sign-off run had been made in the first
-clone of R14 and only its verdict was carried into the clone that
-signed off the top, so the command found no run of the tile that had
-judged its GDS. Every other group passes, with no pending row left for
-it: setup and hold in both modes at every corner, slew and capacitance,
-the clocks group with the port skew and clock slew limits, DRC on the
-deck's 354 windows, LVS, IR, power, bench, equivalence and the rest.
-A run of the levels and power groups alone (`--only`, so no sign-off)
-with the tile's run folder copied into that build passed levels and read
-156.4 mW at TT. A second full run of the top's sign-off with `--record`, in the
-same build with the tile's run folder present, then ended in SIGNOFF
-PASS, and `runs/signoff.csv` holds its figures.
-The own checks on R14 pass except the tile interface check.
-RTL freeze is declared at commit `f58fde9`.
+Run R14 (record [runs/r14_release.rst](runs/r14_release.rst)), on the
+earlier tile views, rebuilt both levels from an empty build folder and
+ended in SIGNOFF PASS at both, the top on its second record run in a
+second clone. Release 1.0 is marked with open items (`VERSION`,
+[doc/release_notes.rst](doc/release_notes.rst)); its release run, R12,
+rebuilt both levels from an empty build folder with `make signoff` on
+the flow of commit `26f616e` (RTL of `f58fde9`). RTL freeze is declared
+at commit `f58fde9`.
 
-R14 changed the top's flow from the tree on. Late registers on port
-paths move to the nearest clock net of the same gate and polarity whose
-arrival brings them within 25 ps of the mean, within 30 um after the
-tree and 70 um after global routing and up to 24 sinks a net, in place
-of R13's move up the tree, which had put two scan chain ends at the far
-end of a branch net (134.6 ps of clock slew at TT). The hold repairs
-hold the 592 registers that capture tile outputs to 20 ps of hold
-uncertainty instead of 8, for routing's loss and the tile views'
-optimism on those paths (R13: -2.2 ps at sign-off, -8.2 ps flat). The
-eco stage may move a hold buffer from R to L and holds tile inputs to
-90 ps, after R14's first eco left three pins over their slew limits.
+R15 changed the views stage and the top's tile capture hold margin
+(20 ps to 14 ps, since the views now carry the early clock to output
+arc at TT and FF), and runs the own checks in four lanes under
+`make -j`. The hold buffers fell from 3,402 to 3,145, and the hold
+repair after global routing mended the reset registers behind `rst_n`
+that R14 had left at -4.5 ps.
 
 The targets and the measured results are given in the following table.
-Figures of R14 come from commits `8799071` (flow to routing) and
-`4253b1c` (eco and finish), those of R13 from `06b818b` and those of R12
-from `26f616e`. The tile's layout is that of run R08 (commit `a273cad`):
-R12 and R14 rebuilt it, and its views equal the committed ones.
+Figures of R15 come from commit `aebb59e` (views stage and top flow;
+the top's hand-off views of `32be170`), those of R14 from commits
+`8799071` (flow to routing) and `4253b1c` (eco and finish), those of R13
+from `06b818b` and those of R12 from `26f616e`. The tile's layout is
+that of run R08 (commit `a273cad`): R12 and R14 rebuilt it, and R15
+wrote its views again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS, release bars | PASS, 28 checks, `--release` | R14 |
-| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08, R14 |
-| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08, R14 |
+| Tile sign-off | SIGNOFF PASS, release bars | PASS, 29 checks, `--release`, on the R15 views | R15 |
+| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08, R14, R15 |
+| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08, R14, R15 |
 | Tile static IR drop | 1.0% | 0.31% (fed over its M5 pins) | R08 |
 | Tile power on the workload | -- | 5.66 mW | R08, R14 |
-| Top sign-off | SIGNOFF PASS | PASS on the second record run, with the tile's run folder in the build (the first failed levels alone without it) | R14 |
-| Top setup, sign-off | met in every mode and corner | met: worst +3.3 ps at SS (`rnd_ready` to `rnd_data[16]`) | R14 |
-| Top hold, sign-off | met in every mode and corner | met: worst +2.6 ps at FF (`u_aligner.window[70]` to `tile_win_pixels[70]`), +11.2 ps TT, +19.3 ps SS, both modes | R14 |
-| Top slew | Liberty 320 ps, tile pins 100 ps | met: tile inputs at most 97.4 ps at SS; the first eco's three misses (333.6 ps, 101.9 ps) fixed by the eco's swaps | R14 |
-| Top clock slew | 60 ps at TT | met at every clock pin (R13: 134.6 ps at 2 pins) | R14 |
-| Top port skew | 47.05 ps | met (clocks group passes; R13: 35.7 ps at SS) | R14 |
-| Top detailed routing | no violation | 0 after 8 iterations, 95.3 minutes at 12 threads, 28.1 GB | R14 |
-| Top hold buffers | hundreds | 3,402 `HB4xp67` (R13: 2,925): bus stage 1 1,024, SRAM inputs 836.5, staging registers 378.7, gather scan inputs 376.2, mask stream 248, gather data inputs 219 | R14 |
+| Top sign-off | SIGNOFF PASS | FAIL on electrical (slew, three nets) and clocks (port skew, one register); every other group passes. R14, on the earlier tile views: PASS | R15 |
+| Top setup, sign-off | met in every mode and corner | met: worst +14.8 ps at SS (`grid_load_data[8]` to `resp_data[30]`) | R15 |
+| Top hold, sign-off | met in every mode and corner | met: worst +2.0 ps at FF (`u_aligner.window[322]` to `tile_win_pixels[322]`), +7.4 ps TT, +15.6 ps SS, both modes | R15 |
+| Top slew | Liberty 320 ps, tile pins 100 ps | missed: 162 pins at FF (up to 376.8 ps), 111 at TT, 97 at SS (up to 337.4 ps), all on the nets of three placement buffers; tile pins met on the views | R15 |
+| Top clock slew | 60 ps at TT | met at every clock pin (R13: 134.6 ps at 2 pins) | R15 |
+| Top port skew | 47.05 ps | missed at one of 1,503 registers: `u_parser.msk_data_pin[102]` 66.7 ps before the mean at SS (R14 met) | R15 |
+| Top detailed routing | no violation | 0 after 8 iterations, 85.4 minutes at 12 threads, 27.9 GB | R15 |
+| Top hold buffers | hundreds | 3,145 (R14: 3,402): bus stage 1 1,024, SRAM inputs 836.7, staging registers 376.8, mask stream 248, gather data inputs 244, gather scan inputs 85.8 | R15 |
 | Top DRC | clean | clean on the deck's 354 windows of 1,770 (140,645 markers in 16 rules that stock blocks break too, not judged) | R14 |
-| Top LVS | clean | passes (metal trace to the cells' pins) | R14 |
-| Top static IR drop | 2.0% | ir group passes (R13: 1.94% VDD, 1.61% VSS) | R14 |
+| Top LVS | clean | passes (metal trace to the cells' pins) | R15 |
+| Top static IR drop | 2.0% | ir group passes (R13: 1.94% VDD, 1.61% VSS) | R15 |
 | Top power on the workload | -- | 156.4 mW at TT (R13: 156.4 mW; tiles 90.5, SRAM models and their allowance 41.6, own cells about 24.2 in R13) | R14 |
-| Bus slew (review item R10) | 320 ps | 141.0 ps worst over 6,725 bus nets, every bit; `make check-bus-slew` passes (R11: 356.1 ps) | R14 |
-| Flat timing, both netlists and every tile's SPEF | met | met at every corner in both modes: func SS setup +4.2 ps, hold +19.1 ps; FF hold +2.6 ps; inside the tiles setup +6.3 ps, hold +6.2 ps at FF (R13: FF hold -8.2 ps) | R14 |
+| Bus slew (review item R10) | 320 ps | 124.3 ps worst over 6,725 bus nets, every bit; `make check-bus-slew` passes (R11: 356.1 ps) | R15 |
+| Flat timing, both netlists and every tile's SPEF | met | met at every corner in both modes: func SS setup +6.3 ps (inside a tile), hold +15.6 ps; FF hold +2.0 ps, the path and figure that sign-off reads on the views; inside the tiles hold +6.2 ps at FF | R15 |
+| Tile views against flat timing | no optimism beyond 5 ps (40 ps for the outputs' other check) | none beyond the limits at SS and FF; fails on one tile input's flat slew, 103.4 ps against the views' 100 ps (R14: optimistic up to 15.8 ps at 1,817 pin checks) | R15 |
 | Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | R14 bench |
 | Tile size | about 24,000 cells | 23,828 synthesized, 29,465 routed | R01, R08 |
-| Top size (own cells) | limit 34,000 at synthesis | 30,734 synthesized, 40,506 placed, 47,185 routed | R14 |
+| Top size (own cells) | limit 34,000 at synthesis | 30,734 synthesized, 40,559 placed, 46,969 routed | R15 |
 | Tile outline | 46.224 x 125.820 um (locked goal 5,816 um2) | 5,815.9 um2, 57.8% | R02, R14 |
 | Top outline | 588.06 x 294.03 um (locked goal 172,908 um2) | 588.06 x 294.03 um | R12 |
 | SLVT share | at most 28% per level | tile 9.9%, top 0.2% (R13: 108 of 46,694 cells) | R08, R13 |
@@ -121,27 +118,30 @@ Closed:
   a driving cell) take setup at a 100 ps input slew and hold at ideal
   input slew with the clock pin at its limit, and carry both limits.
   They are committed under `views/rdr_tile/`, and the top is built on
-  them.
+  them. Since run R15 their setup and hold checks carry the derates, and
+  each corner's clock to output arcs hold the arrival of the edge that
+  binds there (late at SS, early at TT and FF); the tile interface check
+  reads no pin optimistic beyond its limits (flat timing notes,
+  section 7).
 - The top's clock tree is designed from the floorplan (specification,
   section 8.3): trunk from the west pin to a hub, one branch and tap a
   region, a trunk of its own for the tile clock pins, tap and tile
   delays balanced until the balance settles, own drivers for every SRAM
   and tile clock pin. The tiles' registers are clocked at 604 - 665 ps
   at SS against the top's mean of 651.4 ps (run R14).
-- Top port skew and clock slew are met at every corner and clock pin
-  (run R14; R12 read 73.1 ps of port skew, R13 134.6 ps of clock slew at
-  two pins): the bus input tap is set 15 ps early instead of 35, and late
-  registers on port paths move to a nearby clock net of the same gate
-  whose arrival is nearer the mean, with a reach and a sink bound.
-- Top hold is met in every mode and corner at sign-off (run R14, worst
-  +2.6 ps at FF), with the registers behind tile outputs repaired to
-  20 ps of hold uncertainty (R13: -2.2 ps at 8 gather inputs).
-- Top setup is met in every mode and corner, and no pin is over its slew
-  limit: the tile inputs read at most 97.4 ps against 100 ps (R12: 125.0
-  ps) with a buffer at every tile input whose estimated slew exceeds
-  55 ps and the eco's swaps above 90 ps, and no other pin is over 320 ps
-  after the eco's driver swaps (run R14). The gather's reset register
-  stands beside `rst_n`.
+- Top clock slew is met at every clock pin (runs R14 and R15; R13 read
+  134.6 ps at two pins). Port skew was met in R14 (R12: 73.1 ps): the
+  bus input tap is set 15 ps early instead of 35, and late registers on
+  port paths move to a nearby clock net of the same gate whose arrival
+  is nearer the mean, with a reach and a sink bound.
+- Top hold is met in every mode and corner at sign-off (run R15, worst
+  +2.0 ps at FF, the same path and figure as in flat timing), with the
+  registers behind tile outputs repaired to 14 ps of hold uncertainty
+  (R14: 20 ps, before the views carried the early arcs).
+- Top setup is met in every mode and corner (run R15, +14.8 ps at SS).
+  The tile inputs read at most 100 ps on the views with a buffer at
+  every tile input whose estimated slew exceeds 55 ps and the eco's
+  swaps above 90 ps. The gather's reset register stands beside `rst_n`.
 - The bus stage flops stand under their pins with their inverters, stage
   1 drives the north half with an INVx4, and the spine repeater is
   placed before global placement. Stage counts and pin order pass the
@@ -160,47 +160,47 @@ Closed:
   6, on R12's layout): in a stalled window every tile gate stays closed,
   and a tile draws 1.67 mW against 5.77 mW with the gates open.
 - Hand-off views of both levels, committed under `views/`: the tile's
-  equal to R14's rebuild, the top's equal to R14's build (sign-off's
-  rebuilt check), `make tulle_rdr-handoff` for GDS, DEF and SPEF, and
-  the integration notes with R14's timing and clock figures.
+  and the top's equal to R15's build (sign-off's rebuilt check passes at
+  both), `make tulle_rdr-handoff` for GDS, DEF and SPEF, and the
+  integration notes with R14's timing and clock figures.
 
 Open:
-- One `make signoff` from a clean checkout that signs off both levels in
-  one build and runs the own checks in it: R14 ran the top's eco twice
-  and signed off the top in a second clone, with the tile's run copied
-  in from the first.
+- Top sign-off of R15: SIGNOFF FAIL on two groups. Slew: 162 pins at FF
+  (97 at SS) over 320 ps on the nets of three placement buffers, whose
+  60 to 114 sinks sit in clusters of about 20 by 14 um, where the routed
+  wire is too resistive (one net: 25.6 fF, 10.8 kOhm); the estimates at
+  global routing had passed them. Port skew: one register 66.7 ps
+  before the mean at SS, moved after global routing onto the net that
+  fed its leaf buffer. The late register move now takes leaf nets alone,
+  and the eco holds tile inputs to 80 ps; neither change has been run
+  through routing. A bound on fan-out before routing cost 29 to 42 ps
+  of setup at placement and was not kept, so the slew nets wait for a
+  repair after routing.
+- One `make signoff` from a clean checkout that signs off both levels:
+  R15 ran `make -j5 signoff` in one build with both levels and the own
+  checks, but on the tile's stages from R14's build, and the top failed.
 - Tile interface check (`check-tile-interface`, own check): fails on
-  R14 at SS and FF. Against flat timing the tile views read slack at the
-  tile outputs optimistic by more than 5 ps at 1,328 pin checks at SS
-  and 489 at FF (11.1 ps the most among those listed). The views' faults
-  (no derate in the checks, clock to output arcs from the late clock
-  arrival) are described in the flat timing notes, section 7; correcting
-  them means writing the tile's views again and rebuilding the top on
-  them. Until then the top's hold repair holds the registers behind tile
-  outputs to 20 ps of hold uncertainty, and flat timing passes.
-- Hold buffers: 3,402 `HB4xp67` in R14's routed netlist (R13: 2,925,
+  R15 at SS on one pin alone, the flat slew of
+  `gen_tile[10].u_tile/tap_coef[44]` (103.4 ps against the views'
+  100 ps; 90 ps on the views after the eco). No pin reads the views
+  optimistic beyond the limits.
+- Hold buffers: 3,145 in R15's routed netlist (R14: 3,402, R13: 2,925,
   R12: 6,976 `BUFx2`), against the target of hundreds. Most delay the
   bus and mask inputs, whose hold check runs from the reference
   register's early clock to the capturing register's late one over about
-  410 ps of latency at FF, the SRAM inputs, which need about 50 ps of
-  hold, and the gather's registers (595), which the tile capture margin
-  holds to 20 ps on their scan inputs too.
-- The flow's own timing after the eco reads -5.5 ps of hold at FF at the
-  16 tile reset registers and the aligner's, behind `rst_n`, where
-  sign-off and flat timing read the `rst_n` interface met (+4.1 ps).
-  The flow times the port budgets against a single reference register
-  near the mean arrival, sign-off against the mean itself. Hold repair
-  after global routing did not mend them (RSZ-0064, cause not found).
+  410 ps of latency at FF, and the SRAM inputs, which need about 50 ps of
+  hold.
 - Repair after routing: the post-route repair stage
   (`make tulle_rdr-route_repair`) is not in the chain. In a session of
   its own the router reroutes every net from the incremental global
   route's guides (seen on the routed tile with no edit), so the stage
   costs a whole detailed route of the top, about 100 minutes. The eco
   stage's Vt swaps are the only repair after routing.
-- The top's clock insertion delay at SS is about 651 ps (R11: 506 ps),
-  which the chip's tree must match (integration notes, section 3), and
-  `rnd_ready` keeps only 3.3 ps of setup margin at SS, `rst_n` and
-  `scan_in` only 4.1 and 4.8 ps of hold margin at FF.
+- The top's clock insertion delay at SS is about 651 ps (R14; R11:
+  506 ps), which the chip's tree must match (integration notes,
+  section 3). The integration notes' port figures are R14's.
+- The top's timing models (hand-off) carry no derate in their checks,
+  unlike the tile's since R15 (hand-off notes, section 3).
 - The flow never reads the shift constraints; sign-off and flat timing
   time shift.
 
@@ -218,8 +218,8 @@ rebuilt when the content of its inputs changes.
 | `make tulle_rdr-check` | Floorplan and scan targets on the placed top |
 | `make tulle_rdr-handoff` | Hand-off views of the routed top (LEF, Liberty at SS, TT and FF, netlists, GDS, DEF, SPEF) in `build/tulle_rdr/handoff/` |
 | `make handoff-views` | Copies the abstracts and timing models of both levels into `views/`, which is committed |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` at both, and the own checks |
-| `make signoff RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile` | The same, with `--record` at the top and `--release` at the tile (the command takes one of the two in a run) |
+| `make -j5 signoff` | Both levels from a clean checkout to GDS, `signoff run` at both (eight jobs, `SIGNOFF_JOBS`), and the own checks in four lanes beside the top's run |
+| `make -j5 signoff RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile` | The same, with `--record` at the top and `--release` at the tile (the command takes one of the two in a run) |
 | `make integration-figures` | Clock arrivals a corner and port slack by interface for the integration notes, after the top's sign-off |
 | `make test` | The checks that CI runs |
 
@@ -238,7 +238,9 @@ the placed tile and the synthesized top.
 (floorplan and scan targets, scan shift and scan paths, four-state
 reset, the mutant proofs, flat timing, the tile array, the top's timing
 models against the routed top, the bus checks on the placed and the
-routed top, and the IR split), each with its bad case. The hand-off
+routed top, the IR split and the tile views against flat timing), each
+with its bad case, in four lanes that `make -j` runs side by side. The
+hand-off
 views and their checks are described in
 [doc/handoff.rst](doc/handoff.rst).
 
