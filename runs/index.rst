@@ -48,5 +48,5 @@ R13    tulle_rdr  GDS, sign-off       +6.0      0         -2.2 FF    0         0
 R14    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r14_release.rst
 R14    tulle_rdr  GDS, sign-off       +3.3      0         +2.6 FF    0         0       172,907 die   r14_release.rst
 R15    rdr_tile   views, release      +3.3      0         +6.2       0         0       5,816 die     r15_views.rst
-R15    tulle_rdr  GDS, sign-off       +14.8     0         +2.0 FF    0         DRCX    172,907 die   r15_views.rst
+R15    tulle_rdr  GDS, sign-off       +14.8     0         +2.0 FF    0         0       172,907 die   r15_views.rst
 =====  =========  ==================  ========  ========  =========  ========  ======  ============  ======================

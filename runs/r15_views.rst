@@ -169,19 +169,23 @@ The run ended in SIGNOFF FAIL on two groups:
   later than the routed tree does, and a register near the root gets
   little of that error.
 
-Every other group passed: lock, rebuilt, size, design, placement,
+The other 29 groups passed: lock, rebuilt, size, design, placement,
 structure, grid, equiv, crossings, parasitics, slack, corners, bench,
-coverage, gatesim, power, macros, lvs, exceptions, constrained, sdc, ir,
-routing, rtl, mutants, DRCDRC, goals and levels. The timing reports of
+coverage, gatesim, power (156.4 mW at TT, as in R14), macros, lvs,
+exceptions, constrained, sdc, ir, routing, rtl, mutants, drc (clean on
+354 of the die's 1,770 windows; 140,565 markers in 16 rules that stock
+blocks break too, not judged), levels, goals and faults. The run took
+97 minutes at eight jobs beside the own checks, most of it drc.
+``runs/signoff.csv`` holds its figures. The timing reports of
 the run read the following (ps).
 
-=====  ======  ======  ======  ======  ======  ======
-Mode   Setup   Setup   Setup   Hold    Hold    Hold
-       SS      TT      FF      SS      TT      FF
-=====  ======  ======  ======  ======  ======  ======
-func   +14.8   +146.8  +203.9  +15.6   +7.4    +2.0
-shift  +4973.9 +5212.2 +5338.5 +15.6   +7.4    +2.0
-=====  ======  ======  ======  ======  ======  ======
+=====  =======  =======  =======  ======  ======  ======
+Mode   Setup    Setup    Setup    Hold    Hold    Hold
+       SS       TT       FF       SS      TT      FF
+=====  =======  =======  =======  ======  ======  ======
+func   +14.8    +146.8   +203.9   +15.6   +7.4    +2.0
+shift  +4973.9  +5212.2  +5338.5  +15.6   +7.4    +2.0
+=====  =======  =======  =======  ======  ======  ======
 
 The worst setup path at SS runs from ``grid_load_data[8]`` to
 ``resp_data[30]``, the worst hold path at FF from
@@ -223,6 +227,18 @@ check-tile-interface                           fails at SS on one pin alone: the
                                                limits; FF passes
 check-tile-interface-case                      pass
 =============================================  ==============================================
+
+The pictures of this run are the routed top
+(``runs/images/tulle_rdr_routed.png``) and its clock tree over the
+floorplan (``runs/images/clock_tree_r15.png``, made by ``make
+tulle_rdr-clock-picture``). Excerpts of the reports are in ``runs/r15/``:
+the sign-off run's failed groups (``signoff_top_failures.txt``), the
+flat timing table (``flat_timing.txt``) and the tile interface check
+(``tile_interface.txt``). In that check the view session reads the
+inputs' hold at FF down to -0.3 ps at tile 12 (flat timing +10.2 ps),
+because both of its sessions read pin slack with clock reconvergence
+pessimism removal off (flat timing notes, section 7); sign-off, with it
+on, reads the top's hold at FF at +2.0 ps.
 
 5. Changes after the run, not yet run
 =====================================

@@ -36,11 +36,16 @@ for their 60 to 114 clustered sinks) and clocks (one port register
 routing). Every other group passes, setup and hold among them (+14.8 ps
 and +2.0 ps). The own checks pass except the tile interface check, which
 fails on one tile input's slew in flat timing (103.4 ps against 100 ps);
-no pin reads the views optimistic beyond its limits any more. The
-committed views are R15's, so the repository's top stands at SIGNOFF
-FAIL until the top is repaired or rebuilt; the flow changes for both
-misses made after the run are described in the record, section 5, and
-have not been run through routing.
+no pin reads the views optimistic beyond its limits any more.
+`runs/signoff.csv` holds the figures of R15's top run; its tile rows
+come from an earlier record run of the same layout, and R15's tile run,
+made with the release bars and so not recorded, read the same setup,
+hold and power. The committed views are R15's, so the repository's top stands at SIGNOFF
+FAIL until the top is repaired or rebuilt. The flow changes made after
+the run (late port registers move to leaf nets alone, the eco holds
+tile inputs to 80 ps) are described in the record, section 5, and have
+not been run through routing; the slew nets wait for a repair after
+routing.
 
 Run R14 (record [runs/r14_release.rst](runs/r14_release.rst)), on the
 earlier tile views, rebuilt both levels from an empty build folder and
@@ -81,10 +86,10 @@ wrote its views again.
 | Top port skew | 47.05 ps | missed at one of 1,503 registers: `u_parser.msk_data_pin[102]` 66.7 ps before the mean at SS (R14 met) | R15 |
 | Top detailed routing | no violation | 0 after 8 iterations, 85.4 minutes at 12 threads, 27.9 GB | R15 |
 | Top hold buffers | hundreds | 3,145 (R14: 3,402): bus stage 1 1,024, SRAM inputs 836.7, staging registers 376.8, mask stream 248, gather data inputs 244, gather scan inputs 85.8 | R15 |
-| Top DRC | clean | clean on the deck's 354 windows of 1,770 (140,645 markers in 16 rules that stock blocks break too, not judged) | R14 |
+| Top DRC | clean | clean on the deck's 354 windows of 1,770 (140,565 markers in 16 rules that stock blocks break too, not judged) | R15 |
 | Top LVS | clean | passes (metal trace to the cells' pins) | R15 |
 | Top static IR drop | 2.0% | ir group passes (R13: 1.94% VDD, 1.61% VSS) | R15 |
-| Top power on the workload | -- | 156.4 mW at TT (R13: 156.4 mW; tiles 90.5, SRAM models and their allowance 41.6, own cells about 24.2 in R13) | R14 |
+| Top power on the workload | -- | 156.4 mW at TT (R14 and R13: 156.4 mW; tiles 90.5, SRAM models and their allowance 41.6, own cells about 24.2 in R13) | R15 |
 | Bus slew (review item R10) | 320 ps | 124.3 ps worst over 6,725 bus nets, every bit; `make check-bus-slew` passes (R11: 356.1 ps) | R15 |
 | Flat timing, both netlists and every tile's SPEF | met | met at every corner in both modes: func SS setup +6.3 ps (inside a tile), hold +15.6 ps; FF hold +2.0 ps, the path and figure that sign-off reads on the views; inside the tiles hold +6.2 ps at FF | R15 |
 | Tile views against flat timing | no optimism beyond 5 ps (40 ps for the outputs' other check) | none beyond the limits at SS and FF; fails on one tile input's flat slew, 103.4 ps against the views' 100 ps (R14: optimistic up to 15.8 ps at 1,817 pin checks) | R15 |
