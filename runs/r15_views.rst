@@ -267,7 +267,10 @@ without. The three nets are left to a repair after routing.
 
 - The top's sign-off of R15 fails on the three slew nets and the one
   early port register above; R14's top, on the earlier tile views,
-  passed. Both need a repair on the routed layout or a rebuild of the top.
+  passed. Both need a repair on the routed layout or a rebuild of the
+  top. Both, and the tile interface check's one pin, have rows in
+  ``signoff/pending``, added after the run; a run of the clocks and
+  electrical groups alone (``--only``, no sign-off) then read both OPEN.
 - The post-route repair stage (``make tulle_rdr-route_repair``) is not
   in the chain: its incremental detailed route re-routed every net on
   run R11.

@@ -180,7 +180,7 @@ Open:
   and the eco holds tile inputs to 80 ps; neither change has been run
   through routing. A bound on fan-out before routing cost 29 to 42 ps
   of setup at placement and was not kept, so the slew nets wait for a
-  repair after routing.
+  repair after routing. Both misses have rows in `signoff/pending`.
 - One `make signoff` from a clean checkout that signs off both levels:
   R15 ran `make -j5 signoff` in one build with both levels and the own
   checks, but on the tile's stages from R14's build, and the top failed.
