@@ -265,6 +265,17 @@ set tile_pin_buffer         BUFx4_ASAP7_75t_L
 # away. 60 um of clock wire adds about 12 fF to a BUFx8 leaf.
 set clock_port_register_reach_grt_um 70.0
 
+# Nets of more sinks than this are split after global routing
+# (global_route.tcl, fan-out split), each buffer taking at most
+# fanout_split_group sinks, where the net's worst setup slack on the
+# estimates leaves fanout_split_setup_room_ps for the buffer's delay
+# (about 15 ps at SS) and the repairs' margin. Run R14's 62-sink net
+# routed within the slew limit and R15's of 73 to 114 sinks did not.
+set fanout_split_max            48
+set fanout_split_group          32
+set fanout_split_setup_room_ps  30
+set fanout_split_buffer         BUFx4f_ASAP7_75t_L
+
 
 # ----------------------------------------------------------------------------
 # Detailed routing
