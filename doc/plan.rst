@@ -468,6 +468,19 @@ pin. In run R12 routing took two tile inputs that the repair had left
 under 80 ps to 125.0 and 102.6 ps, against the views' 100 ps. The first
 hung on a 22 fF net whose driver stood 64 um away.
 
+Large fan-out is split before detailed routing. After global routing,
+each signal net of more than 48 sinks (clock nets apart) whose worst
+setup slack on the estimates is at least 30 ps has its sinks cut by
+recursive bisection into groups of at most 32, each behind a
+``BUFx4f`` at the group's centre. In run R15 sign-off read up to
+376.8 ps of slew at FF at the far sinks of three placement buffer nets
+of 60 to 114 sinks, packed in clusters of about 20 by 14 um, whose
+routed wire was resistive (25.6 fF and 10.8 kOhm in 343 segments on
+one of them), while the estimates had passed them within the 20%
+margin. A fan-out bound in the repairs themselves split critical nets
+too and cost 29 to 42 ps of setup at placement. Nets over 48 sinks with
+less setup room are left to the repairs and listed in the stage's log.
+
 9. Timing budgets
 =================
 

@@ -51,10 +51,10 @@ proc drives_clock {db_inst} {
 }
 
 # Cells on a path that may move to SL, registers apart or registers only
-proc swap_candidates {path_end registers} {
+proc swap_candidates {path_pins registers} {
   global db block swapped
   set found {}
-  foreach pin [[$path_end path] pins] {
+  foreach pin $path_pins {
     set cell [[$pin instance] liberty_cell]
     if {$cell eq "NULL"} {
       continue
@@ -94,9 +94,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
   set endpoint [get_full_name [[$path_end path] pin]]
-  set found [swap_candidates $path_end 0]
+  set path_pins [[$path_end path] pins]
+  set found [swap_candidates $path_pins 0]
   if {![dict size $found]} {
-    set found [swap_candidates $path_end 1]
+    set found [swap_candidates $path_pins 1]
   }
   if {![dict size $found]} {
     dict set setup_passed $endpoint 1
@@ -138,10 +139,14 @@ set hold_target [expr {$eco_hold_target_ps * 1e-12}]
 set passed_over {}
 set slowed      {}
 
-proc hold_candidates {path_end} {
+# The candidates take the path's pins, read as soon as the path is found:
+# a slack query may free the path (run R16's first eco stopped in
+# hold_register_candidate on a path that hold_candidates' slack queries
+# had freed).
+proc hold_candidates {path_pins} {
   global db swapped slowed eco_hold_setup_room_ps
   set found {}
-  foreach pin [[$path_end path] pins] {
+  foreach pin $path_pins {
     set cell [[$pin instance] liberty_cell]
     if {$cell eq "NULL"} {
       continue
@@ -170,13 +175,13 @@ proc hold_candidates {path_end} {
 # cells are R hold buffers already: run R12 passed over two SI pins at
 # -1.8 ps this way) slows its launching register instead, where the
 # register's output keeps the same setup room.
-proc hold_register_candidate {path_end} {
+proc hold_register_candidate {path_pins} {
   global db slowed eco_hold_setup_room_ps
   set found {}
   # The path's pins run from the endpoint back through the launching
   # register to the clock port.
   set pin ""
-  foreach candidate [lrange [[$path_end path] pins] 1 end] {
+  foreach candidate [lrange $path_pins 1 end] {
     set inst [$candidate instance]
     if {$inst ne "NULL" && [$inst liberty_cell] ne "NULL"
         && [regexp {^(DFF|SDF)} [[$inst liberty_cell] name]]} {
@@ -220,9 +225,10 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     break
   }
   set endpoint [get_full_name [[$path_end path] pin]]
-  set found [hold_candidates $path_end]
+  set path_pins [[$path_end path] pins]
+  set found [hold_candidates $path_pins]
   if {![dict size $found]} {
-    set found [hold_register_candidate $path_end]
+    set found [hold_register_candidate $path_pins]
   }
   if {![dict size $found]} {
     dict set passed_over $endpoint 1
