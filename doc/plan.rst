@@ -481,6 +481,17 @@ margin. A fan-out bound in the repairs themselves split critical nets
 too and cost 29 to 42 ps of setup at placement. Nets over 48 sinks with
 less setup room are left to the repairs and listed in the stage's log.
 
+After the tree, a register farther than 30 um from its leaf driver
+moves to the nearest leaf net of the same tap with room whose driver
+stands nearer, and one with no such net within reach gets a ``BUFx4``
+of its own beside it, fed from its leaf net. In run R16 sign-off read
+67.7 ps of clock slew at TT, against 60, at a register that the tree
+builder had hung on a leaf 42.9 um away. The repairs also hold the
+registers behind the scan inputs and ``rst_n`` to 24 ps of hold
+uncertainty, since routing took about 16 ps from ``scan_in[13]``'s path
+after its repair in R16. Both rules were added after run R16 and have
+been run to global routing only.
+
 9. Timing budgets
 =================
 

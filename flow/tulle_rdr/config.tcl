@@ -211,6 +211,13 @@ set clock_port_register_reach_um 30.0
 # leaf's load and slew near the others'.
 set clock_port_register_net_sinks 24
 
+# Farthest that a register may stand from its leaf driver, centre to
+# centre and Manhattan, after the tree (post_cts.tcl): the cluster
+# diameter is 15 um, and in run R16 a register 42.9 um from its BUFx8
+# leaf read 67.7 ps of clock slew at TT against 60.
+set clock_leaf_reach_um 30.0
+set clock_leaf_driver   BUFx4_ASAP7_75t_L
+
 # SRAM clock pins hang one level above the leaves, which clocks them about
 # a buffer early: the memories' inputs need about 50 ps of hold.
 set sram_clock_above_leaf   1
@@ -242,6 +249,13 @@ set sram_hold_uncertainty_ps 18
 # arcs at FF, which lay up to 11 ps above the tile's early clock arrival;
 # the views now hold the early arrival at TT and FF (final_views.tcl).
 set tile_capture_hold_uncertainty_ps 14
+
+# Hold uncertainty that the flow's hold repairs see at the registers that
+# capture the scan inputs and the reset input (sram_hold.tcl): the
+# specification's 8 ps and 16 ps more, for the about 16 ps that legalization
+# and routing took from scan_in[13]'s path after its repair in run R16.
+set port_capture_hold_ports {scan_in* rst_n}
+set port_capture_hold_uncertainty_ps 24
 
 # ----------------------------------------------------------------------------
 # Global routing

@@ -140,3 +140,111 @@ foreach leaf [lsort -unique $emptied] {
   }
 }
 global_connect
+
+# ----------------------------------------------------------------------------
+# Far registers
+# ----------------------------------------------------------------------------
+
+# The tree builder's clusters can take a register that stands apart from
+# the rest: in run R16 tile_win_pixels[16] hung on a leaf whose BUFx8
+# stood 42.9 um away, beside its 17 other sinks, and sign-off read 67.7 ps
+# of clock slew at its pin at TT against 60 (10 registers stood 25 to
+# 46 um from their leaf driver). Each register farther than
+# clock_leaf_reach_um from its leaf driver moves to the nearest other
+# leaf net of the same tap whose driver stands nearer to it, while that
+# net holds fewer than clock_port_register_net_sinks sinks; one with no
+# such net within reach gets a clock_leaf_driver of its own beside it,
+# fed from its leaf net. The taps are
+# balanced after this (balance_taps.tcl), and the repairs see the moves.
+proc register_leaf_nets {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tap]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set box [$driver getBBox]
+    lappend leaves [list $net $tap [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $leaves
+}
+
+set leaves [register_leaf_nets]
+set reach [expr {round($clock_leaf_reach_um * [$block getDbUnitsPerMicron])}]
+set far 0
+set moved 0
+set buffered 0
+set leaf_master [[ord::get_db] findMaster $clock_leaf_driver]
+if {$leaf_master eq "NULL"} {
+  fail "post_cts: cell $clock_leaf_driver is not in the libraries"
+}
+foreach leaf $leaves {
+  lassign $leaf net tap dx dy
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match {SDF*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    incr far
+    set best ""
+    set best_distance $distance
+    foreach other $leaves {
+      lassign $other other_net other_tap ox oy
+      set other_distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$other_net eq $net || $other_tap ne $tap || $other_distance >= $best_distance
+          || [llength [$other_net getITerms]] - 1 >= $clock_port_register_net_sinks} {
+        continue
+      }
+      set best $other_net
+      set best_distance $other_distance
+    }
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts [format "post_cts: %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] \
+        [expr {$distance / $unit}] [$best getName] [expr {$best_distance / $unit}]]
+      set net_now $best
+    } else {
+      set net_now $net
+    }
+    if {$best_distance <= $reach} {
+      continue
+    }
+    # No leaf of the tap stands within reach: a driver of its own beside
+    # the register takes the long wire's slew at its input.
+    set name clock_leaf_driver_$buffered
+    incr buffered
+    set driver [odb::dbInst_create $block $leaf_master $name]
+    set driven [odb::dbNet_create $block ${name}_net]
+    $driven setSigType CLOCK
+    $iterm disconnect
+    [$driver findITerm A] connect $net_now
+    [$driver findITerm Y] connect $driven
+    $iterm connect $driven
+    $driver setLocation [expr {$x - [$leaf_master getWidth] / 2}] [expr {$y - [$leaf_master getHeight] / 2}]
+    $driver setPlacementStatus PLACED
+    puts [format "post_cts: %s %.1f um from its leaf driver on %s, no leaf of the tap within reach; %s beside it" \
+      [$inst getName] [expr {$best_distance / $unit}] [$net_now getName] $name]
+  }
+}
+global_connect
+puts "post_cts: $far registers farther than $clock_leaf_reach_um um from their leaf driver, $moved moved, $buffered given a driver"

@@ -85,6 +85,49 @@ proc tile_capture_hold_margin {state} {
   }
 }
 
+# Run R16 read -3.1 ps of hold at FF in sign-off from scan_in[13] to the
+# SI pin of its chain's first register: the repair after global routing
+# ended with RSZ-0064 at +3.5 ps against its 6 ps margin, legalization and
+# the incremental route after it left -1.7 ps, and routing took the path
+# to -12.3 ps (its last wire, 24 ps at FF, came out longer than
+# estimated), of which the eco's swaps won back 6.7 ps. The registers that
+# capture the inputs named in port_capture_hold_ports, whose paths have
+# ten cycles of setup room in the constraints, therefore get
+# port_capture_hold_uncertainty_ps of hold uncertainty in the repairs,
+# taken off again after them like the SRAM pins'.
+proc port_capture_clock_pins {} {
+  set ports [get_ports $::port_capture_hold_ports]
+  if {[llength $ports] == 0} {
+    fail "no port matches port_capture_hold_ports ($::port_capture_hold_ports)"
+  }
+  set registers {}
+  foreach pin [get_fanout -from $ports -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [$pin instance]
+    set cell [$inst liberty_cell]
+    if {$cell ne "NULL" && [string match {*DF*} [$cell name]]} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] == 0} {
+    fail "no register captures the ports of port_capture_hold_ports"
+  }
+  set pins [get_pins -of_objects $registers -filter "name == CLK"]
+  puts "port capture registers: [llength $pins] behind [llength $ports] ports"
+  return $pins
+}
+
+proc port_capture_hold_margin {state} {
+  set pins [port_capture_clock_pins]
+  if {$state} {
+    set_clock_uncertainty -hold $::port_capture_hold_uncertainty_ps $pins
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}
+
 # The kit's hold buffers (HB1xp67 to HB4xp67) fall under the placement's
 # dont-use list with every other weak cell (*xp*). Hold repair alone may
 # use those of hold_delay_cells: in run R12's routed top, 6,976 hold
@@ -106,6 +149,7 @@ proc hold_delay_cells {state} {
 
 proc hold_repair_settings {state} {
   sram_hold_margin $state
+  port_capture_hold_margin $state
   tile_capture_hold_margin $state
   hold_delay_cells $state
 }
