@@ -11,7 +11,7 @@ CRC-32 strip signature on a 96-bit render stream. One hardened tile
 top (`tulle_rdr`), which also holds eight SRAM macros and carries a
 512-bit pass-through bus. The target is ASAP7 at 1.0625 GHz.
 
-![Routed top level, run R15](runs/images/tulle_rdr_routed.png)
+![Routed top level, run R16](runs/images/tulle_rdr_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the chip integration notes in
@@ -22,30 +22,35 @@ something are recorded in [runs/](runs/index.rst).
 
 ## Status
 
+Run R16 (record [runs/r16_release.rst](runs/r16_release.rst)) rebuilt
+both levels from an empty build folder with `make -j5 signoff
+RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile`, in two make commands
+in one build: the top's eco stage stopped in OpenROAD on a freed timing
+path and was mended between them. The tile ends in SIGNOFF PASS with
+the release bars, its views equal to the committed ones. The top's
+global routing stage now splits nets of more than 48 sinks that have
+setup room, and R15's two misses are gone: slew is met at every pin
+(R15: 162 pins over on three placement buffer nets) and the port skew
+reads 33.7 ps against 47.05 ps. The top's sign-off run ends in SIGNOFF
+FAIL on two pins: hold at FF, -3.1 ps from `scan_in[13]` to its chain's
+first register, and clock slew at TT, 67.7 ps against 60 at one
+register that the tree builder hung on a leaf 42.9 um away. Every other
+group passes, setup among them (+5.9 ps). The own checks pass except
+flat timing, which reads the scan and reset inputs' hold 7 ps worse than
+sign-off (-12.7 ps at FF, 15 endpoints). `runs/signoff.csv` holds the
+figures of R16's top run; its tile rows come from an earlier record run
+of the same layout. The committed views are R16's, so the repository's
+top stands at SIGNOFF FAIL, with both misses and the flat timing check
+on the pending list. Two flow changes made after the run (registers far
+from their leaf driver move or get a driver of their own; the repairs
+hold the scan and reset inputs' registers to 24 ps of hold uncertainty)
+have been run to global routing only (record, section 5).
+
 Run R15 (record [runs/r15_views.rst](runs/r15_views.rst)) wrote the
 tile's views again with the derates in their checks and each corner's
 clock to output arcs at the edge that binds there, and rebuilt the top
-on them from its floorplan. The tile ends in SIGNOFF PASS with the
-release bars on those views. The top's sign-off run of R15, made by one
-`make -j5 signoff RECORD_LEVELS=tulle_rdr` in the build that holds the
-tile's run, with the own checks beside it, ends in SIGNOFF FAIL on two
-groups: electrical (162 pins at FF, 97 at SS, over the 320 ps slew
-limit on three placement buffer nets whose routed wire is too resistive
-for their 60 to 114 clustered sinks) and clocks (one port register
-66.7 ps before the mean at SS against 47.05 ps, moved there after global
-routing). Every other group passes, setup and hold among them (+14.8 ps
-and +2.0 ps). The own checks pass except the tile interface check, which
-fails on one tile input's slew in flat timing (103.4 ps against 100 ps);
-no pin reads the views optimistic beyond its limits any more.
-`runs/signoff.csv` holds the figures of R15's top run; its tile rows
-come from an earlier record run of the same layout, and R15's tile run,
-made with the release bars and so not recorded, read the same setup,
-hold and power. The committed views are R15's, so the repository's top stands at SIGNOFF
-FAIL until the top is repaired or rebuilt. The flow changes made after
-the run (late port registers move to leaf nets alone, the eco holds
-tile inputs to 80 ps) are described in the record, section 5, and have
-not been run through routing; the slew nets wait for a repair after
-routing.
+on them; its top failed on slew at three nets and on one port register's
+skew.
 
 Run R14 (record [runs/r14_release.rst](runs/r14_release.rst)), on the
 earlier tile views, rebuilt both levels from an empty build folder and
@@ -64,38 +69,40 @@ repair after global routing mended the reset registers behind `rst_n`
 that R14 had left at -4.5 ps.
 
 The targets and the measured results are given in the following table.
-Figures of R15 come from commit `aebb59e` (views stage and top flow;
+Figures of R16 come from commits `ca30c61` (flow to routing, on the
+tile views of R15) and `1c187f6` (eco and finish; the top's hand-off
+views of `f6965f6`), those of R15 from commit `aebb59e` (views stage and top flow;
 the top's hand-off views of `32be170`), those of R14 from commits
 `8799071` (flow to routing) and `4253b1c` (eco and finish), those of R13
 from `06b818b` and those of R12 from `26f616e`. The tile's layout is
-that of run R08 (commit `a273cad`): R12 and R14 rebuilt it, and R15
+that of run R08 (commit `a273cad`): R12, R14 and R16 rebuilt it, and R15
 wrote its views again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS, release bars | PASS, 29 checks, `--release`, on the R15 views | R15 |
-| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08, R14, R15 |
-| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08, R14, R15 |
+| Tile sign-off | SIGNOFF PASS, release bars | PASS, 29 checks, `--release`, rebuilt from an empty build folder to the committed views | R15, R16 |
+| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08, R14, R15, R16 |
+| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08, R14, R15, R16 |
 | Tile static IR drop | 1.0% | 0.31% (fed over its M5 pins) | R08 |
 | Tile power on the workload | -- | 5.66 mW | R08, R14 |
-| Top sign-off | SIGNOFF PASS | FAIL on electrical (slew, three nets) and clocks (port skew, one register); every other group passes. R14, on the earlier tile views: PASS | R15 |
-| Top setup, sign-off | met in every mode and corner | met: worst +14.8 ps at SS (`grid_load_data[8]` to `resp_data[30]`) | R15 |
-| Top hold, sign-off | met in every mode and corner | met: worst +2.0 ps at FF (`u_aligner.window[322]` to `tile_win_pixels[322]`), +7.4 ps TT, +15.6 ps SS, both modes | R15 |
-| Top slew | Liberty 320 ps, tile pins 100 ps | missed: 162 pins at FF (up to 376.8 ps), 111 at TT, 97 at SS (up to 337.4 ps), all on the nets of three placement buffers; tile pins met on the views | R15 |
-| Top clock slew | 60 ps at TT | met at every clock pin (R13: 134.6 ps at 2 pins) | R15 |
-| Top port skew | 47.05 ps | missed at one of 1,503 registers: `u_parser.msk_data_pin[102]` 66.7 ps before the mean at SS (R14 met) | R15 |
-| Top detailed routing | no violation | 0 after 8 iterations, 85.4 minutes at 12 threads, 27.9 GB | R15 |
-| Top hold buffers | hundreds | 3,145 (R14: 3,402): bus stage 1 1,024, SRAM inputs 836.7, staging registers 376.8, mask stream 248, gather data inputs 244, gather scan inputs 85.8 | R15 |
-| Top DRC | clean | clean on the deck's 354 windows of 1,770 (140,565 markers in 16 rules that stock blocks break too, not judged) | R15 |
-| Top LVS | clean | passes (metal trace to the cells' pins) | R15 |
-| Top static IR drop | 2.0% | ir group passes (R13: 1.94% VDD, 1.61% VSS) | R15 |
-| Top power on the workload | -- | 156.4 mW at TT (R14 and R13: 156.4 mW; tiles 90.5, SRAM models and their allowance 41.6, own cells about 24.2 in R13) | R15 |
-| Bus slew (review item R10) | 320 ps | 124.3 ps worst over 6,725 bus nets, every bit; `make check-bus-slew` passes (R11: 356.1 ps) | R15 |
-| Flat timing, both netlists and every tile's SPEF | met | met at every corner in both modes: func SS setup +6.3 ps (inside a tile), hold +15.6 ps; FF hold +2.0 ps, the path and figure that sign-off reads on the views; inside the tiles hold +6.2 ps at FF | R15 |
-| Tile views against flat timing | no optimism beyond 5 ps (40 ps for the outputs' other check) | none beyond the limits at SS and FF; fails on one tile input's flat slew, 103.4 ps against the views' 100 ps (R14: optimistic up to 15.8 ps at 1,817 pin checks) | R15 |
+| Top sign-off | SIGNOFF PASS | FAIL on slack (hold, one pin) and clocks (clock slew, one pin); every other group passes. R14, on the earlier tile views: PASS | R16 |
+| Top setup, sign-off | met in every mode and corner | met: worst +5.9 ps at SS (`tile_rst_n[7]` to a tile's `rst_n`; R15 +14.8 ps) | R16 |
+| Top hold, sign-off | met in every mode and corner | missed at FF: -3.1 ps at 1 of 17,097 endpoints (`scan_in[13]` to `tile_tap_coef[389]/SI`), both modes; +5.8 ps TT, +2.5 ps SS (R15: met, +2.0 ps at FF) | R16 |
+| Top slew | Liberty 320 ps, tile pins 100 ps | met at every pin, corner and mode: worst a tile input, 90.5 ps at SS (R15: 162 pins over at FF on three placement buffer nets) | R16 |
+| Top clock slew | 60 ps at TT | missed at 1 of 6,096 pins: 67.7 ps at `tile_win_pixels[16]`, 42.9 um from its leaf driver (R15: met) | R16 |
+| Top port skew | 47.05 ps | met: 33.7 ps at SS, 32.6 ps TT, 32.2 ps FF (R15: 66.7 ps at one register) | R16 |
+| Top detailed routing | no violation | 0 after 8 iterations, 78.4 minutes at 12 threads, 28.8 GB | R16 |
+| Top hold buffers | hundreds | 3,137 (R15: 3,145): bus stage 1 1,024, SRAM inputs 824.5, staging registers 382.2, gather data inputs 268, mask stream 248, gather scan inputs 99.3 | R16 |
+| Top DRC | clean | clean on the deck's 354 windows of 1,770 (141,913 markers in 16 rules that stock blocks break too, not judged) | R16 |
+| Top LVS | clean | passes (metal trace to the cells' pins) | R16 |
+| Top static IR drop | 2.0% | ir group passes (R13: 1.94% VDD, 1.61% VSS) | R16 |
+| Top power on the workload | -- | 156.4 mW at TT (R15, R14 and R13: 156.4 mW; tiles 90.5, SRAM models and their allowance 41.6, own cells about 24.2 in R13) | R16 |
+| Bus slew (review item R10) | 320 ps | 129.8 ps worst over 6,723 bus nets, every bit; `make check-bus-slew` passes (R15: 124.3 ps; R11: 356.1 ps) | R16 |
+| Flat timing, both netlists and every tile's SPEF | met | setup met (func SS +6.3 ps, inside a tile); hold missed on the scan and reset inputs' paths, -12.7 ps at FF (15 endpoints) and -6.5 ps at TT (1), read about 7 ps worse than sign-off from another reference register; inside the tiles hold +6.2 ps at FF (R15: met) | R16 |
+| Tile views against flat timing | no optimism beyond 5 ps (40 ps for the outputs' other check) | none beyond the limits at SS and FF, flat slew within the views' 100 ps; `check-tile-interface` passes (R15: one input at 103.4 ps) | R16 |
 | Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | R14 bench |
 | Tile size | about 24,000 cells | 23,828 synthesized, 29,465 routed | R01, R08 |
-| Top size (own cells) | limit 34,000 at synthesis | 30,734 synthesized, 40,559 placed, 46,969 routed | R15 |
+| Top size (own cells) | limit 34,000 at synthesis | 30,734 synthesized, 40,510 placed, 47,334 routed | R16 |
 | Tile outline | 46.224 x 125.820 um (locked goal 5,816 um2) | 5,815.9 um2, 57.8% | R02, R14 |
 | Top outline | 588.06 x 294.03 um (locked goal 172,908 um2) | 588.06 x 294.03 um | R12 |
 | SLVT share | at most 28% per level | tile 9.9%, top 0.2% (R13: 108 of 46,694 cells) | R08, R13 |
@@ -117,7 +124,7 @@ Closed:
   are each seen to fail on an RTL patch (`make check-stall-case`, in
   CI). The stall run is not among sign-off's bench runs.
 - The tile from RTL to GDS with its sign-off: SIGNOFF PASS with the
-  release bars in runs R12 and R14, each of which rebuilt it from an
+  release bars in runs R12, R14 and R16, each of which rebuilt it from an
   empty build folder to the same views. Its routed views (LEF, netlist, Liberty at SS, TT
   and FF, each written in a session of its own from constraints without
   a driving cell) take setup at a 100 ps input slew and hold at ideal
@@ -134,16 +141,18 @@ Closed:
   delays balanced until the balance settles, own drivers for every SRAM
   and tile clock pin. The tiles' registers are clocked at 604 - 665 ps
   at SS against the top's mean of 651.4 ps (run R14).
-- Top clock slew is met at every clock pin (runs R14 and R15; R13 read
-  134.6 ps at two pins). Port skew was met in R14 (R12: 73.1 ps): the
-  bus input tap is set 15 ps early instead of 35, and late registers on
-  port paths move to a nearby clock net of the same gate whose arrival
-  is nearer the mean, with a reach and a sink bound.
-- Top hold is met in every mode and corner at sign-off (run R15, worst
-  +2.0 ps at FF, the same path and figure as in flat timing), with the
-  registers behind tile outputs repaired to 14 ps of hold uncertainty
-  (R14: 20 ps, before the views carried the early arcs).
-- Top setup is met in every mode and corner (run R15, +14.8 ps at SS).
+- Top port skew is met (run R16: 33.7 ps at SS against 47.05; R12:
+  73.1 ps): the bus input tap is set 15 ps early instead of 35, and late
+  registers on port paths move to a nearby leaf net of the same gate
+  whose arrival is nearer the mean, with a reach and a sink bound.
+- Top slew is met at every pin in every mode and corner (run R16; R15
+  read 376.8 ps at FF on three placement buffer nets): after global
+  routing, nets of more than 48 sinks with setup room are split into
+  groups of at most 32 behind buffers of their own (specification,
+  section 8.3).
+- Top setup is met in every mode and corner (run R16, +5.9 ps at SS).
+  Hold was met in R14 and R15 (+2.0 ps at FF) and misses at one pin in
+  R16 (open list).
   The tile inputs read at most 100 ps on the views with a buffer at
   every tile input whose estimated slew exceeds 55 ps and the eco's
   swaps above 90 ps. The gather's reset register stands beside `rst_n`.
@@ -165,31 +174,33 @@ Closed:
   6, on R12's layout): in a stalled window every tile gate stays closed,
   and a tile draws 1.67 mW against 5.77 mW with the gates open.
 - Hand-off views of both levels, committed under `views/`: the tile's
-  and the top's equal to R15's build (sign-off's rebuilt check passes at
+  and the top's equal to R16's build (sign-off's rebuilt check passes at
   both), `make tulle_rdr-handoff` for GDS, DEF and SPEF, and the
   integration notes with R14's timing and clock figures.
 
 Open:
-- Top sign-off of R15: SIGNOFF FAIL on two groups. Slew: 162 pins at FF
-  (97 at SS) over 320 ps on the nets of three placement buffers, whose
-  60 to 114 sinks sit in clusters of about 20 by 14 um, where the routed
-  wire is too resistive (one net: 25.6 fF, 10.8 kOhm); the estimates at
-  global routing had passed them. Port skew: one register 66.7 ps
-  before the mean at SS, moved after global routing onto the net that
-  fed its leaf buffer. The late register move now takes leaf nets alone,
-  and the eco holds tile inputs to 80 ps; neither change has been run
-  through routing. A bound on fan-out before routing cost 29 to 42 ps
-  of setup at placement and was not kept, so the slew nets wait for a
-  repair after routing. Both misses have rows in `signoff/pending`.
+- Top sign-off of R16: SIGNOFF FAIL on two pins. Hold at FF, -3.1 ps
+  from `scan_in[13]` to its chain's first register: the repair after
+  global routing stopped 2.5 ps short of its margin (RSZ-0064), and
+  routing took about 16 ps from the path. Clock slew at TT, 67.7 ps
+  against 60 at `tile_win_pixels[16]`, which the tree builder hung on a
+  leaf 42.9 um away. Both have rows in `signoff/pending`. The flow now
+  moves a register farther than 30 um from its leaf driver to a nearer
+  leaf of its tap or gives it a driver of its own, and holds the scan
+  and reset inputs' registers to 24 ps of hold uncertainty in the
+  repairs; both changes have been run to global routing only, where
+  FF hold reached +6.0 ps and setup read -7.4 ps at three mask stream
+  inputs (record R16, section 5).
+- Flat timing (own check) fails on the same inputs' hold: -12.7 ps at
+  FF (15 endpoints) and -6.5 ps at TT. The flat constraints count the
+  inputs from a register inside a tile whose FF arrival is 7.1 ps before
+  the top's reference register, so flat timing reads these paths about
+  7 ps worse than sign-off. It has a row in `signoff/pending`.
 - One `make signoff` from a clean checkout that signs off both levels:
-  R15 ran `make -j5 signoff` in one build with both levels and the own
-  checks, but on the tile's stages from R14's build, and the top failed.
-- Tile interface check (`check-tile-interface`, own check): fails on
-  R15 at SS on one pin alone, the flat slew of
-  `gen_tile[10].u_tile/tap_coef[44]` (103.4 ps against the views'
-  100 ps; 90 ps on the views after the eco). No pin reads the views
-  optimistic beyond the limits.
-- Hold buffers: 3,145 in R15's routed netlist (R14: 3,402, R13: 2,925,
+  R16 rebuilt both levels from an empty build folder in one build, in
+  two make commands (the eco stage was mended between them), and the
+  top failed on the two pins above.
+- Hold buffers: 3,137 in R16's routed netlist (R15: 3,145, R14: 3,402, R13: 2,925,
   R12: 6,976 `BUFx2`), against the target of hundreds. Most delay the
   bus and mask inputs, whose hold check runs from the reference
   register's early clock to the capturing register's late one over about
