@@ -552,20 +552,21 @@ one at 976, which is three rounds of the eight engines.
 9. Known limitations and open items
 ===================================
 
-The block is not signed off. The open items of run R15 are listed in
-the following table; ``signoff/pending`` holds the ones that have a
-figure.
+The block is not signed off. The open items of run R16 are listed in
+the following table; ``signoff/pending`` holds them with their figures.
 
 ==========================  ============================================  =================================================  ======
 Item                        Figure                                        Cause                                              Run
 ==========================  ============================================  =================================================  ======
-Top slew                    162 pins at FF over 320 ps (up to 376.8 ps)   Resistive routed wire of three placement buffer    R15
-                                                                          nets with clustered sinks
-Top port skew               One register 66.7 ps before the mean at SS    Moved after global routing onto the net that fed   R15
-                            (limit 47.05 ps)                              its leaf buffer
-Tile input slew, flat       103.4 ps at one tile input (limit 100 ps)     The view's lumped pin load; the eco held it to     R15
-                                                                          90 ps on the view
+Top hold at FF              -3.1 ps at one endpoint, ``scan_in[13]`` to   The repair after global routing stopped short of   R16
+                            its chain's first register (SI)               its margin, and routing took about 16 ps
+Top clock slew at TT        67.7 ps at one register (limit 60 ps)         The tree builder hung it on a leaf 42.9 um away    R16
+Flat timing hold            -12.7 ps at FF on the scan and reset inputs'  As above, and the flat constraints count the       R16
+                            paths (15 endpoints), -6.5 ps at TT           inputs from a register 7.1 ps earlier at FF
 ==========================  ============================================  =================================================  ======
+
+R15's slew and port skew misses are met in R16 (slew at every pin, port
+skew 33.7 ps at SS against 47.05 ps).
 
 Run R14, on the earlier tile views, ended in SIGNOFF PASS at both
 levels. The timing and clock figures of these notes are R14's. Since

@@ -116,3 +116,13 @@ slew at three placement buffer nets and on port skew at one register,
 and every other group passed. The committed views of both levels are
 R15's, and ``runs/signoff.csv`` holds R15's figures; its open items are
 in the README and in the run record of R15.
+
+Run R16 rebuilt both levels from an empty build folder with the fan-out
+split before detailed routing. The tile came out equal to its committed
+views and passed sign-off with the release bars. R15's slew and port
+skew misses are met; the top's sign-off failed on hold at one pin
+(-3.1 ps at FF, a scan input's first register) and on clock slew at one
+pin (67.7 ps at TT), and flat timing on the scan and reset inputs' hold.
+The top's committed views are R16's, and ``runs/signoff.csv`` holds
+R16's figures; its open items are in the README and in the run record
+of R16.
