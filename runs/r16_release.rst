@@ -157,6 +157,10 @@ groups (``runs/r16/signoff_top_failures.txt``):
   skew reads 33.7 ps at SS against 47.05 (``tile_win_pixels[252]``),
   32.6 ps at TT and 32.2 ps at FF. The rows have been taken out.
 
+With the two misses on the pending list in their place, a run of
+``signoff run --only slack,clocks,electrical`` on the same build (its
+own ``--out``) read electrical PASS and slack and clocks OPEN.
+
 The other 28 groups passed: lock, rebuilt, size, design, placement,
 structure, equiv, crossings, bench, parasitics, corners, coverage,
 gatesim, grid, power (156.4 mW at TT), macros, exceptions, constrained,
