@@ -30,7 +30,10 @@ The run was not one unbroken ``make signoff``:
 - During the top's sign-off, a change to the tree stage's scripts in
   the checkout (section 5) made one own check's make start the top's
   tree stage again in this build; it was stopped after six seconds,
-  before it wrote anything but its content stamp, which was set back.
+  before it wrote anything but its content stamp, which was set back,
+  and its log, whose first eleven lines replaced the log of this run's
+  tree stage (``build/tulle_rdr/logs/cts.log``); the stage's reports
+  and checkpoint are this run's.
   That check (``check-scan-paths``) is counted as failed in the lane's
   table and was run again afterwards (section 4).
 
