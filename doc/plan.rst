@@ -490,7 +490,7 @@ builder had hung on a leaf 42.9 um away. The repairs also hold the
 registers behind the scan inputs and ``rst_n`` to 24 ps of hold
 uncertainty, since routing took about 16 ps from ``scan_in[13]``'s path
 after its repair in R16. Both rules were added after run R16 and have
-been run to global routing only.
+been run through routing and the eco in a scratch folder only.
 
 9. Timing budgets
 =================

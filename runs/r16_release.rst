@@ -219,9 +219,9 @@ and its row has been taken out of the pending list.
 =============================
 
 Two changes for the misses of section 3.2 were made after the run and
-run through the top's tree and global routing stages in a scratch
-folder, from this run's placement, at 12 threads; they have not been
-routed in detail or signed off.
+run through the top's tree, global routing, detailed routing and eco
+stages in a scratch folder, from this run's placement, at 12 threads;
+the scratch layout has not been finished or signed off.
 
 - Far registers (``flow/tulle_rdr/post_cts.tcl``, ``clock_leaf_reach_um``
   30 um): after the tree, each register farther than 30 um from its leaf
@@ -258,9 +258,16 @@ reads -7.4 ps at ``msk_data[59]`` to ``u_parser.msk_data_pin[59]``
 (three of the mask stream inputs miss, -19.4 ps in all), whose path
 holds three ``HB4xp67`` hold buffers, one of them placed by this repair;
 R16's eco won back 24.9 ps of setup after routing, but whether it does
-so here has not been run. The flat timing check reads the port inputs'
-hold about 7 ps worse than sign-off (section 4), which the 24 ps does
-not cover on its own.
+so here was then run: the scratch folder was routed in detail and its
+eco run (commit ``3b2fbf8``'s flow, 12 threads). Routing ended with no
+violation (73.2 minutes, peak 28.6 GB, 980,799 um of wire) and read
+-32.5 ps of setup at SS, -0.1 ps of hold at SS and -0.7 ps at FF on
+its extraction; after the eco's swaps (13 cells to SL, 42 drivers
+strengthened for slew) the flow reads +6.3 ps of setup at SS, +14.7 ps
+of hold at SS and +2.2 ps at FF, against R16's +5.9, +2.5 and -5.6. The
+scratch layout has not been finished, signed off or timed flat. The
+flat timing check reads the port inputs' hold about 7 ps worse than
+sign-off (section 4), which the 24 ps may not cover on its own.
 
 6. Open
 =======
@@ -268,7 +275,8 @@ not cover on its own.
 - The top fails sign-off on two pins: hold at ``scan_in[13]``'s first
   register (-3.1 ps at FF) and clock slew at ``tile_win_pixels[16]``
   (67.7 ps at TT). Both have rows in ``signoff/pending`` and flow
-  changes (section 5) that have been run to global routing only.
+  changes (section 5) that have been run through the eco in a scratch
+  folder (FF hold +2.2 ps there), not signed off.
 - Flat timing fails on the scan and reset inputs' hold (-12.7 ps at FF).
   Its reference register differs from the top's; the 24 ps margin of
   section 5 is not expected to cover the whole of it.

@@ -44,7 +44,8 @@ top stands at SIGNOFF FAIL, with both misses and the flat timing check
 on the pending list. Two flow changes made after the run (registers far
 from their leaf driver move or get a driver of their own; the repairs
 hold the scan and reset inputs' registers to 24 ps of hold uncertainty)
-have been run to global routing only (record, section 5).
+have been run through routing and the eco in a scratch folder only,
+where the flow's timing reads +2.2 ps of hold at FF (record, section 5).
 
 Run R15 (record [runs/r15_views.rst](runs/r15_views.rst)) wrote the
 tile's views again with the derates in their checks and each corner's
@@ -188,9 +189,10 @@ Open:
   moves a register farther than 30 um from its leaf driver to a nearer
   leaf of its tap or gives it a driver of its own, and holds the scan
   and reset inputs' registers to 24 ps of hold uncertainty in the
-  repairs; both changes have been run to global routing only, where
-  FF hold reached +6.0 ps and setup read -7.4 ps at three mask stream
-  inputs (record R16, section 5).
+  repairs; both changes have been run through routing and the eco in a
+  scratch folder (flow's timing +6.3 ps setup at SS, +2.2 ps hold at FF,
+  0 routing violations), not finished or signed off (record R16,
+  section 5).
 - Flat timing (own check) fails on the same inputs' hold: -12.7 ps at
   FF (15 endpoints) and -6.5 ps at TT. The flat constraints count the
   inputs from a register inside a tile whose FF arrival is 7.1 ps before
