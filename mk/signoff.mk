@@ -45,8 +45,13 @@ $(SIGNOFF_OUT)/rdr_tile.verdict: $(BUILD)/rdr_tile/6_final.odb $(BUILD)/rdr_tile
 	$(call signoff_level,rdr_tile)
 
 # The top's levels check reads the tile's run, so the tile goes first.
+# With COPY_VIEWS=1 (a run whose views are to be committed) the hand-off
+# views are copied into views/ before the top's run, whose rebuilt check
+# then holds the copies to the files just built; the run's commit holds
+# them. Without it, the check holds the committed views to the rebuild.
+COPY_VIEWS ?=
 $(SIGNOFF_OUT)/tulle_rdr.verdict: $(BUILD)/tulle_rdr/6_final.odb $(HANDOFF)/tulle_rdr.lef \
-  $(SIGNOFF_OUT)/rdr_tile.verdict $(SIGNOFF_FILES) | tulle_rdr-handoff
+  $(SIGNOFF_OUT)/rdr_tile.verdict $(SIGNOFF_FILES) | tulle_rdr-handoff $(if $(filter 1,$(COPY_VIEWS)),handoff-views)
 	$(call signoff_level,tulle_rdr)
 
 signoff-rdr_tile:  $(SIGNOFF_OUT)/rdr_tile.verdict
