@@ -24,6 +24,130 @@ read_spef -corner FF $build/6_eco_in.spef
 timing_summary route $reports/timing.txt
 
 # ----------------------------------------------------------------------------
+# Port references
+# ----------------------------------------------------------------------------
+
+# The SDC counts every port budget from the register nearest the mean clock
+# arrival. Sign-off times one corner a session, so it takes the register
+# nearest that corner's mean; this session holds SS and FF and took the
+# register nearest both, before the parasitics were read. On the routed top
+# of run R17's scratch build the two stood 14.0 ps apart at SS
+# (node_data[104] at 660.7 ps, gather_pix_data[207] at 674.7 ps), and
+# sign-off read -5.0 ps of setup on three mask inputs where this stage read
+# +9.0 ps. Sign-off's register at SS and at FF is found here as sign-off
+# finds it, on the extracted parasitics, and the offsets of its early and
+# late clock arrivals from this session's register are measured. The swaps
+# and their undo rules judge a path from an input or to an output by
+# sign-off's reference (signoff_slack below); paths between registers are
+# unchanged.
+proc port_reference_offsets {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set flow_pin ""
+  foreach key [array names ::clock_arrival::chosen "$name,*"] {
+    set flow_pin $::clock_arrival::chosen($key)
+  }
+  if {$flow_pin eq "" || ![dict size $means]} {
+    fail "eco: no port reference register of clock $clock in this session"
+  }
+  set offsets {}
+  foreach corner {SS FF} {
+    if {![dict exists $means $corner]} {
+      fail "eco: no clock arrival at corner $corner for the port reference"
+    }
+    # Sign-off's register: nearest the corner's mean by its rising edge,
+    # midway between early and late, ties to the first name
+    set mean [dict get $means $corner]
+    set ranked {}
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name $corner]} {
+        continue
+      }
+      lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label signoff_pin
+    # The offsets of its early and late arrivals from this session's register
+    foreach side {min max} key {early late} {
+      set times {}
+      foreach pin [list $signoff_pin $flow_pin] {
+        set edges [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side]
+        if {![dict exists $edges [list $name $corner rise]]} {
+          fail "eco: no $key clock arrival at [sta::get_full_name $pin] at corner $corner"
+        }
+        lappend times [dict get $edges [list $name $corner rise]]
+      }
+      dict set offsets $corner $key [expr {[lindex $times 0] - [lindex $times 1]}]
+    }
+    puts [format "eco: port reference at %s: sign-off's %s, this session's %s, offset %.1f ps early,\
+      %.1f ps late" $corner $label [sta::get_full_name $flow_pin] \
+      [expr {[dict get $offsets $corner early] * 1e12}] [expr {[dict get $offsets $corner late] * 1e12}]]
+  }
+  return $offsets
+}
+set port_offsets [port_reference_offsets clk]
+
+# Sign-off's slack of a path end, in seconds: max at SS, min at FF. An
+# input's path starts at the reference's late arrival in setup and its
+# early one in hold; an output's is required from the reference's early
+# arrival in setup and its late one in hold.
+proc signoff_slack {path_end check} {
+  global port_offsets
+  set slack [$path_end slack]
+  if {$check eq "max"} {
+    set from_input [expr {-[dict get $port_offsets SS late]}]
+    set to_output  [dict get $port_offsets SS early]
+  } else {
+    set from_input [dict get $port_offsets FF early]
+    set to_output  [expr {-[dict get $port_offsets FF late]}]
+  }
+  if {[[get_property $path_end startpoint] is_top_level_port]} {
+    set slack [expr {$slack + $from_input}]
+  }
+  if {[[[$path_end path] pin] is_top_level_port]} {
+    set slack [expr {$slack + $to_output}]
+  }
+  return $slack
+}
+
+# Paths under a limit in sign-off's terms, worst first, one an endpoint, as
+# {slack endpoint pins}: the session's paths under the limit widened by the
+# largest offset, each judged by signoff_slack. The search names no -from
+# or -to: a trial of this stage with such searches between its swaps read
+# -2382.5 ps as the session's worst setup slack on run R17's scratch top,
+# where its path report read +6.3 ps. Its paths are read before the next
+# search, which frees them.
+proc signoff_path_records {check limit {count 2000}} {
+  global port_offsets
+  set scene [expr {$check eq "max" ? "SS" : "FF"}]
+  set wide  [expr {$limit + [tcl::mathfunc::max {*}[lmap value [dict values [dict get $port_offsets $scene]] \
+    {expr {abs($value)}}]]}]
+  set best {}
+  foreach end [find_timing_paths -path_delay $check -scenes $scene -group_path_count $count \
+      -endpoint_path_count 1 -sort_by_slack -slack_max [sta::time_sta_ui $wide]] {
+    set slack [signoff_slack $end $check]
+    if {$slack >= $limit} {
+      continue
+    }
+    set endpoint [get_full_name [[$end path] pin]]
+    dict set best $endpoint [list $slack $endpoint [[$end path] pins]]
+  }
+  return [lsort -real -index 0 [dict values $best]]
+}
+
+# The worst slack in sign-off's terms, from the paths within the largest
+# offset of the session's worst
+proc signoff_worst {check} {
+  set scene [expr {$check eq "max" ? "SS" : "FF"}]
+  set worst [sta::worst_slack_scene [sta::find_scene $scene] $check]
+  set records [signoff_path_records $check [expr {$worst + 2 * [tcl::mathfunc::max {*}[lmap value \
+    [dict values [dict get $::port_offsets $scene]] {expr {abs($value)}}]]}]]
+  if {![llength $records]} {
+    return $worst
+  }
+  return [lindex $records 0 0]
+}
+
+# ----------------------------------------------------------------------------
 # Swaps
 # ----------------------------------------------------------------------------
 
@@ -36,7 +160,7 @@ timing_summary route $reports/timing.txt
 set db          [ord::get_db]
 set block       [ord::get_db_block]
 set target      [expr {$eco_setup_target_ps * 1e-12}]
-set hold_before [sta::worst_slack_scene [sta::find_scene FF] min]
+set hold_before [signoff_worst min]
 set hold_floor  [expr {min($hold_before, 0.0)}]
 set swapped     {}
 
@@ -55,6 +179,10 @@ proc swap_candidates {path_pins registers} {
   global db block swapped
   set found {}
   foreach pin $path_pins {
+    # An input's path holds its reference register's clock path too
+    if {[sta::is_clock $pin]} {
+      continue
+    }
     set cell [[$pin instance] liberty_cell]
     if {$cell eq "NULL"} {
       continue
@@ -82,19 +210,17 @@ proc swap_candidates {path_pins registers} {
 # get their rounds.
 set setup_passed {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set path_end ""
-  foreach candidate [find_timing_paths -path_delay max -scenes SS -group_path_count 100 \
-      -endpoint_path_count 1 -slack_max [sta::time_sta_ui $target] -sort_by_slack] {
-    if {![dict exists $setup_passed [get_full_name [[$candidate path] pin]]]} {
-      set path_end $candidate
+  set record ""
+  foreach candidate [signoff_path_records max $target] {
+    if {![dict exists $setup_passed [lindex $candidate 1]]} {
+      set record $candidate
       break
     }
   }
-  if {$path_end eq ""} {
+  if {$record eq ""} {
     break
   }
-  set endpoint [get_full_name [[$path_end path] pin]]
-  set path_pins [[$path_end path] pins]
+  lassign $record slack endpoint path_pins
   set found [swap_candidates $path_pins 0]
   if {![dict size $found]} {
     set found [swap_candidates $path_pins 1]
@@ -106,7 +232,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   dict for {name entry} $found {
     [lindex $entry 0] swapMaster [lindex $entry 2]
   }
-  set hold [sta::worst_slack_scene [sta::find_scene FF] min]
+  set hold [signoff_worst min]
   if {$hold < $hold_floor} {
     dict for {name entry} $found {
       [lindex $entry 0] swapMaster [$db findMaster [lindex $entry 1]]
@@ -134,7 +260,7 @@ if {[dict size $setup_passed]} {
 # cell keeps eco_hold_setup_room_ps of SS setup slack. A round that takes
 # SS setup below where the setup swaps left it is undone, and its
 # endpoint is passed over from then on.
-set setup_floor [expr {min([sta::worst_slack_scene [sta::find_scene SS] max], $target)}]
+set setup_floor [expr {min([signoff_worst max], $target)}]
 set hold_target [expr {$eco_hold_target_ps * 1e-12}]
 set passed_over {}
 set slowed      {}
@@ -147,6 +273,9 @@ proc hold_candidates {path_pins} {
   global db swapped slowed eco_hold_setup_room_ps
   set found {}
   foreach pin $path_pins {
+    if {[sta::is_clock $pin]} {
+      continue
+    }
     set cell [[$pin instance] liberty_cell]
     if {$cell eq "NULL"} {
       continue
@@ -179,11 +308,14 @@ proc hold_register_candidate {path_pins} {
   global db slowed eco_hold_setup_room_ps
   set found {}
   # The path's pins run from the endpoint back through the launching
-  # register to the clock port.
+  # register to the clock port. The register is found at its output pin,
+  # since an input's path reaches its reference register only at the
+  # clock pin.
   set pin ""
   foreach candidate [lrange $path_pins 1 end] {
     set inst [$candidate instance]
-    if {$inst ne "NULL" && [$inst liberty_cell] ne "NULL"
+    if {$inst ne "NULL" && [$inst liberty_cell] ne "NULL" && ![sta::is_clock $candidate]
+        && [get_property $candidate direction] eq "output"
         && [regexp {^(DFF|SDF)} [[$inst liberty_cell] name]]} {
       set pin $candidate
       break
@@ -213,19 +345,17 @@ proc hold_register_candidate {path_pins} {
 }
 
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
-  set path_end ""
-  foreach candidate [find_timing_paths -path_delay min -scenes FF -group_path_count 100 \
-      -endpoint_path_count 1 -slack_max [sta::time_sta_ui $hold_target] -sort_by_slack] {
-    if {![dict exists $passed_over [get_full_name [[$candidate path] pin]]]} {
-      set path_end $candidate
+  set record ""
+  foreach candidate [signoff_path_records min $hold_target] {
+    if {![dict exists $passed_over [lindex $candidate 1]]} {
+      set record $candidate
       break
     }
   }
-  if {$path_end eq ""} {
+  if {$record eq ""} {
     break
   }
-  set endpoint [get_full_name [[$path_end path] pin]]
-  set path_pins [[$path_end path] pins]
+  lassign $record slack endpoint path_pins
   set found [hold_candidates $path_pins]
   if {![dict size $found]} {
     set found [hold_register_candidate $path_pins]
@@ -237,7 +367,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   dict for {name entry} $found {
     [lindex $entry 0] swapMaster [lindex $entry 2]
   }
-  if {[sta::worst_slack_scene [sta::find_scene SS] max] < $setup_floor} {
+  if {[signoff_worst max] < $setup_floor} {
     dict for {name entry} $found {
       [lindex $entry 0] swapMaster [$db findMaster [lindex $entry 1]]
     }
@@ -281,7 +411,7 @@ proc through_hold {pin} {
 }
 
 set strengthened {}
-set slew_hold_floor [expr {min([sta::worst_slack_scene [sta::find_scene FF] min], 0.0)}]
+set slew_hold_floor [expr {min([signoff_worst min], 0.0)}]
 foreach pin [get_pins -quiet */*] {
   if {[get_property $pin direction] ne "input"} {
     continue
@@ -319,7 +449,7 @@ foreach pin [get_pins -quiet */*] {
     set through_before [through_hold $driver]
     $db_inst swapMaster $master
     set through_after [through_hold $driver]
-    if {[sta::worst_slack_scene [sta::find_scene FF] min] < $slew_hold_floor
+    if {[signoff_worst min] < $slew_hold_floor
         || ($through_after < 0 && $through_after < $through_before)} {
       $db_inst swapMaster [$db findMaster $before]
       puts [format "eco: %s kept at %s, %s would break hold" [$db_inst getName] $before [$master getName]]
@@ -352,7 +482,15 @@ close $handle
 file copy -force $build/6_eco_swaps.txt $reports/eco_swaps.txt
 
 timing_summary eco $reports/timing.txt
-set hold_after [sta::worst_slack_scene [sta::find_scene FF] min]
+set handle [open $reports/timing.txt a]
+foreach {check scene name} {max SS setup min FF hold} {
+  set line [format "%-8s %-6s %-3s  WNS %8.1f ps  at sign-off's port reference" eco $name $scene \
+    [sta::time_sta_ui [signoff_worst $check]]]
+  puts $line
+  puts $handle $line
+}
+close $handle
+set hold_after [signoff_worst min]
 if {$hold_after < $hold_floor} {
   fail "swaps took FF hold from [sta::time_sta_ui $hold_before] to [sta::time_sta_ui $hold_after] ps"
 }
