@@ -100,7 +100,11 @@ own-checks: $(foreach lane,$(OWN_LANES),own-lane-$(lane))
 # Everything
 # ----------------------------------------------------------------------------
 
+# The verdict line goes on after the verdict ("SIGNOFF PASS NAME: 31
+# passed; ..."); run R17 ended in SIGNOFF PASS at both levels with every
+# own check passing, and this test, which then wanted the verdict at the
+# end of the line, failed the target.
 signoff: signoff-tulle_rdr own-checks
 	@cat $(SIGNOFF_OUT)/rdr_tile.verdict $(SIGNOFF_OUT)/tulle_rdr.verdict $(SIGNOFF_OUT)/own_checks.txt
-	@! grep -qvE "SIGNOFF (PASS|OPEN)$$|^pass " $(SIGNOFF_OUT)/rdr_tile.verdict \
+	@! grep -qvE "^[a-z_]+ SIGNOFF (PASS|OPEN)( |$$)|^pass " $(SIGNOFF_OUT)/rdr_tile.verdict \
 	  $(SIGNOFF_OUT)/tulle_rdr.verdict $(SIGNOFF_OUT)/own_checks.txt

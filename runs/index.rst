@@ -22,7 +22,8 @@ R12 is the release run of both levels from an empty build folder, R13
 a rebuild of the top from R12's placement, R14 a rebuild of both
 levels from an empty build folder, R15 new tile views with the top
 rebuilt on them from its floorplan, and R16 both levels from an empty
-build folder with the fan-out split, each with the sign-off command's
+build folder with the fan-out split, and R17 both levels from an empty
+build folder in one make command, each with the sign-off command's
 slack.
 
 The runs are listed in the following table.
@@ -52,4 +53,6 @@ R15    rdr_tile   views, release      +3.3      0         +6.2       0         0
 R15    tulle_rdr  GDS, sign-off       +14.8     0         +2.0 FF    0         0       172,907 die   r15_views.rst
 R16    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r16_release.rst
 R16    tulle_rdr  GDS, sign-off       +5.9      0         -3.1 FF    0         0       172,907 die   r16_release.rst
+R17    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r17_release.rst
+R17    tulle_rdr  GDS, sign-off       +3.3      0         +2.2 FF    0         0       172,907 die   r17_release.rst
 =====  =========  ==================  ========  ========  =========  ========  ======  ============  ======================

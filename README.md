@@ -11,7 +11,7 @@ CRC-32 strip signature on a 96-bit render stream. One hardened tile
 top (`tulle_rdr`), which also holds eight SRAM macros and carries a
 512-bit pass-through bus. The target is ASAP7 at 1.0625 GHz.
 
-![Routed top level, run R16](runs/images/tulle_rdr_routed.png)
+![Routed top level, run R17](runs/images/tulle_rdr_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the chip integration notes in
@@ -21,6 +21,19 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 something are recorded in [runs/](runs/index.rst).
 
 ## Status
+
+Run R17 (record [runs/r17_release.rst](runs/r17_release.rst)) rebuilt
+both levels from an empty build folder with one command, `make -j5
+signoff COPY_VIEWS=1 RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile`,
+started on commit `dd26b7a`, its eco and later stages on `806df7f`.
+Both levels end in SIGNOFF PASS: the tile with the release bars, its
+views equal to the committed ones, and the top with `--record` (setup
++3.3 ps, hold +2.2 ps at FF, 156.38 mW at TT, drc clean). All 24 own
+checks pass, flat timing among them, and `signoff/pending` holds no
+row. The figures of `runs/signoff.csv` and the committed views are
+R17's. The make command ended in error only on its last test of the
+verdict lines, which is mended. Sections below that cite R16 or
+earlier runs give those runs' figures.
 
 Run R16 (record [runs/r16_release.rst](runs/r16_release.rst)) rebuilt
 both levels from an empty build folder with `make -j5 signoff
@@ -238,6 +251,7 @@ rebuilt when the content of its inputs changes.
 | `make handoff-views` | Copies the abstracts and timing models of both levels into `views/`, which is committed |
 | `make -j5 signoff` | Both levels from a clean checkout to GDS, `signoff run` at both (eight jobs, `SIGNOFF_JOBS`), and the own checks in four lanes beside the top's run |
 | `make -j5 signoff RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile` | The same, with `--record` at the top and `--release` at the tile (the command takes one of the two in a run) |
+| `make -j5 signoff COPY_VIEWS=1 ...` | The same, with the built views of both levels copied into `views/` before the top's sign-off, for a run whose views are to be committed |
 | `make integration-figures` | Clock arrivals a corner and port slack by interface for the integration notes, after the top's sign-off |
 | `make test` | The checks that CI runs |
 
