@@ -193,29 +193,10 @@ Closed:
   integration notes with R14's timing and clock figures.
 
 Open:
-- Top sign-off of R16: SIGNOFF FAIL on two pins. Hold at FF, -3.1 ps
-  from `scan_in[13]` to its chain's first register: the repair after
-  global routing stopped 2.5 ps short of its margin (RSZ-0064), and
-  routing took about 16 ps from the path. Clock slew at TT, 67.7 ps
-  against 60 at `tile_win_pixels[16]`, which the tree builder hung on a
-  leaf 42.9 um away. Both have rows in `signoff/pending`. The flow now
-  moves a register farther than 30 um from its leaf driver to a nearer
-  leaf of its tap or gives it a driver of its own, and holds the scan
-  and reset inputs' registers to 24 ps of hold uncertainty in the
-  repairs; both changes have been run through routing and the eco in a
-  scratch folder (flow's timing +6.3 ps setup at SS, +2.2 ps hold at FF,
-  0 routing violations), not finished or signed off (record R16,
-  section 5).
-- Flat timing (own check) fails on the same inputs' hold: -12.7 ps at
-  FF (15 endpoints) and -6.5 ps at TT. The flat constraints count the
-  inputs from a register inside a tile whose FF arrival is 7.1 ps before
-  the top's reference register, so flat timing reads these paths about
-  7 ps worse than sign-off. It has a row in `signoff/pending`.
-- One `make signoff` from a clean checkout that signs off both levels:
-  R16 rebuilt both levels from an empty build folder in one build, in
-  two make commands (the eco stage was mended between them), and the
-  top failed on the two pins above.
-- Hold buffers: 3,137 in R16's routed netlist (R15: 3,145, R14: 3,402, R13: 2,925,
+- R16's open items (hold and clock slew at one pin each, flat timing on
+  the scan and reset inputs, one unbroken `make signoff`) are met in
+  R17 (record R17).
+- Hold buffers: 3,169 in R17's routed netlist (R16: 3,137, R15: 3,145, R14: 3,402, R13: 2,925,
   R12: 6,976 `BUFx2`), against the target of hundreds. Most delay the
   bus and mask inputs, whose hold check runs from the reference
   register's early clock to the capturing register's late one over about
