@@ -314,7 +314,7 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_STAMPS)/final
 $$(foreach file,6_final.gds 6_final.v 6_final.spef 6_final.def,$$($(1)_DIR)/$$(file)): $$($(1)_DIR)/6_final.odb ;
 
 # Routed views for the level above, one session a corner as for the placed ones
-$$($(1)_STAMPS)/final_views: FORCE $$($(1)_DIR)/6_final.odb flow/common/final_views.tcl scripts/lef_pin_access.py \
+$$($(1)_STAMPS)/final_views: FORCE $$($(1)_DIR)/6_final.odb flow/common/final_views.tcl flow/common/view_derates.tcl scripts/lef_pin_access.py \
   scripts/view_hold_merge.py scripts/view_derate_offsets.py $$(wildcard flow/$(1)/views.tcl) $$($(1)_SETUP) $$(call sdc_files,$(1))
 	$$(call hash_inputs,$(1),end)
 $$($(1)_DIR)/final_views/$(1).lef: $$($(1)_STAMPS)/final_views

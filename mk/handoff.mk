@@ -19,7 +19,8 @@ VIEW_CORNERS  := SS TT FF
 # One session a corner, each writing its own Liberty file. The slow one
 # also writes the abstract and the netlist.
 $(tulle_rdr_STAMPS)/handoff: FORCE $(BUILD)/tulle_rdr/6_final.odb $(BUILD)/tulle_rdr/6_final.spef \
-  flow/tulle_rdr/handoff.tcl scripts/lef_pin_access.py scripts/lef_supply_pins.py \
+  flow/tulle_rdr/handoff.tcl flow/common/view_derates.tcl scripts/view_derate_offsets.py \
+  scripts/lef_pin_access.py scripts/lef_supply_pins.py \
   $(tulle_rdr_SETUP) $(call sdc_files,tulle_rdr) $(tulle_rdr_BLOCK_VIEWS)
 	$(call hash_inputs,tulle_rdr,end)
 $(HANDOFF)/tulle_rdr.lef: $(tulle_rdr_STAMPS)/handoff

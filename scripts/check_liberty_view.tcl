@@ -142,13 +142,22 @@ if {![sta::network_is_linked]} {
 # ----------------------------------------------------------------------------
 
 # Both sides see the plan's loads, with the port delays at 0 against the
-# clock edge at the clk port. Derates and uncertainty stay out, because the
-# view carries neither and the chip adds its own. The inputs are ideal, as
-# when the view was written. With -drive plan they get the plan's driver,
-# whose slew the view's scalar input constraints cannot follow, so that
-# comparison only measures what the chip must allow for.
+# clock edge at the clk port, and the specification's derates: the top's
+# own SDC derates on the routed top, and on the model the chip's, which
+# reach only its delay arcs, since its checks carry the top's own derates
+# as written by the hand-off stage. Uncertainty stays out, because the
+# chip adds its own. The inputs are ideal, as when the view was written.
+# With -drive plan they get the plan's driver, whose slew the view's
+# scalar input constraints cannot follow, so that comparison only
+# measures what the chip must allow for.
 create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+if {$side eq "top"} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+  set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+}
 if {$drive eq "plan"} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
@@ -246,8 +255,10 @@ if {[dict size $reference] != [dict size $port_figures]} {
   stop "[dict size $reference] ports in $figures, $bits in the view"
 }
 
-# The view holds one clock-to-output arc per output, from the latest
-# arrival, so the earliest arrival is reported beside it and not judged.
+# The view holds one clock-to-output arc per output: the late arrival at
+# SS, where setup binds at the chip, and the early one at TT and FF, where
+# hold binds. The other arrival is reported beside it and not judged.
+set judged_output [expr {$corner eq "SS" ? 0 : 1}]
 set labels {input {setup hold} output {"clock to output max" "clock to output min"}}
 set worst {}
 set faults 0
@@ -265,7 +276,7 @@ dict for {member values} $port_figures {
   }
   foreach index {0 1} top_value [list $top_first $top_second] view_value [list $view_first $view_second] {
     set label [lindex [dict get $labels $direction] $index]
-    set judged [expr {$direction eq "input" || $index == 0}]
+    set judged [expr {$direction eq "input" || $index == $judged_output}]
     if {$top_value eq "-" || $view_value eq "-"} {
       set difference -
       set bad [expr {$judged && $top_value ne $view_value}]

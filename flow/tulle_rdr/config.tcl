@@ -218,9 +218,22 @@ set clock_port_register_net_sinks 24
 set clock_leaf_reach_um 30.0
 set clock_leaf_driver   BUFx4_ASAP7_75t_L
 
-# SRAM clock pins hang one level above the leaves, which clocks them about
-# a buffer early: the memories' inputs need about 50 ps of hold.
-set sram_clock_above_leaf   1
+# SRAM clock pins hang on the net this many levels above the leaves
+# nearest to them, never above their region's tap net (post_cts.tcl): the
+# memories' inputs need 50 ps of hold. One level above, as up to run R17,
+# put each memory's own driver, with its 25 fF pin and the wire from the
+# branch net, about a leaf buffer's delay behind that net, so that the
+# memories were clocked with or after the registers that feed them: at
+# the tree stage of R17's placement a grid store memory's clock pin read
+# 411.0 ps at FF against 346.8 ps at its data register, and hold repair
+# put 823.5 buffers on the memories' inputs and 380.7 on the row buffer
+# staging registers' inputs. On the tap net (four levels reach it in
+# every region) the same stage put 30.5 and 29.0 there, of 1,705 in all
+# against 2,922. The memories' input paths kept at least 211 ps of setup
+# slack at SS after that repair, and their outputs leave the clock pin
+# 218 ps after the edge, so an earlier memory clock takes no path near
+# its limit.
+set sram_clock_above_leaf   4
 set sram_clock_driver       BUFx8_ASAP7_75t_L
 set cts_root_buffer         BUFx12_ASAP7_75t_L
 set cts_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}

@@ -31,6 +31,25 @@ set handle [open $lib w]
 puts -nonewline $handle $text
 close $handle
 
+# ----------------------------------------------------------------------------
+# Derates and the clock edge in the view
+# ----------------------------------------------------------------------------
+
+# write_timing_model sets the SDC's derates aside, so that each input's
+# checks would lack the top's own derate on its clock tree and data paths,
+# about 5% of an insertion delay of some 500 ps at SS, and each clock to
+# output arc would hold the late arrival alone. The offsets are measured
+# and written into the view as the tile's are (view_derates.tcl), with the
+# chip's derates taken to be the specification's. The inputs and the clock
+# stay ideal: the top states no input slew limit of its own, and the chip
+# times its drivers into the arcs.
+set views $handoff
+set view_top_derate {early 0.95 late 1.05}
+# The one clock to output arc of a corner stands for the check that binds
+# there at the chip: setup at SS, hold at TT and FF.
+set view_output_arcs [dict get {SS setup TT hold FF hold} $corner]
+source flow/common/view_derates.tcl
+
 # Corner-free views come from the slow session alone.
 if {$corner ne "SS"} {
   exit

@@ -4,11 +4,12 @@
 # ============================================================================
 
 # A leaf net is the output of a tree buffer that drives register clock
-# pins. Each SRAM clock pin that pre_cts.tcl took off joins the leaf net
-# whose driver stands nearest to it, or with sram_clock_above_leaf the net
-# that feeds such leaf buffers, so that the SRAM is clocked at about the
-# arrival of the registers around it or a buffer before them. Timing
-# repair then sees it.
+# pins. Each SRAM clock pin that pre_cts.tcl took off gets a driver of its
+# own, fed from the net sram_clock_above_leaf levels above a leaf net (the
+# leaf net itself at 0), but never from above the tap net of the leaf's
+# region (a clock_tap_* buffer's output); of those nets the one whose
+# driver stands nearest to the pin. The SRAM is then clocked ahead of the
+# registers around it. Timing repair sees it.
 
 set block [ord::get_db_block]
 set leaf_nets [dict create]
@@ -32,17 +33,25 @@ foreach inst [$block getInsts] {
     continue
   }
   set driver $inst
-  if {$sram_clock_above_leaf} {
-    set net [[$inst findITerm A] getNet]
+  for {set level 0} {$level < $sram_clock_above_leaf && $driver ne ""} {incr level} {
+    if {[string match {clock_tap_*} [$driver getName]]} {
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      set driver ""
+      break
+    }
+    set net [$input getNet]
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq ""} {
-      continue
-    }
+  }
+  if {$driver eq ""} {
+    continue
   }
   set box [$driver getBBox]
   dict set leaf_nets [$net getName] [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
