@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/common/corners.tcl
+source flow/tulle_rdr/sram_hold.tcl
 
 read_db $build/6_route.odb
 set ::free_scan_enable 1
@@ -41,11 +42,21 @@ foreach inst [$block getInsts] {
 }
 
 # Nets that repair adds are estimated from the incremental global route,
-# the rest keep their extracted parasitics.
+# the rest keep their extracted parasitics. The repairs are those of the
+# stages before routing, in their order, with the same hold settings
+# (delay cells, and the hold uncertainty at the SRAM clock pins and at
+# the registers behind tile outputs and the scan and reset inputs), so
+# that the detailed route of the changed nets below keeps its margin. In
+# run R18 routing took the hold of 29 gather registers behind tile 5's
+# outputs from -0.1 ps at global routing to -7.5 ps at FF, with no cell
+# between the tile pin and the register's data pin for the eco's swaps
+# to slow.
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
+hold_repair_settings 1
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
+hold_repair_settings 0
 
 # Cells that repair left alone are locked while the new and resized ones
 # are legalized, so that their wires stay as routed.
@@ -109,7 +120,8 @@ global_route -end_incremental
 # guides for every net and routes each net again from its first iteration:
 # on the routed tile with no edit at all, that iteration went over every
 # net (40% in 9 minutes at 2 threads). This stage therefore costs a whole
-# detailed route, and stays out of the chain.
+# detailed route: the top's took 31 minutes at 12 threads in run R18, on
+# a machine where R17's took 68. The eco stage reads this stage's layout.
 detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 set violations 0
