@@ -289,19 +289,18 @@ $$($(1)_STAMPS)/route: FORCE $$($(1)_DIR)/6_1_grt.odb flow/common/route.tcl $$($
 $$($(1)_DIR)/6_route.odb: $$($(1)_STAMPS)/route
 	$$(call run_stage,$(1),route,$(call level_openroad,$(1)) flow/common/route.tcl)
 
-# A level with a repair script of its own repairs the routed layout on
-# extracted parasitics and routes the changed nets again, and its eco and
-# final stages take that layout. On run R11 the stage's incremental
-# detailed route stood at 916,769 violations at 30% of its first
-# iteration; in R18 it is in the top's chain.
-$(1)_ROUTED := $$($(1)_DIR)/$$(if $$(wildcard flow/$(1)/route_repair.tcl),6_repair.odb,6_route.odb)
+# A level with a repair script of its own can repair the routed layout on
+# extracted parasitics and route the changed nets again. The stage is not
+# in the chain to the eco stage: on run R11 its incremental detailed route
+# stood at 916,769 violations at 30% of its first iteration, and in R18
+# at 2,387,438 after it, before it stopped with a segmentation fault.
 $$($(1)_STAMPS)/route_repair: FORCE $$($(1)_DIR)/6_route.odb flow/$(1)/route_repair.tcl $$(wildcard flow/$(1)/sram_hold.tcl) $$($(1)_CORNERS) \
   $$(call sdc_files,$(1))
 	$$(call hash_inputs,$(1),Finish)
 $$($(1)_DIR)/6_repair.odb: $$($(1)_STAMPS)/route_repair
 	$$(call run_stage,$(1),route_repair,$(call level_openroad,$(1)) flow/$(1)/route_repair.tcl)
 
-$$($(1)_STAMPS)/eco: FORCE $$($(1)_ROUTED) $(call stage_script,$(1),eco) $$($(1)_CORNERS) \
+$$($(1)_STAMPS)/eco: FORCE $$($(1)_DIR)/6_route.odb $(call stage_script,$(1),eco) $$($(1)_CORNERS) \
   $$(call sdc_files,$(1))
 	$$(call hash_inputs,$(1),end)
 $$($(1)_DIR)/6_eco.odb: $$($(1)_STAMPS)/eco

@@ -5,10 +5,7 @@
 
 source flow/common/corners.tcl
 
-# A level with a post-route repair stage of its own finishes the repaired
-# layout, which its eco stage read.
-set routed [expr {[file exists flow/$level/route_repair.tcl] ? "6_repair.odb" : "6_route.odb"}]
-read_db $build/$routed
+read_db $build/6_route.odb
 
 # ----------------------------------------------------------------------------
 # Swaps of the eco stage

@@ -261,7 +261,14 @@ set sram_hold_uncertainty_ps 18
 # Runs R13 and R14 added 6 ps more for the tile views' clock to output
 # arcs at FF, which lay up to 11 ps above the tile's early clock arrival;
 # the views now hold the early arrival at TT and FF (final_views.tcl).
-set tile_capture_hold_uncertainty_ps 14
+# Run R18 (SRAM clocks on the tap nets) read -7.5 ps at FF after routing
+# at the 29 gather registers behind tile 5's outputs, which global
+# routing's estimates had left at +15.7 ps: the tile's clock pin arrived
+# 12.7 ps earlier once routed (its own trunk) and the registers' leaf
+# 10.6 ps later (the spine east tree), 23.3 ps in all, and the paths
+# hold no cell for the eco's swaps to slow. The repairs therefore see
+# 30 ps here, the specification's 8 ps and 22 ps more.
+set tile_capture_hold_uncertainty_ps 30
 
 # Hold uncertainty that the flow's hold repairs see at the registers that
 # capture the scan inputs and the reset input (sram_hold.tcl): the

@@ -5,8 +5,7 @@
 
 source flow/common/corners.tcl
 
-# The routed layout after the post-route repair (route_repair.tcl)
-read_db $build/6_repair.odb
+read_db $build/6_route.odb
 set ::free_scan_enable 1
 set ::clock_tree_built 1
 read_sdc_strict $func_sdc
@@ -22,7 +21,7 @@ extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/6_eco_in.spef
 read_spef -corner SS $build/6_eco_in.spef
 read_spef -corner FF $build/6_eco_in.spef
-timing_summary repaired $reports/timing.txt
+timing_summary route $reports/timing.txt
 
 # ----------------------------------------------------------------------------
 # Port references

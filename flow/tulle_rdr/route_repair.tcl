@@ -46,11 +46,7 @@ foreach inst [$block getInsts] {
 # stages before routing, in their order, with the same hold settings
 # (delay cells, and the hold uncertainty at the SRAM clock pins and at
 # the registers behind tile outputs and the scan and reset inputs), so
-# that the detailed route of the changed nets below keeps its margin. In
-# run R18 routing took the hold of 29 gather registers behind tile 5's
-# outputs from -0.1 ps at global routing to -7.5 ps at FF, with no cell
-# between the tile pin and the register's data pin for the eco's swaps
-# to slow.
+# that the detailed route of the changed nets below keeps its margin.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
@@ -120,8 +116,11 @@ global_route -end_incremental
 # guides for every net and routes each net again from its first iteration:
 # on the routed tile with no edit at all, that iteration went over every
 # net (40% in 9 minutes at 2 threads). This stage therefore costs a whole
-# detailed route: the top's took 31 minutes at 12 threads in run R18, on
-# a machine where R17's took 68. The eco stage reads this stage's layout.
+# detailed route, and stays out of the chain. In run R18, on the routed
+# top after 1 buffer, 56 resized cells and 123 hold buffers, that route
+# stood at 2,387,438 violations after its first iteration, then stopped
+# on a connectivity break (net bus_in_data[485]) with a segmentation
+# fault at 33.9 GB.
 detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 set violations 0
