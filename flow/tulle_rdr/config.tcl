@@ -274,8 +274,14 @@ set tile_capture_hold_uncertainty_ps 30
 # capture the scan inputs and the reset input (sram_hold.tcl): the
 # specification's 8 ps and 16 ps more, for the about 16 ps that legalization
 # and routing took from scan_in[13]'s path after its repair in run R16.
+# The repairs count an input's budget from this session's reference
+# register; sign-off's at FF clocked 13.1 ps earlier in run R18, whose
+# eco read +9.2 ps of hold from rst_n to tile_rst_n[14] in the session
+# and -3.9 ps by sign-off's reference, with no cell left on the path
+# that a swap could slow. The repairs therefore see 40 ps here: 8 ps,
+# 16 ps for routing and 16 ps for the reference register.
 set port_capture_hold_ports {scan_in* rst_n}
-set port_capture_hold_uncertainty_ps 24
+set port_capture_hold_uncertainty_ps 40
 
 # ----------------------------------------------------------------------------
 # Global routing
