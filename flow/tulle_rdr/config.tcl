@@ -351,6 +351,13 @@ set eco_slew_limit_ps       250
 # gen_tile[10].u_tile/tap_coef[44], held to 90 ps on the view).
 set eco_tile_pin_slew_ps    80
 
+# Slew at SS above which the eco moves the leaf driver of a register's
+# clock pin to SL. Sign-off holds register clock pins to 60 ps at TT; in
+# run R18 it read 60.574 ps at TT at tile_win_pixels[318], which the eco's
+# session read at 72.6 ps at SS, while every other register clock pin
+# read 56.9 ps or less there.
+set eco_clock_slew_limit_ps 65
+
 set fill_cells              {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # Layouts merged into the GDS beside the kit's cells. The fake SRAMs have

@@ -459,6 +459,45 @@ foreach pin [get_pins -quiet */*] {
     puts [format "eco: %s to %s for %.1f ps at %s" [$db_inst getName] [$master getName] $slew [get_full_name $pin]]
   }
 }
+# A register's clock pin over eco_clock_slew_limit_ps at SS gets its leaf
+# driver moved to SL, unless that takes sign-off's worst hold below zero
+# or its worst setup below the setup target (the leaf's registers are
+# clocked a little earlier). Sign-off read 60.574 ps at TT against 60 at
+# one register clock pin in run R18, 72.6 ps at SS in this stage.
+set setup_floor [expr {min([signoff_worst max], $eco_setup_target_ps)}]
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $eco_clock_slew_limit_ps} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [[$driver instance] liberty_cell]
+    if {$cell eq "NULL" || ![regexp {^(BUF.*_ASAP7_75t_)(L|R)$} [$cell name] -> stem flavour]} {
+      continue
+    }
+    set master [$db findMaster ${stem}SL]
+    set db_inst [sta::sta_to_db_inst [$driver instance]]
+    if {$master eq "NULL" || $db_inst eq "NULL" || [dict exists $strengthened [$db_inst getName]]} {
+      continue
+    }
+    set before [$cell name]
+    $db_inst swapMaster $master
+    if {[signoff_worst min] < $slew_hold_floor || [signoff_worst max] < $setup_floor} {
+      $db_inst swapMaster [$db findMaster $before]
+      puts [format "eco: clock driver %s kept at %s, %s would break hold or setup" [$db_inst getName] \
+        $before [$master getName]]
+      continue
+    }
+    dict set strengthened [$db_inst getName] "$before [$master getName]"
+    puts [format "eco: clock driver %s to %s for %.1f ps at %s" [$db_inst getName] [$master getName] \
+      $slew [get_full_name $pin]]
+  }
+}
+
 dict for {inst change} $strengthened {
   if {[dict exists $swapped $inst]} {
     dict set swapped $inst "[lindex [dict get $swapped $inst] 0] [lindex $change 1]"

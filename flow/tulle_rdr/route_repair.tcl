@@ -119,7 +119,7 @@ global_route -end_incremental
 # detailed route, and stays out of the chain. In run R18, on the routed
 # top after 1 buffer, 56 resized cells and 123 hold buffers, that route
 # stood at 2,387,438 violations after its first iteration, then stopped
-# on a connectivity break (net bus_in_data[485]) with a segmentation
+# on connectivity breaks at 893 nets with a segmentation
 # fault at 33.9 GB.
 detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
