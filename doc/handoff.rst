@@ -118,14 +118,18 @@ the routed database, its SPEF and the tile's model at the same corner,
 and the functional constraints with ``scan_en`` free (so that the scan
 arcs are kept), the clock tree built and no driving cell. A driving cell
 on ``clk`` would be counted into every arc. The model writer sets the
-port delays, loads and derates aside, so the arcs are nominal and the
-chip applies its own derates to them. A timer derates a model's delay
-arcs but not its setup and hold checks, so the checks of these models
-lack the 5% on the top's own data paths and clock latency behind each
-input, which the chip must allow for. The tile's views, which the top
-is timed on, carry that derate in their checks since run R15 (flat
-timing notes, section 7); the top's models do not yet, because the
-Liberty check below compares them without derate. The SRAM views are typical only,
+port delays, loads and derates aside. A timer derates a model's delay
+arcs but not its setup and hold checks, so the hand-off stage
+(``flow/tulle_rdr/handoff.tcl``, with ``flow/common/view_derates.tcl``,
+as for the tile's views since run R15) measures, port by port, how much
+each input's setup and hold slack and each output's arrival change when
+the top's own derates (the specification's 5%, 10% on the memories) are
+set aside, and writes that into the model: each check then carries the
+derate on the top's own data path and clock latency, and each
+clock-to-output arc is written as the derated arrival divided by the
+chip's derate (1.05 late, 0.95 early), so that the chip's derate gives
+it back. The top's models carry these offsets from run R18 on; up to
+R17 their checks lacked them. The SRAM views are typical only,
 so every arc through a memory is an estimate.
 
 The arcs of each model are listed in the following table, with the
@@ -143,9 +147,11 @@ Arc                      Count   Meaning
 
 The chip must take three properties of the models into account:
 
-- The clock-to-output arcs hold the latest arrival only. The earliest
-  arrival lies up to 30.9 ps earlier at SS (``msk_ready``), so a hold
-  check at a receiver of the block's outputs needs that margin.
+- A model holds one clock-to-output arc an output: at SS the late
+  arrival, where setup binds at the chip, and at TT and FF the early
+  one, where hold binds. The other check at a receiver of the block's
+  outputs reads the arc off by the spread between the two arrivals
+  (section 5).
 - The input constraints are scalar and were written with ideal inputs.
   Behind the plan's driver (``BUFx4_ASAP7_75t_R``) the routed top needs
   up to 10.7 ps more setup (``scan_in[128]``) and up to 8.9 ps less hold
@@ -195,17 +201,20 @@ routed netlist with its SPEF and the tile's model, the model side links a
 wrapper of the top's Liberty cell. Both sides get the same constraints:
 the clock at its period and propagated, every port delay at 0 against
 the clock edge at ``clk``, the plan's loads (4 fF, 10 fF on the bus
-outputs), ideal inputs, and no derate or uncertainty. The figures of
+outputs), ideal inputs, no uncertainty, and the specification's
+derates: the top's own on the routed top, and on the model side the
+chip's 5%, which reaches only the model's delay arcs. Up to run R17 the
+check ran without derates, as the models were written. The figures of
 each port are compared in the following table.
 
-====================  =====================================  ==========
+====================  =====================================  =============================
 Figure                Read from the slack at the port        Judged
-====================  =====================================  ==========
+====================  =====================================  =============================
 Setup                 Period less the worst setup slack      Yes
 Hold                  Negated worst hold slack               Yes
-Clock to output max   Period less the worst setup slack      Yes
-Clock to output min   Worst hold slack                       Reported
-====================  =====================================  ==========
+Clock to output max   Period less the worst setup slack      At SS (reported at TT and FF)
+Clock to output min   Worst hold slack                       At TT and FF (reported at SS)
+====================  =====================================  =============================
 
 A port fails when a judged figure differs by more than 2 ps, or has a
 path on one side only. The model comes from the same netlist, parasitics

@@ -438,10 +438,18 @@ keeps the slew of a leaf.
 The SRAM clock pins are taken off the clock net before the tree, because
 the tree builder would put them on the macro branch with the tiles and
 clock them well ahead of their registers. After the tree each gets a
-``BUFx8`` driver of its own beside its pin, fed from the net one level
-above the leaves nearest to it, so that a memory is clocked about one
-buffer ahead of its registers. The memories need about 50 ps of hold on
-their inputs. The flow's hold repairs see 18 ps of hold uncertainty at
+``BUFx8`` driver of its own beside its pin, fed from the tap net of the
+region whose leaf lies nearest to it, so that a memory is clocked ahead
+of the registers that feed it. The memories need 50 ps of hold on their
+inputs. Up to run R17 the driver was fed one level above the leaves;
+with the memory's 25 fF pin and the wire from the branch net, that put
+the memory's clock with or after its registers' (a grid store memory
+411.0 ps at FF against 346.8 ps at its data register, tree stage before
+repair), and hold repair put about 820 buffers on the memories' inputs.
+From the tap net the same stage put 30.5 there (run R18 record, section
+2). The memories' input paths keep more than 200 ps of setup slack at
+SS, and their outputs leave 218 ps after the clock edge, so the early
+clock binds no path. The flow's hold repairs see 18 ps of hold uncertainty at
 the SRAM clock pins instead of 8 ps, because the routed clock wires to
 those pins came out about 10 ps later than their estimates (run R11).
 They see 14 ps at the clock pins of the registers that capture tile

@@ -126,3 +126,18 @@ pin (67.7 ps at TT), and flat timing on the scan and reset inputs' hold.
 The top's committed views are R16's, and ``runs/signoff.csv`` holds
 R16's figures; its open items are in the README and in the run record
 of R16.
+
+Run R17 rebuilt both levels from an empty build folder with one make
+command, ``make -j5 signoff COPY_VIEWS=1 RECORD_LEVELS=tulle_rdr
+RELEASE_LEVELS=rdr_tile``. Both levels ended in SIGNOFF PASS, the tile
+with the release bars and the top with ``--record``, and every own
+check passed; the pending list was emptied.
+
+Run R18 rebuilt both levels from an empty build folder on another
+machine, the top on a changed flow (each SRAM's clock driver fed from
+its region's tap net, larger hold uncertainties for the registers
+behind tile outputs and behind the scan and reset inputs in the flow's
+repairs) and with the top's timing models carrying its derates in
+their checks. Its results are in the README and in the run record of
+R18. The version stays 1.0: no run has been made with ``--release`` at
+the top.
