@@ -66,13 +66,16 @@ signoff-tulle_rdr: $(SIGNOFF_OUT)/tulle_rdr.verdict
 # in four lanes, each in order, since a bad case reads its check's tables;
 # the lanes were balanced on the checks' times in run R14 (the longest,
 # flat timing and its case, about 51 minutes), so that make -j 5 signoff
-# ends the checks within the top's sign-off run.
+# ends the checks within the top's sign-off run. The tile array check
+# reads the flat timing sessions' lists of tile parasitics, so it runs
+# after flat timing in its lane: in run R18 it ran beside flat timing
+# and failed on a session whose list was not yet written.
 OWN_LANE_A := check-mutant-proofs check-mutant-proof-case rdr_tile-final-check tulle_rdr-final-check \
   tulle_rdr-bus check-cases check-lef-case tulle_rdr-check-cases check-scan-shift check-scan-paths \
   check-reset-x check-own-cases
-OWN_LANE_B := flat-timing check-flat-timing-case
+OWN_LANE_B := flat-timing check-flat-timing-case check-tile-array check-tile-array-case
 OWN_LANE_C := check-tile-interface check-tile-interface-case check-bus-slew check-bus-slew-case \
-  check-liberty-view check-liberty-view-case check-tile-array check-tile-array-case
+  check-liberty-view check-liberty-view-case
 OWN_LANE_D := check-ir-split check-ir-split-case
 OWN_LANES  := A B C D
 ifneq ($(sort $(OWN_CHECKS)),$(sort $(foreach lane,$(OWN_LANES),$(OWN_LANE_$(lane)))))

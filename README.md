@@ -11,7 +11,7 @@ CRC-32 strip signature on a 96-bit render stream. One hardened tile
 top (`tulle_rdr`), which also holds eight SRAM macros and carries a
 512-bit pass-through bus. The target is ASAP7 at 1.0625 GHz.
 
-![Routed top level, run R17](runs/images/tulle_rdr_routed.png)
+![Routed top level, run R18](runs/images/tulle_rdr_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the chip integration notes in
@@ -22,101 +22,68 @@ something are recorded in [runs/](runs/index.rst).
 
 ## Status
 
-Run R17 (record [runs/r17_release.rst](runs/r17_release.rst)) rebuilt
-both levels from an empty build folder with one command, `make -j5
-signoff COPY_VIEWS=1 RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile`,
-started on commit `dd26b7a`, its eco and later stages on `806df7f`.
-Both levels end in SIGNOFF PASS: the tile with the release bars, its
-views equal to the committed ones, and the top with `--record` (setup
-+3.3 ps, hold +2.2 ps at FF, 156.38 mW at TT, drc clean). All 24 own
-checks pass, flat timing among them, and `signoff/pending` holds no
-row. The figures of `runs/signoff.csv` and the committed views are
-R17's. The make command ended in error only on its last test of the
-verdict lines, which is mended. Sections below that cite R16 or
-earlier runs give those runs' figures.
+Run R18 (record [runs/r18_release.rst](runs/r18_release.rst)) rebuilt
+both levels from an empty build folder on another machine with `make
+-j5 signoff COPY_VIEWS=1 RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile`,
+started six times in one build: the tile and the top's placement on
+commit `5b5d213` (equal to R17's), the top from its tree stage on the
+flow of commit `3157f39` and from its eco stage on `66abfde`. That flow feeds each SRAM's clock driver from
+its region's tap net instead of one level above the leaves (the tree
+stage's hold buffers fell from 2,922 to 1,705), holds the registers
+behind tile outputs and behind the scan and reset inputs to 30 and 40 ps
+of hold uncertainty in its repairs (two earlier starts missed hold after
+routing there), and writes the top's timing models with its own derates
+in their checks. A start with the post-route repair stage in the chain
+crashed in its detailed route; the stage stays out. The top's sign-off ends in SIGNOFF PASS with `--record` (setup +9.3 ps,
+hold +2.3 ps at FF, 156.41 mW at TT, drc clean) and the tile's with the
+release bars, its views equal to R17's. Every own check passes except
+flat timing, which reads -5.0 ps of hold at FF on 9 input paths from
+another reference register than sign-off's (on the pending list); the
+tile array check, run beside flat timing, failed on a session list not
+yet written and passes after it (its lane is mended). The figures of
+`runs/signoff.csv` and the committed views are R18's.
 
-Run R16 (record [runs/r16_release.rst](runs/r16_release.rst)) rebuilt
-both levels from an empty build folder with `make -j5 signoff
-RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile`, in two make commands
-in one build: the top's eco stage stopped in OpenROAD on a freed timing
-path and was mended between them. The tile ends in SIGNOFF PASS with
-the release bars, its views equal to the committed ones. The top's
-global routing stage now splits nets of more than 48 sinks that have
-setup room, and R15's two misses are gone: slew is met at every pin
-(R15: 162 pins over on three placement buffer nets) and the port skew
-reads 33.7 ps against 47.05 ps. The top's sign-off run ends in SIGNOFF
-FAIL on two pins: hold at FF, -3.1 ps from `scan_in[13]` to its chain's
-first register, and clock slew at TT, 67.7 ps against 60 at one
-register that the tree builder hung on a leaf 42.9 um away. Every other
-group passes, setup among them (+5.9 ps). The own checks pass except
-flat timing, which reads the scan and reset inputs' hold 7 ps worse than
-sign-off (-12.7 ps at FF, 15 endpoints). `runs/signoff.csv` holds the
-figures of R16's top run; its tile rows come from an earlier record run
-of the same layout. The committed views are R16's, so the repository's
-top stands at SIGNOFF FAIL, with both misses and the flat timing check
-on the pending list. Two flow changes made after the run (registers far
-from their leaf driver move or get a driver of their own; the repairs
-hold the scan and reset inputs' registers to 24 ps of hold uncertainty)
-have been run through routing and the eco in a scratch folder only,
-where the flow's timing reads +2.2 ps of hold at FF (record, section 5).
-
-Run R15 (record [runs/r15_views.rst](runs/r15_views.rst)) wrote the
-tile's views again with the derates in their checks and each corner's
-clock to output arcs at the edge that binds there, and rebuilt the top
-on them; its top failed on slew at three nets and on one port register's
-skew.
-
-Run R14 (record [runs/r14_release.rst](runs/r14_release.rst)), on the
-earlier tile views, rebuilt both levels from an empty build folder and
-ended in SIGNOFF PASS at both, the top on its second record run in a
-second clone. Release 1.0 is marked with open items (`VERSION`,
-[doc/release_notes.rst](doc/release_notes.rst)); its release run, R12,
-rebuilt both levels from an empty build folder with `make signoff` on
-the flow of commit `26f616e` (RTL of `f58fde9`). RTL freeze is declared
-at commit `f58fde9`.
-
-R15 changed the views stage and the top's tile capture hold margin
-(20 ps to 14 ps, since the views now carry the early clock to output
-arc at TT and FF), and runs the own checks in four lanes under
-`make -j`. The hold buffers fell from 3,402 to 3,145, and the hold
-repair after global routing mended the reset registers behind `rst_n`
-that R14 had left at -4.5 ps.
+R17 (record [runs/r17_release.rst](runs/r17_release.rst)) was the
+first run to end in SIGNOFF PASS at both levels from one make command on
+an empty build folder, with every own check passing (top setup +3.3 ps,
+hold +2.2 ps). Earlier runs are listed in [runs/index.rst](runs/index.rst).
+Release 1.0 (`VERSION`, [doc/release_notes.rst](doc/release_notes.rst))
+was marked on R12 with open items. RTL freeze is declared at commit
+`f58fde9`.
 
 The targets and the measured results are given in the following table.
-Figures of R16 come from commits `ca30c61` (flow to routing, on the
-tile views of R15) and `1c187f6` (eco and finish; the top's hand-off
-views of `f6965f6`), those of R15 from commit `aebb59e` (views stage and top flow;
-the top's hand-off views of `32be170`), those of R14 from commits
-`8799071` (flow to routing) and `4253b1c` (eco and finish), those of R13
-from `06b818b` and those of R12 from `26f616e`. The tile's layout is
-that of run R08 (commit `a273cad`): R12, R14 and R16 rebuilt it, and R15
-wrote its views again.
+R18's figures come from commit `66abfde` (the top's eco stage on; its
+tree stage to routing from `3157f39`, its placement and the tile from
+`5b5d213`, whose stages equal R17's).
+A row that names an earlier run gives that run's figure. The tile's
+layout is that of run R08 (commit `a273cad`), rebuilt unchanged by R12
+and every full run since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS, release bars | PASS, 29 checks, `--release`, rebuilt from an empty build folder to the committed views | R15, R16 |
-| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08, R14, R15, R16 |
-| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08, R14, R15, R16 |
+| Tile sign-off | SIGNOFF PASS, release bars | PASS, 29 checks, `--release`, rebuilt from an empty build folder to the committed views | R17, R18 |
+| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08 to R18 |
+| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08 to R18 |
 | Tile static IR drop | 1.0% | 0.31% (fed over its M5 pins) | R08 |
 | Tile power on the workload | -- | 5.66 mW | R08, R14 |
-| Top sign-off | SIGNOFF PASS | FAIL on slack (hold, one pin) and clocks (clock slew, one pin); every other group passes. R14, on the earlier tile views: PASS | R16 |
-| Top setup, sign-off | met in every mode and corner | met: worst +5.9 ps at SS (`tile_rst_n[7]` to a tile's `rst_n`; R15 +14.8 ps) | R16 |
-| Top hold, sign-off | met in every mode and corner | missed at FF: -3.1 ps at 1 of 17,097 endpoints (`scan_in[13]` to `tile_tap_coef[389]/SI`), both modes; +5.8 ps TT, +2.5 ps SS (R15: met, +2.0 ps at FF) | R16 |
-| Top slew | Liberty 320 ps, tile pins 100 ps | met at every pin, corner and mode: worst a tile input, 90.5 ps at SS (R15: 162 pins over at FF on three placement buffer nets) | R16 |
-| Top clock slew | 60 ps at TT | missed at 1 of 6,096 pins: 67.7 ps at `tile_win_pixels[16]`, 42.9 um from its leaf driver (R15: met) | R16 |
-| Top port skew | 47.05 ps | met: 33.7 ps at SS, 32.6 ps TT, 32.2 ps FF (R15: 66.7 ps at one register) | R16 |
-| Top detailed routing | no violation | 0 after 8 iterations, 78.4 minutes at 12 threads, 28.8 GB | R16 |
-| Top hold buffers | hundreds | 3,137 (R15: 3,145): bus stage 1 1,024, SRAM inputs 824.5, staging registers 382.2, gather data inputs 268, mask stream 248, gather scan inputs 99.3 | R16 |
-| Top DRC | clean | clean on the deck's 354 windows of 1,770 (141,913 markers in 16 rules that stock blocks break too, not judged) | R16 |
-| Top LVS | clean | passes (metal trace to the cells' pins) | R16 |
-| Top static IR drop | 2.0% | ir group passes (R13: 1.94% VDD, 1.61% VSS) | R16 |
-| Top power on the workload | -- | 156.4 mW at TT (R15, R14 and R13: 156.4 mW; tiles 90.5, SRAM models and their allowance 41.6, own cells about 24.2 in R13) | R16 |
-| Bus slew (review item R10) | 320 ps | 129.8 ps worst over 6,723 bus nets, every bit; `make check-bus-slew` passes (R15: 124.3 ps; R11: 356.1 ps) | R16 |
-| Flat timing, both netlists and every tile's SPEF | met | setup met (func SS +6.3 ps, inside a tile); hold missed on the scan and reset inputs' paths, -12.7 ps at FF (15 endpoints) and -6.5 ps at TT (1), read about 7 ps worse than sign-off from another reference register; inside the tiles hold +6.2 ps at FF (R15: met) | R16 |
-| Tile views against flat timing | no optimism beyond 5 ps (40 ps for the outputs' other check) | none beyond the limits at SS and FF, flat slew within the views' 100 ps; `check-tile-interface` passes (R15: one input at 103.4 ps) | R16 |
-| Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | R14 bench |
+| Top sign-off | SIGNOFF PASS | PASS, 31 groups, `--record` (R17: PASS) | R18 |
+| Top setup, sign-off | met in every mode and corner | met: +9.3 ps at SS (R17: +3.3 ps) | R18 |
+| Top hold, sign-off | met in every mode and corner | met: +2.3 ps at FF (R17: +2.2 ps) | R18 |
+| Top slew | Liberty 320 ps, tile pins 100 ps | met at every pin, corner and mode (electrical group passes) | R18 |
+| Top clock slew | 60 ps at TT | met at every register clock pin (clocks group passes; the fifth start read 60.574 ps at one pin, mended by an eco swap of its leaf driver to SL) | R18 |
+| Top detailed routing | no violation | 0 after 7 iterations, 27.3 minutes at 12 threads, 28.5 GB (R17: 68.2 minutes on the earlier machine) | R18 |
+| Top hold buffers | hundreds | 2,710 (R17: 3,169): bus stage 1 1,024, gather scan inputs 560.8, gather data inputs 302, mask stream 248, SRAM inputs 166.3 (R17: 824.8), staging registers 164.8 (R17: 381.5) | R18 |
+| Top DRC | clean | clean on the deck's 354 windows (markers in rules that stock blocks break too are not judged) | R18 |
+| Top LVS | clean | passes (metal trace to the cells' pins) | R18 |
+| Top static IR drop | 2.0% | ir group passes; own IR split check 0.58% VDD and VSS for the top's own cells | R18 |
+| Top power on the workload | -- | 156.41 mW at TT (R17: 156.38 mW) | R18 |
+| Bus slew (review item R10) | 320 ps | 126.3 ps worst; `make check-bus-slew` passes | R18 |
+| Flat timing, both netlists and every tile's SPEF | met | missed: hold -5.0 ps at FF on 9 input paths (both modes), read from another reference register than sign-off's; setup met (func SS +6.3 ps); every other path met (R17: met) | R18 |
+| Tile views against flat timing | no optimism beyond 5 ps (40 ps for the outputs' other check) | none beyond the limits at SS and FF; `check-tile-interface` passes | R18 |
+| Top timing models against the routed top | within 2 ps, with derates | within 0.8 ps on every judged figure at SS and FF; `check-liberty-view` passes | R18 |
+| Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | sign-off bench |
 | Tile size | about 24,000 cells | 23,828 synthesized, 29,465 routed | R01, R08 |
-| Top size (own cells) | limit 34,000 at synthesis | 30,734 synthesized, 40,510 placed, 47,334 routed | R16 |
+| Top size (own cells) | limit 34,000 at synthesis | 30,734 synthesized | R17, R18 |
 | Tile outline | 46.224 x 125.820 um (locked goal 5,816 um2) | 5,815.9 um2, 57.8% | R02, R14 |
 | Top outline | 588.06 x 294.03 um (locked goal 172,908 um2) | 588.06 x 294.03 um | R12 |
 | SLVT share | at most 28% per level | tile 9.9%, top 0.2% (R13: 108 of 46,694 cells) | R08, R13 |
@@ -138,44 +105,35 @@ Closed:
   are each seen to fail on an RTL patch (`make check-stall-case`, in
   CI). The stall run is not among sign-off's bench runs.
 - The tile from RTL to GDS with its sign-off: SIGNOFF PASS with the
-  release bars in runs R12, R14 and R16, each of which rebuilt it from an
-  empty build folder to the same views. Its routed views (LEF, netlist, Liberty at SS, TT
-  and FF, each written in a session of its own from constraints without
-  a driving cell) take setup at a 100 ps input slew and hold at ideal
-  input slew with the clock pin at its limit, and carry both limits.
-  They are committed under `views/rdr_tile/`, and the top is built on
-  them. Since run R15 their setup and hold checks carry the derates, and
-  each corner's clock to output arcs hold the arrival of the edge that
-  binds there (late at SS, early at TT and FF); the tile interface check
-  reads no pin optimistic beyond its limits (flat timing notes,
-  section 7).
+  release bars in runs R12, R14, R16, R17 and R18, each of which rebuilt
+  it from an empty build folder to the same views. Its routed views
+  (LEF, netlist, Liberty at SS, TT and FF, each written in a session of
+  its own from constraints without a driving cell) take setup at a
+  100 ps input slew and hold at ideal input slew with the clock pin at
+  its limit, and carry both limits. They are committed under
+  `views/rdr_tile/`, and the top is built on them. Their checks carry the
+  derates, and each corner's clock to output arcs hold the arrival of
+  the edge that binds there (late at SS, early at TT and FF).
+- The top's timing models carry the top's own derates in their checks
+  in the same way since R18, and `check-liberty-view` compares them with
+  the routed top under the specification's derates (hand-off notes,
+  sections 3 and 5).
 - The top's clock tree is designed from the floorplan (specification,
   section 8.3): trunk from the west pin to a hub, one branch and tap a
   region, a trunk of its own for the tile clock pins, tap and tile
   delays balanced until the balance settles, own drivers for every SRAM
-  and tile clock pin. The tiles' registers are clocked at 604 - 665 ps
-  at SS against the top's mean of 651.4 ps (run R14).
-- Top port skew is met (run R16: 33.7 ps at SS against 47.05; R12:
-  73.1 ps): the bus input tap is set 15 ps early instead of 35, and late
-  registers on port paths move to a nearby leaf net of the same gate
-  whose arrival is nearer the mean, with a reach and a sink bound.
-- Top slew is met at every pin in every mode and corner (run R16; R15
-  read 376.8 ps at FF on three placement buffer nets): after global
-  routing, nets of more than 48 sinks with setup room are split into
-  groups of at most 32 behind buffers of their own (specification,
-  section 8.3).
-- Top setup is met in every mode and corner (run R16, +5.9 ps at SS).
-  Hold was met in R14 and R15 (+2.0 ps at FF) and misses at one pin in
-  R16 (open list).
-  The tile inputs read at most 100 ps on the views with a buffer at
-  every tile input whose estimated slew exceeds 55 ps and the eco's
-  swaps above 90 ps. The gather's reset register stands beside `rst_n`.
+  and tile clock pin, the SRAM drivers fed from their region's tap net
+  since R18.
+- Top port skew, clock slew and slew at every pin are met (the clocks
+  and electrical groups pass in R17 and R18). Nets of more than 48 sinks
+  with setup room are split after global routing; registers far from
+  their leaf driver move or get a driver of their own.
 - The bus stage flops stand under their pins with their inverters, stage
   1 drives the north half with an INVx4, and the spine repeater is
   placed before global placement. Stage counts and pin order pass the
-  bus check.
+  bus check, and the bus slew check passes (review item R10).
 - The grid's M5-M8 stacks take at most 8 rows of cuts and the M8/M9
-  mesh pitch is 5.4 um; the ir group passes (R13: 1.94%, R14 passes).
+  mesh pitch is 5.4 um; the ir group passes.
 - Mutants: every survivor of the top (3) and of the tile (4, besides one
   caught by `test=limits`) is proven equivalent by induction
   (`make check-mutant-proofs`, with bad cases). The tile's slot 3 proof
@@ -187,32 +145,35 @@ Closed:
 - Clock gating is measured (`make clock-gating`, doc/power.rst section
   6, on R12's layout): in a stalled window every tile gate stays closed,
   and a tile draws 1.67 mW against 5.77 mW with the gates open.
-- Hand-off views of both levels, committed under `views/`: the tile's
-  and the top's equal to R16's build (sign-off's rebuilt check passes at
-  both), `make tulle_rdr-handoff` for GDS, DEF and SPEF, and the
-  integration notes with R14's timing and clock figures.
+- Hand-off views of both levels, committed under `views/`, equal to the
+  build of R18 (sign-off's rebuilt check), and `make
+  tulle_rdr-handoff` for GDS, DEF and SPEF.
 
 Open:
-- R16's open items (hold and clock slew at one pin each, flat timing on
-  the scan and reset inputs, one unbroken `make signoff`) are met in
-  R17 (record R17).
-- Hold buffers: 3,169 in R17's routed netlist (R16: 3,137, R15: 3,145, R14: 3,402, R13: 2,925,
-  R12: 6,976 `BUFx2`), against the target of hundreds. Most delay the
-  bus and mask inputs, whose hold check runs from the reference
-  register's early clock to the capturing register's late one over about
-  410 ps of latency at FF, and the SRAM inputs, which need about 50 ps of
-  hold.
+- Hold buffers: 2,710 in R18's routed netlist (R17: 3,169, R16:
+  3,137, R14: 3,402, R12: 6,976 `BUFx2`), against the target of
+  hundreds. Four attempts have each cut them (R11 the designed tree,
+  R13 delay cells, R15 views with the tile's early clock arrival, R18
+  the SRAM clocks from the tap nets) and none reached hundreds. What
+  limits them: the bus and mask stream inputs (1,272 buffers, two
+  `HB4xp67` a bit) need about 50 ps of delay at FF, because an input's
+  budget counts from a reference register's early clock to the
+  capturing register's late clock with no common path credit over
+  about 360 ps of latency; and the 30 ps of hold uncertainty on the
+  clock pins of the registers behind tile outputs also pads their scan
+  inputs (560.8). The target stays open with R18's figure (run record
+  R18, section 2).
 - Repair after routing: the post-route repair stage
-  (`make tulle_rdr-route_repair`) is not in the chain. In a session of
-  its own the router reroutes every net from the incremental global
-  route's guides (seen on the routed tile with no edit), so the stage
-  costs a whole detailed route of the top, about 100 minutes. The eco
-  stage's Vt swaps are the only repair after routing.
-- The top's clock insertion delay at SS is about 651 ps (R14; R11:
-  506 ps), which the chip's tree must match (integration notes,
-  section 3). The integration notes' port figures are R14's.
-- The top's timing models (hand-off) carry no derate in their checks,
-  unlike the tile's since R15 (hand-off notes, section 3).
+  (`make tulle_rdr-route_repair`) is not in the chain. Put in the chain
+  in R18, its detailed route went over every net from the incremental
+  guides, stood at 2.4 million violations after its first iteration and
+  stopped with a segmentation fault. The eco stage's threshold voltage
+  swaps, on data paths and since R18 on one clock leaf driver, are the
+  only repair after routing; the flow's repairs before routing carry
+  the hold margins that routing has been seen to take.
+- The integration notes' clock and port figures are R14's (`make
+  integration-figures` was not run on R18's layout); the top's
+  insertion delay at SS was about 651 ps then.
 - The flow never reads the shift constraints; sign-off and flat timing
   time shift.
 
