@@ -25,15 +25,13 @@ in the Tulle-RDR interface document, and the structure in the Tulle-RDR
 specification. This document gives what the chip team needs to place,
 clock, feed and drive the block.
 
-Every figure below names the run that gave it. Top-level timing and
-clock figures come from run R14, whose views are committed, and the
-others from the release run R12 unless a row names another run. R14
-rebuilt both levels from an empty build folder on the flow of R13 with
-changed port register moves, hold margins and eco swaps, so its
-floorplan, pins, grid and chains
-are R12's. The tile's layout is that of run R08, which R12 rebuilt to
-the same views. The top
-is not signed off, and its open items are listed in section 9. Figures that rest on the typical-only SRAM models
+Every figure below names the run that gave it. The port and clock
+figures of sections 2 and 3.1 come from run R18, whose views are
+committed and whose top sign-off ends in SIGNOFF PASS, and the others
+from the release run R12 unless a row names another run. The
+floorplan, pins, grid and chains of every run since R12 are R12's. The
+tile's layout is that of run R08, which R12 and every full run since
+rebuilt to the same views. Section 9 lists what stays open. Figures that rest on the typical-only SRAM models
 are estimates.
 
 2. Ports
@@ -107,34 +105,34 @@ Port budgets count from the mean clock arrival at the block's registers
 the ready signals included. Every minimum delay is 0. Every input,
 ``clk`` included, is assumed to be driven by ``BUFx4_ASAP7_75t_R``.
 Outputs carry 4 fF, and ``bus_out`` pins carry 10 fF because the
-comparator is distant. The budgets and the worst slack of run R14 at
+comparator is distant. The budgets and the worst slack of run R18 at
 each interface are given in the following table (sign-off, functional
 mode, setup at SS and hold at FF).
 
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
 Ports              Input max   Output max  Input max   Output max  Load (fF)  Setup (ps),  Hold (ps),
-                   func (ns)   func (ns)   shift (ns)  shift (ns)             SS, R14      FF, R14
+                   func (ns)   func (ns)   shift (ns)  shift (ns)             SS, R18      FF, R18
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
-``msk_*`` in       0.423       --          4.0         --          --         +99.9        +15.1
-``msk_ready``      --          0.423       --          4.0         4          +106.7       +170.7
-``rnd_ready``      0.376       --          4.0         --          --         +3.3         +18.3
-``rnd_*`` out      --          0.376       --          4.0         4          +364.6       +55.4
-``bus_in_*``       0.470       --          4.0         --          --         +48.7        +42.1
-``bus_out_*``      --          0.470       --          4.0         10         +263.6       +41.5
-``rst_n``          0.470       --          4.0         --          --         +105.8       +4.1
-``scan_in``        0.470       --          4.0         --          --         +5,045.8     +4.8
-``scan_out``       --          0.470       --          4.0         4          +4,997.9     +60.5
+``msk_*`` in       0.423       --          4.0         --          --         +93.0        +7.4
+``msk_ready``      --          0.423       --          4.0         4          +102.2       +174.9
+``rnd_ready``      0.376       --          4.0         --          --         +23.6        +6.0
+``rnd_*`` out      --          0.376       --          4.0         4          +354.0       +45.8
+``bus_in_*``       0.470       --          4.0         --          --         +46.8        +38.7
+``bus_out_*``      --          0.470       --          4.0         10         +239.2       +50.2
+``rst_n``          0.470       --          4.0         --          --         +24.9        +29.3
+``scan_in``        0.470       --          4.0         --          --         +4,970.1     +43.1
+``scan_out``       --          0.470       --          4.0         4          +5,060.4     +62.9
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
 
 The scan rows give setup in shift mode, because functional mode gives the
 scan ports ten cycles (section 5). ``scan_en`` is held by case analysis
 in both modes and has no timed path. The figures come from sign-off's
 timing facts by ``make integration-figures``. ``rnd_ready`` keeps the
-least setup margin (3.3 ps at SS), so the render consumer must meet its
-budget exactly; ``rst_n`` and ``scan_in`` keep the least hold margin
-(4.1 and 4.8 ps at FF). The bus and mask inputs lost setup margin against
-R12 (129.9 to 48.7 ps, 140.0 to 99.9 ps), because their hold delay is
-made of ``HB4xp67`` delay cells since run R13, which are slow at SS.
+least setup margin (23.6 ps at SS) and the least hold margin (6.0 ps at
+FF), and the mask inputs 7.4 ps of hold at FF. The bus and mask inputs
+keep less setup margin than in R12 (129.9 to 46.8 ps, 140.0 to 93.0 ps),
+because their hold delay is made of ``HB4xp67`` delay cells since run
+R13, which are slow at SS.
 
 The pin loads that the chip's drivers see are given in the following
 table (run R10, extracted, TT).
@@ -168,32 +166,32 @@ The block's tree gives the 16 tile clock pins a trunk of their own,
 balanced so that the tile's registers are clocked with the top's: each
 tile counts at its pin plus its internal insertion delay, which the
 tile's Liberty view gives as its minimum and maximum clock tree path.
-Each SRAM clock pin has its own driver, fed one level above the nearest
-register leaves. The arrivals after the ``clk`` pin are given in the following table
+Each SRAM clock pin has its own driver, fed from the tap net of its
+region since run R18 (one level above the nearest register leaves
+before). The arrivals after the ``clk`` pin are given in the following table
 in ps, without derate.
 
 =========================================  =====================  =====================  =====================  ===========
 Clock pins                                 SS                     TT                     FF                     Run
 =========================================  =====================  =====================  =====================  ===========
-Top registers, mean                        651.4                  499.8                  411.1                  R14
-Top registers, earliest to latest          580.5 to 726.9         444.9 to 569.6         365.7 to 476.8         R14
-Top registers, spread                      146.4                  124.7                  111.2                  R14
-Tile clock pins                            429.3 to 460.2         322.3 to 372.0         257.5 to 321.8         R14
+Top registers, mean                        680.0                  525.3                  434.3                  R18
+Top registers, earliest to latest          616.2 to 742.0         475.7 to 576.0         392.7 to 482.3         R18
+Top registers, spread                      125.8                  100.2                  89.6                   R18
+Tile clock pins                            435.0 to 468.9         323.2 to 373.3         258.0 to 318.6         R18
 Tile internal insertion (Liberty)          174.3 to 204.5         130.6 to 153.3         105.5 to 126.7         R08
-Tile registers (pin plus internal)         603.6 to 664.6         452.9 to 525.3         362.9 to 448.4         R14, R08
-SRAM clock pins                            635.7 to 697.2         483.9 to 545.6         395.3 to 457.2         R14
+Tile registers (pin plus internal)         609.3 to 673.4         453.8 to 526.6         363.5 to 445.3         R18, R08
+SRAM clock pins                            584.7 to 633.3         449.8 to 502.6         370.1 to 424.8         R18
 =========================================  =====================  =====================  =====================  ===========
 
 The arrivals were read by ``make integration-figures``, one OpenSTA
 session a corner on the routed database with sign-off's parasitics of
-that corner, as late rising arrivals. The latest SRAM pins are the read and write clocks of the
-output queue memories.
+that corner, as late rising arrivals.
 
 The mean arrival at the top's registers is the insertion delay that the
 chip's tree must match. The port budgets of section 2.3 assume that the
 neighbour's registers are clocked at the same moment as that mean, so
-the chip's tree must deliver the edge to ``clk`` 651.4 ps (SS), 499.8 ps
-(TT) or 411.1 ps (FF) ahead of its own leaves (run R14). Any difference at a corner
+the chip's tree must deliver the edge to ``clk`` 680.0 ps (SS), 525.3 ps
+(TT) or 434.3 ps (FF) ahead of its own leaves (run R18). Any difference at a corner
 comes out of the port budgets of that corner.
 
 3.2 Modes
@@ -552,27 +550,18 @@ one at 976, which is three rounds of the eight engines.
 9. Known limitations and open items
 ===================================
 
-The block is not signed off. The open items of run R16 are listed in
-the following table; ``signoff/pending`` holds them with their figures.
+The top's sign-off ends in SIGNOFF PASS in run R18, and the tile's with
+the release bars. The open item of run R18 is listed in the following
+table; ``signoff/pending`` holds it with its figure.
 
 ==========================  ============================================  =================================================  ======
 Item                        Figure                                        Cause                                              Run
 ==========================  ============================================  =================================================  ======
-Top hold at FF              -3.1 ps at one endpoint, ``scan_in[13]`` to   The repair after global routing stopped short of   R16
-                            its chain's first register (SI)               its margin, and routing took about 16 ps
-Top clock slew at TT        67.7 ps at one register (limit 60 ps)         The tree builder hung it on a leaf 42.9 um away    R16
-Flat timing hold            -12.7 ps at FF on the scan and reset inputs'  As above, and the flat constraints count the       R16
-                            paths (15 endpoints), -6.5 ps at TT           inputs from a register 7.1 ps earlier at FF
+Flat timing hold            -5.0 ps at FF on 9 input paths                The flat constraints count the inputs from the      R18
+                            (``rnd_ready``, mask bits), both modes        register nearest the mean of all registers, the
+                                                                          tiles' included, which clocks earlier than
+                                                                          sign-off's reference register
 ==========================  ============================================  =================================================  ======
-
-R15's slew and port skew misses are met in R16 (slew at every pin, port
-skew 33.7 ps at SS against 47.05 ps).
-
-Run R14, on the earlier tile views, ended in SIGNOFF PASS at both
-levels. The timing and clock figures of these notes are R14's. Since
-R15 the tile views carry the derates in their checks and the binding
-clock edge in their arcs, and flat timing reads the worst top hold path
-at FF as sign-off does on the views (+2.0 ps).
 
 The following limits hold beyond those items.
 
@@ -584,10 +573,10 @@ The following limits hold beyond those items.
   metal and vias to the cells' pins and extracted no device, because the
   kit has no LVS deck. The kit has no antenna rules, so antennas were not
   checked.
-* ``rnd_ready`` keeps only 3.3 ps of setup margin at SS, and ``rst_n``
-  and ``scan_in`` only 4.1 and 4.8 ps of hold margin at FF (run R14), so
-  their budgets cannot grow.
-* The top's clock insertion delay is about 651 ps at SS (run R14), set
+* ``rnd_ready`` keeps 23.6 ps of setup margin at SS and 6.0 ps of hold
+  margin at FF, and the mask inputs 7.4 ps of hold at FF (run R18), so
+  their budgets cannot grow much.
+* The top's clock insertion delay is about 680 ps at SS (run R18), set
   by the tile trunk's reach to the east tiles, and the chip's tree must
   match it.
 * The flow times the shift paths through the functional constraints with

@@ -204,8 +204,9 @@ its test of the own check results.
 - The bus and mask stream inputs keep two ``HB4xp67`` a bit (section 2).
 - The tree stage's repair left -26.4 ps of setup on ``bus_in_data[7]``
   with three ``HB4xp67`` on it; global routing's repair took it back.
-- The integration notes' clock and port figures stay R14's; ``make
-  integration-figures`` was not run on this layout.
+- ``make integration-figures`` was run on this layout after the
+  sign-off, and the integration notes' port and clock tables carry its
+  figures (mean top register arrival 680.0 ps at SS, R14 651.4 ps).
 - The top's eco read offsets of 10.2 ps (SS) and 10.8 ps (FF) between
   sign-off's port reference register and the session's at the early
   edge; the flow's repairs before routing still count input budgets

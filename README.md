@@ -89,7 +89,7 @@ and every full run since.
 | SLVT share | at most 28% per level | tile 9.9%, top 0.2% (R13: 108 of 46,694 cells) | R08, R13 |
 | Scan chains | at most 450 flops | tile 7 of 365 or 366, top 17 of 358 or 359 | R08, R12 |
 | Plain channels | at most 12 um | 4.32 um, 12 of them | R07 |
-| Clock latency at SS, top registers | -- | 580.5 - 726.9 ps, mean 651.4 ps; tile registers 603.6 - 664.6 ps | R14 |
+| Clock latency at SS, top registers | -- | 616.2 - 742.0 ps, mean 680.0 ps; tile registers 609.3 - 673.4 ps (integration notes, section 3.1) | R18 |
 | Clock gating in a stalled pass | plan: leakage and tree only | 71.3% of tile register clock cycles gated; engine 155.1 -> 89.6 mW at TT | R12 layout |
 
 Closed:
@@ -171,9 +171,6 @@ Open:
   swaps, on data paths and since R18 on one clock leaf driver, are the
   only repair after routing; the flow's repairs before routing carry
   the hold margins that routing has been seen to take.
-- The integration notes' clock and port figures are R14's (`make
-  integration-figures` was not run on R18's layout); the top's
-  insertion delay at SS was about 651 ps then.
 - The flow never reads the shift constraints; sign-off and flat timing
   time shift.
 
