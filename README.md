@@ -150,6 +150,14 @@ Closed:
   tulle_rdr-handoff` for GDS, DEF and SPEF.
 
 Open:
+- Flat timing (own check) misses hold at FF in both modes: -5.0 ps at 9
+  input paths (`rnd_ready` to `u_out_fifo.read_room`, mask stream bits
+  to the parser). The flat constraints count the inputs from the
+  register nearest the mean arrival of all registers, the tiles'
+  included, which clocks earlier than the register that sign-off takes,
+  so flat timing reads these paths worse than sign-off, whose slack group
+  passes. Listed in `signoff/pending`; the top was not rebuilt with
+  larger input margins (run record R18, section 5).
 - Hold buffers: 2,710 in R18's routed netlist (R17: 3,169, R16:
   3,137, R14: 3,402, R12: 6,976 `BUFx2`), against the target of
   hundreds. Four attempts have each cut them (R11 the designed tree,
