@@ -283,6 +283,15 @@ set tile_capture_hold_uncertainty_ps 30
 set port_capture_hold_ports {scan_in* rst_n}
 set port_capture_hold_uncertainty_ps 40
 
+# How much earlier than their budget's minimum delay the flow's hold
+# repairs count the single-cycle stream inputs (sram_hold.tcl): flat
+# timing's port reference, whose early arrival at FF lay about 22 ps before
+# this session's in run R18 (flat timing -5.0 ps, sign-off +6.0 ps at
+# rnd_ready; sign-off's own lay 10.8 ps before this session's). The
+# repairs' hold margin then stands on top, as for every path.
+set port_stream_hold_ports {msk_data* msk_first msk_valid rnd_ready}
+set port_stream_hold_advance_ps 22
+
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------

@@ -95,10 +95,13 @@ proc tile_capture_hold_margin {state} {
 # ten cycles of setup room in the constraints, therefore get
 # port_capture_hold_uncertainty_ps of hold uncertainty in the repairs,
 # taken off again after them like the SRAM pins'.
-proc port_capture_clock_pins {} {
-  set ports [get_ports $::port_capture_hold_ports]
+proc port_capture_clock_pins {{names {}}} {
+  if {$names eq ""} {
+    set names $::port_capture_hold_ports
+  }
+  set ports [get_ports $names]
   if {[llength $ports] == 0} {
-    fail "no port matches port_capture_hold_ports ($::port_capture_hold_ports)"
+    fail "no port matches $names"
   }
   set registers {}
   foreach pin [get_fanout -from $ports -endpoints_only -flat] {
@@ -112,10 +115,10 @@ proc port_capture_clock_pins {} {
     }
   }
   if {[llength $registers] == 0} {
-    fail "no register captures the ports of port_capture_hold_ports"
+    fail "no register captures the ports $names"
   }
   set pins [get_pins -of_objects $registers -filter "name == CLK"]
-  puts "port capture registers: [llength $pins] behind [llength $ports] ports"
+  puts "port capture registers: [llength $pins] behind [llength $ports] ports ($names)"
   return $pins
 }
 
@@ -126,6 +129,34 @@ proc port_capture_hold_margin {state} {
   } else {
     unset_clock_uncertainty -hold $pins
   }
+}
+
+# Run R18's flat timing read -5.0 ps of hold at FF from rnd_ready and the
+# mask inputs (nine endpoints, u_out_fifo and u_parser), where sign-off
+# read +6.0 and +7.4 ps. Flat timing counts the inputs from the register
+# nearest the mean clock arrival of all the block's registers, the tiles'
+# included, and that register's early arrival at FF lay about 11 ps before
+# sign-off's, which is taken from the top's own registers, and about 22 ps
+# before this session's (the eco's offsets). The repairs therefore count
+# the minimum delay of these inputs port_stream_hold_advance_ps before the
+# reference, which moves only the paths from these ports. A larger hold
+# uncertainty at their capture registers, as for the ports above, was
+# tried on run R18's placement and added 740 hold buffers at the tree
+# stage (1,129 against 389), since 443 registers capture these inputs
+# and every path into them took the margin. The inputs have a single
+# cycle of setup, and rnd_ready's at SS (+23.6 ps in R18) is the least.
+proc port_stream_hold_advance {state} {
+  set ports [get_ports $::port_stream_hold_ports]
+  if {[llength $ports] == 0} {
+    fail "no port matches port_stream_hold_ports ($::port_stream_hold_ports)"
+  }
+  set reference [at_mean_arrival clk]
+  if {[lsearch -exact $reference -reference_pin] < 0} {
+    fail "no port reference register for the stream inputs' hold advance"
+  }
+  set delay [expr {$state ? -$::port_stream_hold_advance_ps : 0}]
+  set_input_delay {*}$reference -min $delay $ports
+  puts "stream inputs: minimum delay $delay ps from [get_full_name [lindex $reference end]] at [llength $ports] ports"
 }
 
 # The kit's hold buffers (HB1xp67 to HB4xp67) fall under the placement's
@@ -148,6 +179,7 @@ proc hold_delay_cells {state} {
 }
 
 proc hold_repair_settings {state} {
+  port_stream_hold_advance $state
   sram_hold_margin $state
   port_capture_hold_margin $state
   tile_capture_hold_margin $state
