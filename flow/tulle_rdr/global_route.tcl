@@ -190,6 +190,17 @@ repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max
 hold_repair_settings 1
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
 hold_repair_settings 0
+
+# Setup repair removes buffers and joins their sinks to the driver's net,
+# and hold repair adds load, both after the slew and capacitance repair
+# above. In run R19's first start the setup repair here took net15668
+# from 54 sinks (kept whole by the fanout split for setup) to 75, and
+# sign-off read 344.2 ps of slew at SS on 22 of its pins against 320 ps;
+# the stage's own report listed six other pins over the limit on its
+# estimates. Slew and capacitance are therefore repaired again after the
+# timing repairs, with the same margins.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  -max_wire_length $repair_max_wire_um
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
