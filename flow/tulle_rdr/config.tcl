@@ -347,6 +347,19 @@ set eco_hold_target_ps      2
 set eco_hold_rounds         400
 set eco_hold_setup_room_ps  20
 
+# The single-cycle stream inputs (port_stream_hold_ports) are judged once
+# more in the eco, against references this much later in setup at SS and
+# earlier in hold at FF than sign-off's, for flat timing, whose port
+# reference is the register nearest the mean of all the block's
+# registers: its early arrival at FF lay 11 ps before sign-off's in run
+# R18 (flat -5.0 ps of hold at rnd_ready, sign-off +6.0 ps), and its late
+# arrival at SS 5.9 ps after sign-off's in run R19's first start (flat
+# -2.5 ps of setup at msk_data[126], sign-off +3.4 ps). Which register is
+# nearest the mean changes from one layout to the next, so the offsets
+# stand above both.
+set eco_stream_setup_offset_ps 10
+set eco_stream_hold_offset_ps  12
+
 # Slew at SS above which the eco moves a pin's driver to SL. Sign-off
 # read 320.3 ps at a pin that the eco's own extraction left under 300 ps
 # (run R13), so the limit stands well under the library's 320 ps.

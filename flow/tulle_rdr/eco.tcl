@@ -388,6 +388,183 @@ if {[dict size $passed_over]} {
 }
 
 # ----------------------------------------------------------------------------
+# Stream inputs
+# ----------------------------------------------------------------------------
+
+# Worst FF hold slack of the paths through a pin
+proc through_hold {pin} {
+  set path_end [lindex [find_timing_paths -path_delay min -scenes FF -through $pin] 0]
+  if {$path_end eq ""} {
+    return 1.0
+  }
+  return [$path_end slack]
+}
+
+# Paths from the stream inputs are judged against references that stand
+# eco_stream_setup_offset_ps later at SS and eco_stream_hold_offset_ps
+# earlier at FF than sign-off's (see config.tcl). Their hold delay is made
+# of HB4xp67 cells, which swap as a chain of three would move a path by
+# about 80 ps at SS and 25 ps at FF, so the cells are moved one at a time
+# and one flavour at a time (R to L, L to SL for setup; SL to L, L to R
+# for hold). A swap is kept only if sign-off's worst hold and setup stay
+# at their floors and the other side of the stream paths stays at its own.
+# The search finds the worst path of each endpoint, so a stream path
+# behind a worse register path at the same endpoint is not seen.
+set stream_ports {}
+foreach port [get_ports $port_stream_hold_ports] {
+  dict set stream_ports [get_full_name $port] 1
+}
+if {![dict size $stream_ports]} {
+  fail "eco: no port matches port_stream_hold_ports ($port_stream_hold_ports)"
+}
+
+# Stream paths under a limit, worst first, as {slack endpoint pins}
+proc stream_records {check limit} {
+  global stream_ports eco_stream_setup_offset_ps eco_stream_hold_offset_ps
+  set scene  [expr {$check eq "max" ? "SS" : "FF"}]
+  set offset [expr {($check eq "max" ? $eco_stream_setup_offset_ps : $eco_stream_hold_offset_ps) * 1e-12}]
+  set wide   [expr {$limit + $offset + 20e-12}]
+  set best {}
+  foreach end [find_timing_paths -path_delay $check -scenes $scene -group_path_count 2000 \
+      -endpoint_path_count 1 -sort_by_slack -slack_max [sta::time_sta_ui $wide]] {
+    set start [get_property $end startpoint]
+    if {![$start is_top_level_port] || ![dict exists $stream_ports [get_full_name $start]]} {
+      continue
+    }
+    set slack [expr {[signoff_slack $end $check] - $offset}]
+    if {$slack >= $limit} {
+      continue
+    }
+    set endpoint [get_full_name [[$end path] pin]]
+    dict set best $endpoint [list $slack $endpoint [[$end path] pins]]
+  }
+  return [lsort -real -index 0 [dict values $best]]
+}
+
+# The worst stream setup slack, or the limit when none lies under it
+proc stream_worst_setup {{limit 50e-12}} {
+  set records [stream_records max $limit]
+  if {![llength $records]} {
+    return $limit
+  }
+  return [lindex $records 0 0]
+}
+
+# A stream path's hold is read through the moved cell, whose paths all
+# start at the stream port: the search above finds one path an endpoint,
+# and the stream paths' hold at FF (about 17 ps in this session) lies
+# behind thousands of endpoints with less (a trial on run R19's first
+# start found none under 50 ps that way, where sign-off read +3.5 ps at
+# rnd_ready), while a port's slack property is not taken at FF alone.
+proc stream_hold_through {sta_inst} {
+  global port_offsets eco_stream_hold_offset_ps
+  set worst 1.0
+  foreach pin [get_pins -of_objects $sta_inst -filter "direction == output"] {
+    set worst [expr {min($worst, [through_hold $pin])}]
+  }
+  return [expr {$worst + [dict get $port_offsets FF early] - $eco_stream_hold_offset_ps * 1e-12}]
+}
+
+# Cells on a stream path that may move one flavour: faster for setup,
+# slower for hold
+proc stream_candidates {path_pins faster} {
+  global db stream_moved
+  set order [expr {$faster ? {R L SL} : {SL L R}}]
+  set found {}
+  foreach pin $path_pins {
+    if {[sta::is_clock $pin]} {
+      continue
+    }
+    set cell [[$pin instance] liberty_cell]
+    if {$cell eq "NULL"} {
+      continue
+    }
+    set name [$cell name]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]
+        || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $name]} {
+      continue
+    }
+    set index [lsearch -exact $order $flavour]
+    if {$index == 2} {
+      continue
+    }
+    set master  [$db findMaster $stem[lindex $order [expr {$index + 1}]]]
+    set db_inst [sta::sta_to_db_inst [$pin instance]]
+    if {$master eq "NULL" || $db_inst eq "NULL" || [$db_inst isDoNotTouch]
+        || [dict exists $found [$db_inst getName]] || [drives_clock $db_inst]} {
+      continue
+    }
+    lappend found [list $db_inst $name $master [$pin instance]]
+  }
+  return $found
+}
+
+set stream_moved {}
+set stream_passed {}
+set general_hold_floor [expr {min([signoff_worst min], 0.0)}]
+set general_setup_floor [expr {min([signoff_worst max], $target)}]
+puts [format "eco: stream inputs before, setup %.1f ps (own reference)" [expr {[stream_worst_setup] * 1e12}]]
+
+# Stream paths are sped up for setup here; their hold is guarded, not
+# repaired, since the hold repairs before routing give them their margin
+# (port_stream_hold_advance_ps).
+foreach {check limit} [list max $target] {
+  set faster [expr {$check eq "max"}]
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set record ""
+    foreach candidate [stream_records $check $limit] {
+      if {![dict exists $stream_passed $check,[lindex $candidate 1]]} {
+        set record $candidate
+        break
+      }
+    }
+    if {$record eq ""} {
+      break
+    }
+    lassign $record slack endpoint path_pins
+    set kept 0
+    foreach entry [stream_candidates $path_pins $faster] {
+      lassign $entry db_inst before master sta_inst
+      set stream_hold_was [stream_hold_through $sta_inst]
+      $db_inst swapMaster $master
+      set stream_hold_now [stream_hold_through $sta_inst]
+      if {[signoff_worst min] < $general_hold_floor || [signoff_worst max] < $general_setup_floor
+          || $stream_hold_now < min($stream_hold_was, $hold_target)} {
+        $db_inst swapMaster [$db findMaster $before]
+        continue
+      }
+      set kept 1
+      set name [$db_inst getName]
+      if {[dict exists $stream_moved $name]} {
+        dict set stream_moved $name "[lindex [dict get $stream_moved $name] 0] [$master getName]"
+      } else {
+        dict set stream_moved $name "$before [$master getName]"
+      }
+      puts [format "eco: stream %s %s to %s for %.1f ps at %s, hold %.1f to %.1f ps (own reference)" \
+        $check $name [$master getName] [expr {$slack * 1e12}] $endpoint [expr {$stream_hold_was * 1e12}] \
+        [expr {$stream_hold_now * 1e12}]]
+      break
+    }
+    if {!$kept} {
+      dict set stream_passed $check,$endpoint 1
+    }
+  }
+}
+
+dict for {inst change} $stream_moved {
+  if {[dict exists $swapped $inst]} {
+    dict set swapped $inst "[lindex [dict get $swapped $inst] 0] [lindex $change 1]"
+  } else {
+    dict set swapped $inst $change
+  }
+}
+puts [format "eco: %d stream path cells moved, %d stream endpoints passed over; after, setup %.1f ps\
+  (own reference)" [dict size $stream_moved] [dict size $stream_passed] [expr {[stream_worst_setup] * 1e12}]]
+if {[dict size $stream_passed]} {
+  puts "eco: stream passed over [join [lrange [dict keys $stream_passed] 0 9] {, }]"
+}
+
+# ----------------------------------------------------------------------------
 # Slew swaps
 # ----------------------------------------------------------------------------
 
@@ -401,14 +578,6 @@ if {[dict size $passed_over]} {
 # 333.6 ps at SS on the 14 fF net of an HB4xp67 R hold buffer. Tile
 # inputs are held to eco_tile_pin_slew_ps, under the tile views' 100 ps
 # (run R14: 101.9 ps at one tile input in sign-off).
-# Worst FF hold slack of the paths through a pin
-proc through_hold {pin} {
-  set path_end [lindex [find_timing_paths -path_delay min -scenes FF -through $pin] 0]
-  if {$path_end eq ""} {
-    return 1.0
-  }
-  return [$path_end slack]
-}
 
 set strengthened {}
 set slew_hold_floor [expr {min([signoff_worst min], 0.0)}]
