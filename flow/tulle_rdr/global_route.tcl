@@ -198,9 +198,13 @@ hold_repair_settings 0
 # sign-off read 344.2 ps of slew at SS on 22 of its pins against 320 ps;
 # the stage's own report listed six other pins over the limit on its
 # estimates. Slew and capacitance are therefore repaired again after the
-# timing repairs, with the same margins.
+# timing repairs, with the same margins, but not wire length: with the
+# length limit as well, a second start of R19 buffered 253 long wires
+# and 34 slew misses (295 buffers), which took setup at SS from -24.9 to
+# -48.6 ps on the reset path from u_aligner.rst_n into the spine. A limit
+# of 2,000 um lies above every net of the die (588 x 294 um).
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
-  -max_wire_length $repair_max_wire_um
+  -max_wire_length 2000
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
