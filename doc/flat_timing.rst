@@ -204,6 +204,47 @@ of the spine crossing, and an ``INVx3`` drives 67.5 fF of wire to the
 tile's pin with a slew of 320 ps. The tile's Liberty view, timed at the
 top by sign-off, does not show this miss.
 
+The routed top of run R18 gives the figures in the following table (ps).
+
+======  ======  =========  ========  ==========  =========  ===========
+Mode    Corner  Setup WNS  Hold WNS  Tile setup  Tile hold  Unannotated
+======  ======  =========  ========  ==========  =========  ===========
+func    SS      +6.3       +10.1     +6.3        +19.1      0
+func    TT      +163.7     +6.5      +239.9      +12.3      0
+func    FF      +227.2     -5.0      +361.2      +6.2       0
+shift   SS      +5012.1    +10.1     +5012.1     +19.1      0
+shift   TT      +5255.9    +6.5      +5256.8     +12.3      0
+shift   FF      +5378.2    -5.0      +5402.2     +6.2       0
+======  ======  =========  ========  ==========  =========  ===========
+
+The hold misses at FF (9 endpoints) are all on input paths, from
+``rnd_ready`` and the mask inputs, where sign-off read +6.0 ps and
++7.4 ps. They come from the port reference, not from the tiles' views:
+the register nearest the mean clock arrival of all the block's
+registers (``tile_win_pixels[180]``, 368.8 ps early) clocks about 11 ps
+before the one that sign-off takes from the top's own registers. In the
+first start of run R19, whose hold repairs counted these inputs 22 ps
+early, FF hold passed (+3.5 ps) and setup at SS missed by -2.5 ps at 6
+mask inputs, where flat timing's register (inside tile 11) lay 5.9 ps
+after sign-off's. Since R19 the flow gives these inputs margin on both
+sides (Tulle-RDR implementation flow, section 2, and the R19 run record),
+and the routed top of R19's third start gives the figures in the
+following table (ps): the check passes.
+
+======  ======  =========  ========  ==========  =========  ===========
+Mode    Corner  Setup WNS  Hold WNS  Tile setup  Tile hold  Unannotated
+======  ======  =========  ========  ==========  =========  ===========
+func    SS      +5.2       +5.6      +6.3        +19.1      0
+func    TT      +148.8     +7.4      +239.9      +12.3      0
+func    FF      +216.0     +2.9      +361.2      +6.2       0
+shift   SS      +5005.3    +5.6      +5018.4     +19.1      0
+shift   TT      +5214.0    +7.4      +5250.7     +12.3      0
+shift   FF      +5341.7    +2.9      +5389.0     +6.2       0
+======  ======  =========  ========  ==========  =========  ===========
+
+The worst setup at SS is a mask input (``u_parser.msk_data_pin[32]``),
+and the worst hold at FF is the top's own and equals sign-off's.
+
 6. Bad case
 ===========
 

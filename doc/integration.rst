@@ -26,7 +26,7 @@ specification. This document gives what the chip team needs to place,
 clock, feed and drive the block.
 
 Every figure below names the run that gave it. The port and clock
-figures of sections 2 and 3.1 come from run R18, whose views are
+figures of sections 2 and 3.1 come from run R19, whose views are
 committed and whose top sign-off ends in SIGNOFF PASS, and the others
 from the release run R12 unless a row names another run. The
 floorplan, pins, grid and chains of every run since R12 are R12's. The
@@ -105,32 +105,38 @@ Port budgets count from the mean clock arrival at the block's registers
 the ready signals included. Every minimum delay is 0. Every input,
 ``clk`` included, is assumed to be driven by ``BUFx4_ASAP7_75t_R``.
 Outputs carry 4 fF, and ``bus_out`` pins carry 10 fF because the
-comparator is distant. The budgets and the worst slack of run R18 at
+comparator is distant. The budgets and the worst slack of run R19 at
 each interface are given in the following table (sign-off, functional
 mode, setup at SS and hold at FF).
 
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
 Ports              Input max   Output max  Input max   Output max  Load (fF)  Setup (ps),  Hold (ps),
-                   func (ns)   func (ns)   shift (ns)  shift (ns)             SS, R18      FF, R18
+                   func (ns)   func (ns)   shift (ns)  shift (ns)             SS, R19      FF, R19
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
-``msk_*`` in       0.423       --          4.0         --          --         +93.0        +7.4
-``msk_ready``      --          0.423       --          4.0         4          +102.2       +174.9
-``rnd_ready``      0.376       --          4.0         --          --         +23.6        +6.0
-``rnd_*`` out      --          0.376       --          4.0         4          +354.0       +45.8
-``bus_in_*``       0.470       --          4.0         --          --         +46.8        +38.7
-``bus_out_*``      --          0.470       --          4.0         10         +239.2       +50.2
-``rst_n``          0.470       --          4.0         --          --         +24.9        +29.3
-``scan_in``        0.470       --          4.0         --          --         +4,970.1     +43.1
-``scan_out``       --          0.470       --          4.0         4          +5,060.4     +62.9
+``msk_*`` in       0.423       --          4.0         --          --         +13.1        +19.1
+``msk_ready``      --          0.423       --          4.0         4          +89.7        +182.2
+``rnd_ready``      0.376       --          4.0         --          --         +31.0        +21.9
+``rnd_*`` out      --          0.376       --          4.0         4          +349.6       +47.7
+``bus_in_*``       0.470       --          4.0         --          --         +52.4        +37.3
+``bus_out_*``      --          0.470       --          4.0         10         +254.8       +46.9
+``rst_n``          0.470       --          4.0         --          --         +23.7        +34.2
+``scan_in``        0.470       --          4.0         --          --         +4,998.7     +49.2
+``scan_out``       --          0.470       --          4.0         4          +4,985.5     +61.8
 =================  ==========  ==========  ==========  ==========  =========  ===========  ==========
 
 The scan rows give setup in shift mode, because functional mode gives the
 scan ports ten cycles (section 5). ``scan_en`` is held by case analysis
 in both modes and has no timed path. The figures come from sign-off's
-timing facts by ``make integration-figures``. ``rnd_ready`` keeps the
-least setup margin (23.6 ps at SS) and the least hold margin (6.0 ps at
-FF), and the mask inputs 7.4 ps of hold at FF. The bus and mask inputs
-keep less setup margin than in R12 (129.9 to 46.8 ps, 140.0 to 93.0 ps),
+timing facts by ``make integration-figures``. The mask inputs keep the
+least setup margin (13.1 ps at SS) and the least hold margin (19.1 ps
+at FF). Since run R19 the flow's hold repairs count the mask inputs
+and ``rnd_ready`` 22 ps before its own port reference, so that they
+also pass flat timing, whose port reference lay 11 ps before sign-off's
+at FF in run R18 (Tulle-RDR flat timing, section 5). Most mask bits
+then carry three ``HB4xp67`` delay cells, on 32 bits one of them in the
+faster L flavour where setup needed it, and R18's +93.0 ps of setup at
+SS fell to +13.1 ps.
+The bus inputs keep less setup margin than in R12 (129.9 to 52.4 ps),
 because their hold delay is made of ``HB4xp67`` delay cells since run
 R13, which are slow at SS.
 
@@ -174,13 +180,13 @@ in ps, without derate.
 =========================================  =====================  =====================  =====================  ===========
 Clock pins                                 SS                     TT                     FF                     Run
 =========================================  =====================  =====================  =====================  ===========
-Top registers, mean                        680.0                  525.3                  434.3                  R18
-Top registers, earliest to latest          616.2 to 742.0         475.7 to 576.0         392.7 to 482.3         R18
-Top registers, spread                      125.8                  100.2                  89.6                   R18
-Tile clock pins                            435.0 to 468.9         323.2 to 373.3         258.0 to 318.6         R18
+Top registers, mean                        660.0                  507.2                  417.7                  R19
+Top registers, earliest to latest          598.2 to 723.7         459.2 to 550.1         377.4 to 452.9         R19
+Top registers, spread                      125.4                  90.9                   75.5                   R19
+Tile clock pins                            430.1 to 476.9         320.4 to 381.9         256.2 to 330.2         R19
 Tile internal insertion (Liberty)          174.3 to 204.5         130.6 to 153.3         105.5 to 126.7         R08
-Tile registers (pin plus internal)         609.3 to 673.4         453.8 to 526.6         363.5 to 445.3         R18, R08
-SRAM clock pins                            584.7 to 633.3         449.8 to 502.6         370.1 to 424.8         R18
+Tile registers (pin plus internal)         604.4 to 681.4         451.0 to 535.2         361.6 to 456.9         R19, R08
+SRAM clock pins                            568.4 to 617.8         434.9 to 487.6         356.3 to 410.5         R19
 =========================================  =====================  =====================  =====================  ===========
 
 The arrivals were read by ``make integration-figures``, one OpenSTA
@@ -190,8 +196,12 @@ that corner, as late rising arrivals.
 The mean arrival at the top's registers is the insertion delay that the
 chip's tree must match. The port budgets of section 2.3 assume that the
 neighbour's registers are clocked at the same moment as that mean, so
-the chip's tree must deliver the edge to ``clk`` 680.0 ps (SS), 525.3 ps
-(TT) or 434.3 ps (FF) ahead of its own leaves (run R18). Any difference at a corner
+the chip's tree must deliver the edge to ``clk`` 660.0 ps (SS), 507.2 ps
+(TT) or 417.7 ps (FF) ahead of its own leaves (run R19). Run R18, on
+the same tree, read 680.0, 525.3 and 434.3 ps: its trunk from the clock
+pin to the hub read 16 ps more at SS (236.5 against 220.2 ps at the hub's
+output in sign-off's setup paths), so the figure moves with the trunk's
+routing from one run to the next. Any difference at a corner
 comes out of the port budgets of that corner.
 
 3.2 Modes
@@ -550,18 +560,11 @@ one at 976, which is three rounds of the eight engines.
 9. Known limitations and open items
 ===================================
 
-The top's sign-off ends in SIGNOFF PASS in run R18, and the tile's with
-the release bars. The open item of run R18 is listed in the following
-table; ``signoff/pending`` holds it with its figure.
-
-==========================  ============================================  =================================================  ======
-Item                        Figure                                        Cause                                              Run
-==========================  ============================================  =================================================  ======
-Flat timing hold            -5.0 ps at FF on 9 input paths                The flat constraints count the inputs from the      R18
-                            (``rnd_ready``, mask bits), both modes        register nearest the mean of all registers, the
-                                                                          tiles' included, which clocks earlier than
-                                                                          sign-off's reference register
-==========================  ============================================  =================================================  ======
+The top's sign-off ends in SIGNOFF PASS in run R19, and the tile's with
+the release bars; every own check passes, flat timing included, and
+``signoff/pending`` is empty. The items that stay open concern the
+implementation, not the interface (the number of hold buffers, the
+post-route repair stage); the README lists them.
 
 The following limits hold beyond those items.
 
@@ -573,10 +576,10 @@ The following limits hold beyond those items.
   metal and vias to the cells' pins and extracted no device, because the
   kit has no LVS deck. The kit has no antenna rules, so antennas were not
   checked.
-* ``rnd_ready`` keeps 23.6 ps of setup margin at SS and 6.0 ps of hold
-  margin at FF, and the mask inputs 7.4 ps of hold at FF (run R18), so
+* The mask inputs keep 13.1 ps of setup margin at SS and 19.1 ps of
+  hold margin at FF, and ``rnd_ready`` 31.0 and 21.9 ps (run R19), so
   their budgets cannot grow much.
-* The top's clock insertion delay is about 680 ps at SS (run R18), set
+* The top's clock insertion delay is about 660 ps at SS (run R19), set
   by the tile trunk's reach to the east tiles, and the chip's tree must
   match it.
 * The flow times the shift paths through the functional constraints with

@@ -452,13 +452,23 @@ SS, and their outputs leave 218 ps after the clock edge, so the early
 clock binds no path. The flow's hold repairs see 18 ps of hold uncertainty at
 the SRAM clock pins instead of 8 ps, because the routed clock wires to
 those pins came out about 10 ps later than their estimates (run R11).
-They see 14 ps at the clock pins of the registers that capture tile
-outputs, because routing took about 6 ps from those paths in run R13.
-Runs R13 and R14 used 20 ps there, 6 ps more for the tile views' clock
-to output arcs at FF, which lay up to 11 ps above the tile's early clock
-arrival, so that flat timing read -8.2 ps where sign-off on the views
-read -2.2 ps (R13). From run R15 the views hold the early arrival at TT
-and FF and the derates in their checks (flat timing notes, section 7).
+They see 30 ps at the clock pins of the registers that capture tile
+outputs: routing took about 6 ps from those paths in run R13, and in run
+R18 a tile's clock pin arrived 12.7 ps earlier and the registers' leaf
+10.6 ps later once routed than global routing's estimates. Runs R13 and
+R14 used 20 ps there, 6 ps more for the tile views' clock to output arcs
+at FF, which lay up to 11 ps above the tile's early clock arrival, so
+that flat timing read -8.2 ps where sign-off on the views read -2.2 ps
+(R13). From run R15 the views hold the early arrival at TT and FF and
+the derates in their checks (flat timing notes, section 7). The
+registers that capture the scan and reset inputs, whose paths have ten
+cycles of setup, see 40 ps (runs R16 and R18). The single-cycle stream
+inputs (the mask inputs and ``rnd_ready``) are counted 22 ps before the
+port reference instead, which moves only the paths from those ports:
+flat timing takes its port reference from all the block's registers,
+the tiles' included, and read -5.0 ps of hold on them in run R18 where
+sign-off read +6.0 ps (run R19 record, section 2). After routing, the
+eco speeds those paths where their setup needs it.
 
 Hold repair alone may use the kit's delay cells (``HB1xp67`` to
 ``HB4xp67`` in the R flavour), which the placement's dont-use list bars
@@ -469,7 +479,10 @@ stream inputs (717) and the gather's tile outputs (316).
 
 Every repair before routing keeps 20% of the slew and capacitance limits
 in hand and buffers any wire longer than 100 um, since the routed slew of
-long wires exceeded the estimates by more than the margin (run R11).
+long wires exceeded the estimates by more than the margin (run R11). The
+global-route stage repairs slew and capacitance once more after its
+timing repairs, whose buffer removal had joined a kept net's sinks to
+75 (run R19).
 Tile inputs are held tighter. After global routing, every tile input pin
 whose estimated slew exceeds 55 ps gets a ``BUFx4`` of its own beside the
 pin. In run R12 routing took two tile inputs that the repair had left

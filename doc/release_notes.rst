@@ -139,5 +139,16 @@ its region's tap net, larger hold uncertainties for the registers
 behind tile outputs and behind the scan and reset inputs in the flow's
 repairs) and with the top's timing models carrying its derates in
 their checks. Its results are in the README and in the run record of
-R18. The version stays 1.0: no run has been made with ``--release`` at
-the top.
+R18.
+
+Run R19 rebuilt both levels from an empty build folder, and the top
+again from its global-route stage, on a flow that gives the mask inputs
+and ``rnd_ready`` hold margin for flat timing's port reference and
+speeds their paths in the eco where setup needs it, and that repairs
+slew and capacitance again after the timing repairs of its global-route
+stage. Both levels ended in SIGNOFF PASS, the tile with the release bars
+and the top with ``--record``, every own check passed, flat timing
+included, and the pending list was emptied. The top's committed timing
+models and ``runs/signoff.csv`` are R19's. Its results and what stays
+open are in the README and in the run record of R19. The version stays
+1.0: no run has been made with ``--release`` at the top.

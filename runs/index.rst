@@ -23,9 +23,10 @@ a rebuild of the top from R12's placement, R14 a rebuild of both
 levels from an empty build folder, R15 new tile views with the top
 rebuilt on them from its floorplan, and R16 both levels from an empty
 build folder with the fan-out split, R17 both levels from an empty
-build folder in one make command, and R18 both levels from an empty
-build folder with the SRAM clocks from the tap nets, each with the
-sign-off command's slack.
+build folder in one make command, R18 both levels from an empty
+build folder with the SRAM clocks from the tap nets, and R19 both levels
+from an empty build folder with the stream inputs held for flat
+timing's port reference, each with the sign-off command's slack.
 
 The runs are listed in the following table.
 
@@ -58,4 +59,6 @@ R17    rdr_tile   GDS, release        +3.3      0         +6.2       0         0
 R17    tulle_rdr  GDS, sign-off       +3.3      0         +2.2 FF    0         0       172,907 die   r17_release.rst
 R18    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r18_release.rst
 R18    tulle_rdr  GDS, sign-off       +9.3      0         +2.3 FF    0         0       172,907 die   r18_release.rst
+R19    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r19_release.rst
+R19    tulle_rdr  GDS, sign-off       +10.2     0         +2.9 FF    0         0       172,907 die   r19_release.rst
 =====  =========  ==================  ========  ========  =========  ========  ======  ============  ======================

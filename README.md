@@ -11,7 +11,7 @@ CRC-32 strip signature on a 96-bit render stream. One hardened tile
 top (`tulle_rdr`), which also holds eight SRAM macros and carries a
 512-bit pass-through bus. The target is ASAP7 at 1.0625 GHz.
 
-![Routed top level, run R18](runs/images/tulle_rdr_routed.png)
+![Routed top level, run R19](runs/images/tulle_rdr_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the chip integration notes in
@@ -22,28 +22,26 @@ something are recorded in [runs/](runs/index.rst).
 
 ## Status
 
-Run R18 (record [runs/r18_release.rst](runs/r18_release.rst)) rebuilt
-both levels from an empty build folder on another machine with `make
--j5 signoff COPY_VIEWS=1 RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile`,
-started six times in one build: the tile and the top's placement on
-commit `5b5d213` (equal to R17's), the top from its tree stage on the
-flow of commit `3157f39` and from its eco stage on `66abfde`. That flow feeds each SRAM's clock driver from
-its region's tap net instead of one level above the leaves (the tree
-stage's hold buffers fell from 2,922 to 1,705), holds the registers
-behind tile outputs and behind the scan and reset inputs to 30 and 40 ps
-of hold uncertainty in its repairs (two earlier starts missed hold after
-routing there), and writes the top's timing models with its own derates
-in their checks. A start with the post-route repair stage in the chain
-crashed in its detailed route; the stage stays out. The top's sign-off ends in SIGNOFF PASS with `--record` (setup +9.3 ps,
-hold +2.3 ps at FF, 156.41 mW at TT, drc clean) and the tile's with the
-release bars, its views equal to R17's. Every own check passes except
-flat timing, which reads -5.0 ps of hold at FF on 9 input paths from
-another reference register than sign-off's (on the pending list); the
-tile array check, run beside flat timing, failed on a session list not
-yet written and passes after it (its lane is mended). The figures of
-`runs/signoff.csv` and the committed views are R18's.
+Run R19 (record [runs/r19_release.rst](runs/r19_release.rst)) rebuilt
+both levels from an empty build folder with `make -j5 signoff
+COPY_VIEWS=1 RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile` on commit
+`fc3fcff`, and the top again from its global-route stage on commit
+`fca1d8c` (placement and tree stage kept). That flow counts the mask
+inputs and `rnd_ready` 22 ps early in its hold repairs and speeds
+their paths in the eco against a later reference, so that flat timing,
+whose port reference is the register nearest the mean of all the
+block's registers, the tiles' included, passes as sign-off does; and
+its global-route stage repairs slew and capacitance again after its
+timing repairs. The top's sign-off ends in SIGNOFF PASS with `--record`
+(setup +10.2 ps, hold +2.9 ps at FF) and the tile's with the release
+bars, its views equal to the committed ones. Every own check passes,
+flat timing included (func SS setup +5.2 ps, FF hold +2.9 ps), and the
+pending list is empty. The figures of `runs/signoff.csv` and the
+committed views are R19's.
 
-R17 (record [runs/r17_release.rst](runs/r17_release.rst)) was the
+R18 (record [runs/r18_release.rst](runs/r18_release.rst)) passed
+sign-off at both levels on the same placement, with flat timing missing
+-5.0 ps of hold at FF on 9 input paths. R17 (record [runs/r17_release.rst](runs/r17_release.rst)) was the
 first run to end in SIGNOFF PASS at both levels from one make command on
 an empty build folder, with every own check passing (top setup +3.3 ps,
 hold +2.2 ps). Earlier runs are listed in [runs/index.rst](runs/index.rst).
@@ -52,44 +50,44 @@ was marked on R12 with open items. RTL freeze is declared at commit
 `f58fde9`.
 
 The targets and the measured results are given in the following table.
-R18's figures come from commit `66abfde` (the top's eco stage on; its
-tree stage to routing from `3157f39`, its placement and the tile from
-`5b5d213`, whose stages equal R17's).
+R19's figures come from commit `fca1d8c` (the top from its global-route
+stage on; its placement, its tree stage and the tile from `fc3fcff`; the
+placement equals R18's).
 A row that names an earlier run gives that run's figure. The tile's
 layout is that of run R08 (commit `a273cad`), rebuilt unchanged by R12
 and every full run since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS, release bars | PASS, 29 checks, `--release`, rebuilt from an empty build folder to the committed views | R17, R18 |
-| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08 to R18 |
-| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08 to R18 |
+| Tile sign-off | SIGNOFF PASS, release bars | PASS, 29 checks, `--release`, rebuilt from an empty build folder to the committed views | R17, R18, R19 |
+| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08 to R19 |
+| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08 to R19 |
 | Tile static IR drop | 1.0% | 0.31% (fed over its M5 pins) | R08 |
 | Tile power on the workload | -- | 5.66 mW | R08, R14 |
-| Top sign-off | SIGNOFF PASS | PASS, 31 groups, `--record` (R17: PASS) | R18 |
-| Top setup, sign-off | met in every mode and corner | met: +9.3 ps at SS (R17: +3.3 ps) | R18 |
-| Top hold, sign-off | met in every mode and corner | met: +2.3 ps at FF (R17: +2.2 ps) | R18 |
-| Top slew | Liberty 320 ps, tile pins 100 ps | met at every pin, corner and mode (electrical group passes) | R18 |
-| Top clock slew | 60 ps at TT | met at every register clock pin (clocks group passes; the fifth start read 60.574 ps at one pin, mended by an eco swap of its leaf driver to SL) | R18 |
-| Top detailed routing | no violation | 0 after 7 iterations, 27.3 minutes at 12 threads, 28.5 GB (R17: 68.2 minutes on the earlier machine) | R18 |
-| Top hold buffers | hundreds | 2,710 (R17: 3,169): bus stage 1 1,024, gather scan inputs 560.8, gather data inputs 302, mask stream 248, SRAM inputs 166.3 (R17: 824.8), staging registers 164.8 (R17: 381.5) | R18 |
-| Top DRC | clean | clean on the deck's 354 windows (markers in rules that stock blocks break too are not judged) | R18 |
-| Top LVS | clean | passes (metal trace to the cells' pins) | R18 |
-| Top static IR drop | 2.0% | ir group passes; own IR split check 0.58% VDD and VSS for the top's own cells | R18 |
-| Top power on the workload | -- | 156.41 mW at TT (R17: 156.38 mW) | R18 |
-| Bus slew (review item R10) | 320 ps | 126.3 ps worst; `make check-bus-slew` passes | R18 |
-| Flat timing, both netlists and every tile's SPEF | met | missed: hold -5.0 ps at FF on 9 input paths (both modes), read from another reference register than sign-off's; setup met (func SS +6.3 ps); every other path met (R17: met) | R18 |
-| Tile views against flat timing | no optimism beyond 5 ps (40 ps for the outputs' other check) | none beyond the limits at SS and FF; `check-tile-interface` passes | R18 |
-| Top timing models against the routed top | within 2 ps, with derates | within 0.8 ps on every judged figure at SS and FF; `check-liberty-view` passes | R18 |
+| Top sign-off | SIGNOFF PASS | PASS, 31 groups, `--record` (R17, R18: PASS) | R19 |
+| Top setup, sign-off | met in every mode and corner | met: +10.2 ps at SS (R18: +9.3 ps) | R19 |
+| Top hold, sign-off | met in every mode and corner | met: +2.9 ps at FF (R18: +2.3 ps) | R19 |
+| Top slew | Liberty 320 ps, tile pins 100 ps | met at every pin, corner and mode (electrical group passes; R19's first start read 344.2 ps at 22 pins, mended by the second slew repair after global routing's timing repairs) | R19 |
+| Top clock slew | 60 ps at TT | met at every register clock pin (clocks group passes) | R19 |
+| Top detailed routing | no violation | 0 after 6 iterations, 30.1 minutes at 12 threads, 28.4 GB | R19 |
+| Top hold buffers | hundreds | missed: 3,006 (R18: 2,710): bus stage 1 1,024, gather scan inputs 560.5, mask stream 317 (R18: 248), tile inputs 307 (R18: 11), gather data inputs 209 (R18: 302), SRAM inputs 164.5, staging registers 163.0 | R19 |
+| Top DRC | clean | clean on the deck's 354 windows (markers in rules that stock blocks break too are not judged) | R19 |
+| Top LVS | clean | passes (metal trace to the cells' pins) | R19 |
+| Top static IR drop | 2.0% | ir group passes; own IR split check 0.58% VDD, 0.57% VSS for the top's own cells | R19 |
+| Top power on the workload | -- | 156.38 mW at TT (R18: 156.41 mW) | R19 |
+| Bus slew (review item R10) | 320 ps | 148.6 ps worst; `make check-bus-slew` passes | R19 |
+| Flat timing, both netlists and every tile's SPEF | met | met in both modes at every corner: setup +5.2 ps (func SS), hold +2.9 ps (FF); hold inside the tiles +6.2 ps (R18: hold -5.0 ps at FF on 9 input paths) | R19 |
+| Tile views against flat timing | no optimism beyond 5 ps (40 ps for the outputs' other check) | none beyond the limits at SS and FF; `check-tile-interface` passes (R19's first start: one tile input at 100.3 ps flat, over the views' 100 ps) | R19 |
+| Top timing models against the routed top | within 2 ps, with derates | within 0.8 ps on every judged figure at SS and FF; `check-liberty-view` passes | R19 |
 | Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | sign-off bench |
 | Tile size | about 24,000 cells | 23,828 synthesized, 29,465 routed | R01, R08 |
-| Top size (own cells) | limit 34,000 at synthesis | 30,734 synthesized | R17, R18 |
+| Top size (own cells) | limit 34,000 at synthesis | 30,734 synthesized | R17 to R19 |
 | Tile outline | 46.224 x 125.820 um (locked goal 5,816 um2) | 5,815.9 um2, 57.8% | R02, R14 |
 | Top outline | 588.06 x 294.03 um (locked goal 172,908 um2) | 588.06 x 294.03 um | R12 |
 | SLVT share | at most 28% per level | tile 9.9%, top 0.2% (R13: 108 of 46,694 cells) | R08, R13 |
 | Scan chains | at most 450 flops | tile 7 of 365 or 366, top 17 of 358 or 359 | R08, R12 |
 | Plain channels | at most 12 um | 4.32 um, 12 of them | R07 |
-| Clock latency at SS, top registers | -- | 616.2 - 742.0 ps, mean 680.0 ps; tile registers 609.3 - 673.4 ps (integration notes, section 3.1) | R18 |
+| Clock latency at SS, top registers | -- | 598.2 - 723.7 ps, mean 660.0 ps (R18: 680.0 ps); tile registers 604.4 - 681.4 ps (integration notes, section 3.1) | R19 |
 | Clock gating in a stalled pass | plan: leakage and tree only | 71.3% of tile register clock cycles gated; engine 155.1 -> 89.6 mW at TT | R12 layout |
 
 Closed:
@@ -105,7 +103,7 @@ Closed:
   are each seen to fail on an RTL patch (`make check-stall-case`, in
   CI). The stall run is not among sign-off's bench runs.
 - The tile from RTL to GDS with its sign-off: SIGNOFF PASS with the
-  release bars in runs R12, R14, R16, R17 and R18, each of which rebuilt
+  release bars in runs R12, R14, R16, R17, R18 and R19, each of which rebuilt
   it from an empty build folder to the same views. Its routed views
   (LEF, netlist, Liberty at SS, TT and FF, each written in a session of
   its own from constraints without a driving cell) take setup at a
@@ -125,7 +123,7 @@ Closed:
   and tile clock pin, the SRAM drivers fed from their region's tap net
   since R18.
 - Top port skew, clock slew and slew at every pin are met (the clocks
-  and electrical groups pass in R17 and R18). Nets of more than 48 sinks
+  and electrical groups pass in R17, R18 and R19). Nets of more than 48 sinks
   with setup room are split after global routing; registers far from
   their leaf driver move or get a driver of their own.
 - The bus stage flops stand under their pins with their inverters, stage
@@ -145,32 +143,32 @@ Closed:
 - Clock gating is measured (`make clock-gating`, doc/power.rst section
   6, on R12's layout): in a stalled window every tile gate stays closed,
   and a tile draws 1.67 mW against 5.77 mW with the gates open.
+- Flat timing across both levels passes at every corner in both modes
+  since R19 (own check): the stream inputs get margin on both sides for
+  its port reference, the register nearest the mean of all the block's
+  registers, which differs from sign-off's (Tulle-RDR flat timing,
+  section 5).
 - Hand-off views of both levels, committed under `views/`, equal to the
-  build of R18 (sign-off's rebuilt check), and `make
+  build of R19 (sign-off's rebuilt check), and `make
   tulle_rdr-handoff` for GDS, DEF and SPEF.
 
 Open:
-- Flat timing (own check) misses hold at FF in both modes: -5.0 ps at 9
-  input paths (`rnd_ready` to `u_out_fifo.read_room`, mask stream bits
-  to the parser). The flat constraints count the inputs from the
-  register nearest the mean arrival of all registers, the tiles'
-  included, which clocks earlier than the register that sign-off takes,
-  so flat timing reads these paths worse than sign-off, whose slack group
-  passes. Listed in `signoff/pending`; the top was not rebuilt with
-  larger input margins (run record R18, section 5).
-- Hold buffers: 2,710 in R18's routed netlist (R17: 3,169, R16:
-  3,137, R14: 3,402, R12: 6,976 `BUFx2`), against the target of
-  hundreds. Four attempts have each cut them (R11 the designed tree,
+- Hold buffers: 3,006 in R19's routed netlist (R18: 2,710, R17:
+  3,169, R16: 3,137, R14: 3,402, R12: 6,976 `BUFx2`), against the target
+  of hundreds. Four attempts have each cut them (R11 the designed tree,
   R13 delay cells, R15 views with the tile's early clock arrival, R18
-  the SRAM clocks from the tap nets) and none reached hundreds. What
-  limits them: the bus and mask stream inputs (1,272 buffers, two
-  `HB4xp67` a bit) need about 50 ps of delay at FF, because an input's
-  budget counts from a reference register's early clock to the
-  capturing register's late clock with no common path credit over
-  about 360 ps of latency; and the 30 ps of hold uncertainty on the
-  clock pins of the registers behind tile outputs also pads their scan
-  inputs (560.8). The target stays open with R18's figure (run record
-  R18, section 2).
+  the SRAM clocks from the tap nets) and none reached hundreds. R19's 296
+  more than R18 lie mostly on the spine's paths into tile inputs (307
+  against 11; the cause was not examined) and on the mask inputs (317
+  against 248, flat timing's margin), while the gather data inputs fell
+  (209 against 302). What limits them: the bus and mask stream inputs (about
+  1,340 buffers, two or three `HB4xp67` a bit) need 50 ps or more of
+  delay at FF, because an input's budget counts from a reference
+  register's early clock to the capturing register's late clock with no
+  common path credit over about 400 ps of latency; and the 30 ps of hold
+  uncertainty on the clock pins of the registers behind tile outputs
+  also pads their scan inputs (560.5). The target stays open with R19's
+  figure (run records R18, section 2, and R19, section 2).
 - Repair after routing: the post-route repair stage
   (`make tulle_rdr-route_repair`) is not in the chain. Put in the chain
   in R18, its detailed route went over every net from the incremental
