@@ -168,11 +168,16 @@ paths); the trunk is routed anew in each run.
 ========================
 
 - The hold buffers rose from 2,710 to 3,006. The mask inputs took 69
-  more for flat timing's margin; the spine's paths into tile inputs
-  took 307 against R18's 11, and the gather's data inputs 209 against
-  302. The tree stage's hold repair inserted 913 buffers against R18's
-  389 on the same placement; why the tile inputs took more was not
-  examined.
+  more for flat timing's margin; the paths into tile inputs took 307
+  against R18's 11, and the gather's data inputs 209 against 302. A
+  reading of the netlist puts 306 of the 307 behind the spine's
+  registers ``tile_node_data`` (194), ``tile_tap_coef`` (69) and five
+  smaller groups, into the tiles' ``node_data`` and ``tap_coef`` pins.
+  The latest tile clock pin arrives 11.6 ps later at FF than in R18
+  (330.2 against 318.6 ps, integration figures), which would take hold
+  from those paths; that this is the cause was not traced. The tree
+  stage's hold repair inserted 913 buffers against R18's 389 on the same
+  placement.
 - Each mask bit carries three ``HB4xp67`` (about 330 ps at SS for
   120 ps at FF), and after the eco their hold by the eco's own reference
   stands at 39 ps or more: the hold repairs before routing gave them

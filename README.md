@@ -159,7 +159,8 @@ Open:
   R13 delay cells, R15 views with the tile's early clock arrival, R18
   the SRAM clocks from the tap nets) and none reached hundreds. R19's 296
   more than R18 lie mostly on the spine's paths into tile inputs (307
-  against 11; the cause was not examined) and on the mask inputs (317
+  against 11, behind `tile_node_data` and `tile_tap_coef`; the cause
+  was not traced) and on the mask inputs (317
   against 248, flat timing's margin), while the gather data inputs fell
   (209 against 302). What limits them: the bus and mask stream inputs (about
   1,340 buffers, two or three `HB4xp67` a bit) need 50 ps or more of
