@@ -290,14 +290,18 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_STAMPS)/route
 	$$(call run_stage,$(1),route,$(call level_openroad,$(1)) flow/common/route.tcl)
 
 # A level with a repair script of its own can repair the routed layout on
-# extracted parasitics and route the changed nets again. The stage is not
-# in the chain to the eco stage: on run R11 its incremental detailed route
-# stood at 916,769 violations at 30% of its first iteration, and in R18
-# at 2,387,438 after it, before it stopped with a segmentation fault.
-$$($(1)_STAMPS)/route_repair: FORCE $$($(1)_DIR)/6_route.odb flow/$(1)/route_repair.tcl $$(wildcard flow/$(1)/sram_hold.tcl) $$($(1)_CORNERS) \
-  $$(call sdc_files,$(1))
+# extracted parasitics and route the changed nets again, the extraction
+# in a session of its own. The stage is not in the chain to the eco
+# stage: on run R11 its incremental detailed route stood at 916,769
+# violations at 30% of its first iteration, and in R18 at 2,387,438 after
+# it, before it stopped with a segmentation fault, both with the
+# extraction in the repair's session; a trial on R19 with the extraction
+# apart stood at 348 after it.
+$$($(1)_STAMPS)/route_repair: FORCE $$($(1)_DIR)/6_route.odb flow/$(1)/route_repair.tcl $$(wildcard flow/$(1)/route_extract.tcl) \
+  $$(wildcard flow/$(1)/sram_hold.tcl) $$($(1)_CORNERS) $$(call sdc_files,$(1))
 	$$(call hash_inputs,$(1),Finish)
 $$($(1)_DIR)/6_repair.odb: $$($(1)_STAMPS)/route_repair
+	$$(call run_stage,$(1),route_extract,$(call level_openroad,$(1)) flow/$(1)/route_extract.tcl)
 	$$(call run_stage,$(1),route_repair,$(call level_openroad,$(1)) flow/$(1)/route_repair.tcl)
 
 $$($(1)_STAMPS)/eco: FORCE $$($(1)_DIR)/6_route.odb $(call stage_script,$(1),eco) $$($(1)_CORNERS) \

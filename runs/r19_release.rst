@@ -189,5 +189,22 @@ paths); the trunk is routed anew in each run.
   (10 and 12 ps) rest on two runs' readings. Balancing the tiles'
   registers to the top's mean arrival would bring flat timing's
   reference and sign-off's together; this was not tried.
-- The post-route repair stage stays out of the chain, and the flow's
-  repairs still never read the shift constraints.
+- The post-route repair stage (``runs/r19/route_repair_trial.txt``): in
+  R18 it crashed in its detailed route after extracting the layout in
+  the same session. A trial on this run's routed top, reading the eco's
+  extraction of the same layout from its file instead, took setup from
+  -30.5 to +0.1 ps in its session by 50 resized cells (49 threshold
+  voltage swaps), left hold at -12.3 ps on a mask input with the stream
+  inputs counted 22 ps early (RSZ-0064, 7 hold buffers), added 80 cells
+  in all by its own count (the 73 besides the hold buffers were not
+  identified), and routed the 257 changed nets clean in four iterations
+  (19.3 minutes, 32.9 GB at 12 threads). Its slew repair ran on wire
+  load models (EST-0027). Two trials before it
+  stopped at the incremental global route with GRT-0116 (congestion),
+  so the stage now takes the global-route stage's layer adjustments and
+  allows the congestion, which the detailed route cleared. The stage
+  extracts in a session of its own since (``route_extract.tcl``). Its
+  count of removed wires read 0 for the 257 nets, which was not
+  examined, and its output was not taken through the eco and sign-off,
+  so the stage stays out of the chain.
+- The flow's repairs still never read the shift constraints.

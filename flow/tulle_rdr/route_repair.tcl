@@ -23,9 +23,8 @@ set block   [ord::get_db_block]
 # Extraction
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/6_repair_in.spef
+# The extraction comes from a session of its own (route_extract.tcl),
+# since extraction in this session spoils the layout for the router.
 read_spef -corner SS $build/6_repair_in.spef
 read_spef -corner FF $build/6_repair_in.spef
 timing_summary routed $reports/timing.txt
@@ -47,6 +46,13 @@ foreach inst [$block getInsts] {
 # (delay cells, and the hold uncertainty at the SRAM clock pins and at
 # the registers behind tile outputs and the scan and reset inputs), so
 # that the detailed route of the changed nets below keeps its margin.
+# The incremental global route takes the global-route stage's layer
+# adjustments. Even so, on R19's routed top it ended with GRT-0116
+# (congestion) after the repair's 7 hold buffers and 50 resized cells;
+# the congestion is allowed, and the detailed route below must clear it.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
@@ -106,21 +112,19 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# In a session of its own the router takes the incremental global route's
-# guides for every net and routes each net again from its first iteration:
-# on the routed tile with no edit at all, that iteration went over every
-# net (40% in 9 minutes at 2 threads). This stage therefore costs a whole
-# detailed route, and stays out of the chain. In run R18, on the routed
-# top after 1 buffer, 56 resized cells and 123 hold buffers, that route
-# stood at 2,387,438 violations after its first iteration, then stopped
-# on connectivity breaks at 893 nets with a segmentation
-# fault at 33.9 GB.
+# The router takes the incremental global route's guides for every net
+# and goes over every net in its first iteration, so this stage costs a
+# whole detailed route, and it stays out of the chain. In run R18, with
+# the extraction in this session, that route stood at 2,387,438
+# violations after its first iteration and stopped with a segmentation
+# fault at 33.9 GB. On R19's routed top, with the extraction read from a
+# file, it stood at 348 after its first iteration (R19 record, section 7).
 detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 set violations 0

@@ -172,12 +172,16 @@ Open:
   figure (run records R18, section 2, and R19, section 2).
 - Repair after routing: the post-route repair stage
   (`make tulle_rdr-route_repair`) is not in the chain. Put in the chain
-  in R18, its detailed route went over every net from the incremental
-  guides, stood at 2.4 million violations after its first iteration and
-  stopped with a segmentation fault. The eco stage's threshold voltage
-  swaps, on data paths and since R18 on one clock leaf driver, are the
-  only repair after routing; the flow's repairs before routing carry
-  the hold margins that routing has been seen to take.
+  in R18, its detailed route stood at 2.4 million violations after its
+  first iteration and stopped with a segmentation fault: the stage
+  extracted the layout in the session that then routed it, and
+  extraction drops the router's patches from the session's copy. The
+  stage now extracts in a session of its own; a trial on R19's routed
+  top routed clean in 19 minutes (run record R19, section 7), but no
+  run has taken its output through the eco and sign-off. The eco
+  stage's threshold voltage swaps remain the only repair after routing
+  in the chain; the flow's repairs before routing carry the hold margins
+  that routing has been seen to take.
 - The flow never reads the shift constraints; sign-off and flat timing
   time shift.
 
