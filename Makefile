@@ -82,7 +82,7 @@ define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(1): $(2)"
 	@start=$$(date +%s); \
-	  $(4) THREADS=$($(1)_THREADS) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CONFIG=flow/$(1)/config.tcl \
+	  $(4) THREADS=$($(1)_THREADS) LEVEL=$(1) ROUTED_DB=$($(1)_ROUTED) BUILD_DIR=$(BUILD)/$(1) CONFIG=flow/$(1)/config.tcl \
 	    flock $(BUILD)/$(1)/logs/.lock $(TIMED) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	    || { grep -E "FLOW-ERROR|ERROR|^Error" $(BUILD)/$(1)/logs/$(2).log | head -5; exit 1; }; \
 	  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/reports/runtime.txt
@@ -263,6 +263,8 @@ ROUTED_LEVELS := rdr_tile tulle_rdr
 
 define routed_rules
 $(1)_CORNERS := flow/common/corners.tcl $$($(1)_SETUP)
+# The routed layout that the eco and finish stages start from (ROUTED_DB)
+$(1)_ROUTED := $(if $(wildcard flow/$(1)/route_repair.tcl),6_repair.odb,6_route.odb)
 
 $(1)-cts:         $$($(1)_DIR)/5_cts.odb
 $(1)-grt:         $$($(1)_DIR)/6_1_grt.odb
@@ -289,14 +291,14 @@ $$($(1)_STAMPS)/route: FORCE $$($(1)_DIR)/6_1_grt.odb flow/common/route.tcl $$($
 $$($(1)_DIR)/6_route.odb: $$($(1)_STAMPS)/route
 	$$(call run_stage,$(1),route,$(call level_openroad,$(1)) flow/common/route.tcl)
 
-# A level with a repair script of its own can repair the routed layout on
-# extracted parasitics and route the changed nets again, the extraction
-# in a session of its own. The stage is not in the chain to the eco
-# stage: on run R11 its incremental detailed route stood at 916,769
-# violations at 30% of its first iteration, and in R18 at 2,387,438 after
-# it, before it stopped with a segmentation fault, both with the
-# extraction in the repair's session; a trial on R19 with the extraction
-# apart stood at 348 after it.
+# A level with a repair script of its own repairs the routed layout on
+# extracted parasitics and routes the changed nets again, the extraction
+# in a session of its own; its eco and finish stages start from that
+# repaired layout. On run R11 the stage's incremental detailed route stood
+# at 916,769 violations at 30% of its first iteration, and in R18 at
+# 2,387,438 after it before a segmentation fault, both with the extraction
+# in the repair's session; a trial on R19 with the extraction apart routed
+# clean (R19 record, section 7).
 $$($(1)_STAMPS)/route_repair: FORCE $$($(1)_DIR)/6_route.odb flow/$(1)/route_repair.tcl $$(wildcard flow/$(1)/route_extract.tcl) \
   $$(wildcard flow/$(1)/sram_hold.tcl) $$($(1)_CORNERS) $$(call sdc_files,$(1))
 	$$(call hash_inputs,$(1),Finish)
@@ -304,13 +306,13 @@ $$($(1)_DIR)/6_repair.odb: $$($(1)_STAMPS)/route_repair
 	$$(call run_stage,$(1),route_extract,$(call level_openroad,$(1)) flow/$(1)/route_extract.tcl)
 	$$(call run_stage,$(1),route_repair,$(call level_openroad,$(1)) flow/$(1)/route_repair.tcl)
 
-$$($(1)_STAMPS)/eco: FORCE $$($(1)_DIR)/6_route.odb $(call stage_script,$(1),eco) $$($(1)_CORNERS) \
+$$($(1)_STAMPS)/eco: FORCE $$($(1)_DIR)/$$($(1)_ROUTED) $(call stage_script,$(1),eco) $$($(1)_CORNERS) \
   $$(call sdc_files,$(1))
 	$$(call hash_inputs,$(1),end)
 $$($(1)_DIR)/6_eco.odb: $$($(1)_STAMPS)/eco
 	$$(call run_stage,$(1),eco,$(call level_openroad,$(1)) $(call stage_script,$(1),eco))
 
-$$($(1)_STAMPS)/final: FORCE $$($(1)_DIR)/6_eco.odb flow/common/finish.tcl $$($(1)_CORNERS) \
+$$($(1)_STAMPS)/final: FORCE $$($(1)_DIR)/6_eco.odb $$($(1)_DIR)/$$($(1)_ROUTED) flow/common/finish.tcl $$($(1)_CORNERS) \
   $$(call sdc_files,$(1)) $$($(1)_BLOCK_GDS)
 	$$(call hash_inputs,$(1),end)
 $$($(1)_DIR)/6_final.odb: $$($(1)_STAMPS)/final

@@ -5,7 +5,7 @@
 
 source flow/common/corners.tcl
 
-read_db $build/6_route.odb
+read_db $build/$::env(ROUTED_DB)
 set ::free_scan_enable 1
 set ::clock_tree_built 1
 read_sdc_strict $func_sdc

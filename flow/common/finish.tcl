@@ -5,7 +5,7 @@
 
 source flow/common/corners.tcl
 
-read_db $build/6_route.odb
+read_db $build/$::env(ROUTED_DB)
 
 # ----------------------------------------------------------------------------
 # Swaps of the eco stage

@@ -120,11 +120,13 @@ global_route -end_incremental -allow_congestion
 
 # The router takes the incremental global route's guides for every net
 # and goes over every net in its first iteration, so this stage costs a
-# whole detailed route, and it stays out of the chain. In run R18, with
-# the extraction in this session, that route stood at 2,387,438
-# violations after its first iteration and stopped with a segmentation
-# fault at 33.9 GB. On R19's routed top, with the extraction read from a
-# file, it stood at 348 after its first iteration (R19 record, section 7).
+# whole detailed route (19 minutes and 32.9 GB at peak on R19's routed
+# top); it runs alone on the machine. In run R18, with the extraction in
+# this session, that route stood at 2,387,438 violations after its first
+# iteration and stopped with a segmentation fault at 33.9 GB. On R19's
+# routed top, with the extraction read from a file, it stood at 362
+# after its first iteration and at 0 after its fourth (R19 record,
+# section 7).
 detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 set violations 0
