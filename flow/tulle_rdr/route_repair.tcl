@@ -55,7 +55,12 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
+# Setup repair removes no buffer: on run R20's routed top its first
+# move, a buffer removal, stopped the session with a segmentation fault
+# in the removal's slew estimate (Resizer::stitchTrees), and a removed
+# buffer would route its nets again besides.
+repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization \
+  -skip_buffer_removal
 hold_repair_settings 1
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
 hold_repair_settings 0
