@@ -66,8 +66,12 @@ proc absorb_cones {members} {
   return [dict keys $inside]
 }
 
+# Instances once each, in name order. The order sets which cells the
+# cone absorption above takes, so it must not be that of the handles
+# (memory addresses): sorted by handle, the aligner band held 4,910 cells
+# in run R19's first start and 4,984 in R20's, from the same netlist.
 proc unique {insts} {
-  return [lsort -unique $insts]
+  return [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
 }
 
 # ----------------------------------------------------------------------------

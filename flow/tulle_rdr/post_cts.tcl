@@ -141,7 +141,9 @@ foreach tile [instances_of rdr_tile] {
   lappend emptied $leaf
   puts [format "post_cts: %s/clk on %s, fed from %s" [$tile getName] $name [$feed getName]]
 }
-foreach leaf [lsort -unique $emptied] {
+# In name order, so that the freed database ids, which later cells take,
+# do not follow memory addresses
+foreach leaf [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $emptied] {
   set out_net [[$leaf findITerm Y] getNet]
   if {[llength [$out_net getITerms]] == 1} {
     odb::dbInst_destroy $leaf

@@ -281,7 +281,9 @@ foreach pin [$block getBTerms] {
   set by_distance [lsort -integer -index 1 [lmap row $west_rows {
     list $row [expr {abs([[$row getBBox] yMin] + [[$row getBBox] dy] / 2 - $pin_y)}]
   }]]
-  foreach flop [lsort -unique [registers_behind [$pin getNet] 2]] {
+  # in name order, not in that of the handles (memory addresses)
+  foreach flop [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [registers_behind [$pin getNet] 2]] {
     if {[$flop getPlacementStatus] ne "NONE"} {
       continue
     }
