@@ -263,8 +263,13 @@ ROUTED_LEVELS := rdr_tile tulle_rdr
 
 define routed_rules
 $(1)_CORNERS := flow/common/corners.tcl $$($(1)_SETUP)
-# The routed layout that the eco and finish stages start from (ROUTED_DB)
-$(1)_ROUTED := $(if $(wildcard flow/$(1)/route_repair.tcl),6_repair.odb,6_route.odb)
+# The routed layout that the eco and finish stages start from (ROUTED_DB).
+# The top's post-route repair (6_repair.odb) is not in the chain: in run
+# R20 it stopped twice in three starts inside the tool (a segmentation
+# fault in the buffer removal's slew estimate, then DRT-1231, a pin
+# without an access point, in its detailed route's third iteration),
+# after R18's segmentation fault.
+$(1)_ROUTED := 6_route.odb
 
 $(1)-cts:         $$($(1)_DIR)/5_cts.odb
 $(1)-grt:         $$($(1)_DIR)/6_1_grt.odb
@@ -291,10 +296,10 @@ $$($(1)_STAMPS)/route: FORCE $$($(1)_DIR)/6_1_grt.odb flow/common/route.tcl $$($
 $$($(1)_DIR)/6_route.odb: $$($(1)_STAMPS)/route
 	$$(call run_stage,$(1),route,$(call level_openroad,$(1)) flow/common/route.tcl)
 
-# A level with a repair script of its own repairs the routed layout on
-# extracted parasitics and routes the changed nets again, the extraction
-# in a session of its own; its eco and finish stages start from that
-# repaired layout. On run R11 the stage's incremental detailed route stood
+# A level with a repair script of its own can repair the routed layout
+# on extracted parasitics and route the changed nets again, the
+# extraction in a session of its own (make LEVEL-route_repair, out of
+# the chain, see above). On run R11 the stage's incremental detailed route stood
 # at 916,769 violations at 30% of its first iteration, and in R18 at
 # 2,387,438 after it before a segmentation fault, both with the extraction
 # in the repair's session; a trial on R19 with the extraction apart routed
