@@ -167,11 +167,17 @@ global_connect
 # such net within reach gets a clock_leaf_driver of its own beside it,
 # fed from its leaf net. The taps are
 # balanced after this (balance_taps.tcl), and the repairs see the moves.
-proc register_leaf_nets {} {
+# The registers are looked for on every net of a tap's tree, its branch
+# nets included: in run R20 the tree builder hung
+# gather_pix_data[539] on a branch net (clknet_2_0_0_..., whose other
+# 12 sinks are leaf drivers) 94 um from its BUFx8, and sign-off read
+# 90.9 ps of clock slew at its pin at TT; a register moves only to a
+# leaf net.
+proc register_leaf_nets {{pattern {^clknet_leaf_[0-9]+_(.*)$}}} {
   set block [ord::get_db_block]
   set leaves {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tap]} {
+    if {[$net getSigType] ne "CLOCK" || ![regexp $pattern [$net getName] -> tap]} {
       continue
     }
     set driver ""
@@ -191,6 +197,7 @@ proc register_leaf_nets {} {
 }
 
 set leaves [register_leaf_nets]
+set tree_nets [register_leaf_nets {^clknet_(?:leaf_)?[0-9]+(?:_[0-9]+)*_(.*)$}]
 set reach [expr {round($clock_leaf_reach_um * [$block getDbUnitsPerMicron])}]
 set far 0
 set moved 0
@@ -199,7 +206,7 @@ set leaf_master [[ord::get_db] findMaster $clock_leaf_driver]
 if {$leaf_master eq "NULL"} {
   fail "post_cts: cell $clock_leaf_driver is not in the libraries"
 }
-foreach leaf $leaves {
+foreach leaf $tree_nets {
   lassign $leaf net tap dx dy
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
