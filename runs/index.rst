@@ -26,7 +26,9 @@ build folder with the fan-out split, R17 both levels from an empty
 build folder in one make command, R18 both levels from an empty
 build folder with the SRAM clocks from the tap nets, and R19 both levels
 from an empty build folder with the stream inputs held for flat
-timing's port reference, each with the sign-off command's slack.
+timing's port reference, each with the sign-off command's slack. R20
+gives its third start, whose top sign-off failed the clocks group and
+was stopped there, with the flow's final report's slack for the top.
 
 The runs are listed in the following table.
 
@@ -61,4 +63,6 @@ R18    rdr_tile   GDS, release        +3.3      0         +6.2       0         0
 R18    tulle_rdr  GDS, sign-off       +9.3      0         +2.3 FF    0         0       172,907 die   r18_release.rst
 R19    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r19_release.rst
 R19    tulle_rdr  GDS, sign-off       +10.2     0         +2.9 FF    0         0       172,907 die   r19_release.rst
+R20    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r20_release.rst
+R20    tulle_rdr  GDS, sign-off FAIL  +10.6     0         +2.0 FF    0         0       172,907 die   r20_release.rst
 =====  =========  ==================  ========  ========  =========  ========  ======  ============  ======================
