@@ -132,7 +132,44 @@ global_route -end_incremental -allow_congestion
 # routed top, with the extraction read from a file, it stood at 362
 # after its first iteration and at 0 after its fourth (R19 record,
 # section 7).
-detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
+#
+# In R20's third start this route stopped in its third iteration with
+# DRT-1231: a pin of a flop next to the repair's cells
+# (grid_load_data[15]/SI) had no access point. The tool's documentation
+# (closing notes, ECOs on asap7) reports the same error on nets that the
+# eco had not touched, and a route that ended clean once the wires of
+# those nets had been destroyed too. So a route that stops with DRT-1231
+# takes the wires of every net on the named pin's instance away and runs
+# again, at most $route_access_retries times; any other error, or one
+# more DRT-1231, stops the stage. The guides of those nets are the ones
+# the database holds from the global route.
+set route_access_retries 2
+set retries 0
+set retried_nets {}
+while {[catch {tee -variable route_log {detailed_route -output_drc $reports/repair_drc.rpt \
+                 -droute_end_iter $route_iterations -verbose 1}} err]} {
+  if {$err ne "DRT-1231" || $retries >= $route_access_retries
+      || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+    error $err
+  }
+  incr retries
+  # The message gives the database's name, escaped brackets included.
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "route_repair.tcl: no instance for the pin $pin of DRT-1231"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend retried_nets [$net getName]
+    }
+  }
+  puts "route_repair: DRT-1231 at $pin; wires of [llength $retried_nets] nets destroyed, route again ($retries of $route_access_retries)"
+}
 
 set violations 0
 if {[file exists $reports/repair_drc.rpt]} {
@@ -144,6 +181,8 @@ puts $handle [format "%-22s %12d" "cells resized" $resized]
 puts $handle [format "%-22s %12d" "nets rerouted" [dict size $touched]]
 puts $handle [format "%-22s %12d" "wires removed" $destroyed]
 puts $handle [format "%-22s %12d" "DRC violations" $violations]
+puts $handle [format "%-22s %12d" "routes again" $retries]
+puts $handle [format "%-22s %12d" "nets freed for access" [llength $retried_nets]]
 close $handle
 puts [exec cat $reports/repair.txt]
 
