@@ -263,19 +263,25 @@ ROUTED_LEVELS := rdr_tile tulle_rdr
 
 define routed_rules
 $(1)_CORNERS := flow/common/corners.tcl $$($(1)_SETUP)
-# The routed layout that the eco and finish stages start from (ROUTED_DB).
+# The routed layout that the eco stage starts from (ROUTED_DB).
 # The top's post-route repair (6_repair.odb) is not in the chain: in run
 # R20 it stopped twice in three starts inside the tool (a segmentation
 # fault in the buffer removal's slew estimate, then DRT-1231, a pin
 # without an access point, in its detailed route's third iteration),
 # after R18's segmentation fault.
 $(1)_ROUTED := 6_route.odb
+# The layout that the finish stage starts from: a level with an eco route
+# script (the top) gives the far loads of wire-limited nets a buffer after
+# the eco and routes them again (6_eco_route.odb); the tile starts from
+# its routed layout.
+$(1)_FINISH := $(if $(wildcard flow/$(1)/eco_route.tcl),6_eco_route.odb,6_route.odb)
 
 $(1)-cts:         $$($(1)_DIR)/5_cts.odb
 $(1)-grt:         $$($(1)_DIR)/6_1_grt.odb
 $(1)-route:       $$($(1)_DIR)/6_route.odb
 $(1)-route_repair: $$($(1)_DIR)/6_repair.odb
 $(1)-eco:         $$($(1)_DIR)/6_eco.odb
+$(1)-eco_route:   $$($(1)_DIR)/6_eco_route.odb
 $(1)-final:       $$($(1)_DIR)/6_final.odb
 $(1)-final_views: $$($(1)_DIR)/final_views/$(1).lef
 
@@ -317,11 +323,17 @@ $$($(1)_STAMPS)/eco: FORCE $$($(1)_DIR)/$$($(1)_ROUTED) $(call stage_script,$(1)
 $$($(1)_DIR)/6_eco.odb: $$($(1)_STAMPS)/eco
 	$$(call run_stage,$(1),eco,$(call level_openroad,$(1)) $(call stage_script,$(1),eco))
 
-$$($(1)_STAMPS)/final: FORCE $$($(1)_DIR)/6_eco.odb $$($(1)_DIR)/$$($(1)_ROUTED) flow/common/finish.tcl $$($(1)_CORNERS) \
+$$($(1)_STAMPS)/eco_route: FORCE $$($(1)_DIR)/6_eco.odb $$($(1)_DIR)/$$($(1)_ROUTED) $$(wildcard flow/$(1)/eco_route.tcl) \
+  $$($(1)_CORNERS) $$(call sdc_files,$(1))
+	$$(call hash_inputs,$(1),end)
+$$($(1)_DIR)/6_eco_route.odb: $$($(1)_STAMPS)/eco_route
+	$$(call run_stage,$(1),eco_route,$(call level_openroad,$(1)) flow/$(1)/eco_route.tcl)
+
+$$($(1)_STAMPS)/final: FORCE $$($(1)_DIR)/6_eco.odb $$($(1)_DIR)/$$($(1)_FINISH) flow/common/finish.tcl $$($(1)_CORNERS) \
   $$(call sdc_files,$(1)) $$($(1)_BLOCK_GDS)
 	$$(call hash_inputs,$(1),end)
 $$($(1)_DIR)/6_final.odb: $$($(1)_STAMPS)/final
-	$$(call run_stage,$(1),final,$(call level_openroad,$(1)) flow/common/finish.tcl)
+	$$(call run_stage,$(1),final,$(call level_openroad,$(1)) flow/common/finish.tcl,FINISH_DB=$$($(1)_FINISH))
 
 $$(foreach file,6_final.gds 6_final.v 6_final.spef 6_final.def,$$($(1)_DIR)/$$(file)): $$($(1)_DIR)/6_final.odb ;
 
@@ -343,7 +355,7 @@ $(1)-final-check: $$($(1)_DIR)/6_final.odb
 	CHECK_ARGS='-placed $$< -floorplan $$($(1)_DIR)/2_floorplan.odb -config flow/$(1)/config.tcl $$($(1)_CHECK)' \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-final_views $(1)-final-check
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-eco_route $(1)-final $(1)-final_views $(1)-final-check
 endef
 
 $(foreach level,$(ROUTED_LEVELS),$(eval $(call routed_rules,$(level))))

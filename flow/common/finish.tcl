@@ -5,7 +5,8 @@
 
 source flow/common/corners.tcl
 
-read_db $build/$::env(ROUTED_DB)
+# The routed layout, or the top's eco route stage's (FINISH_DB)
+read_db $build/$::env(FINISH_DB)
 
 # ----------------------------------------------------------------------------
 # Swaps of the eco stage

@@ -380,6 +380,16 @@ set eco_tile_pin_slew_ps    80
 # read 56.9 ps or less there.
 set eco_clock_slew_limit_ps 65
 
+# Slew at SS or FF above which the eco route stage gives a net's far
+# loads a buffer of their own (eco_route.tcl): those whose slew exceeds
+# eco_route_split_ps move behind an eco_route_buffer at their centroid.
+# Sign-off read 334.0 ps at FF at 16 loads of one net in run R21, whose
+# SL driver switches at 31 ps: the wire's resistance sets that slew, and
+# no swap mends it.
+set eco_route_slew_ps       290
+set eco_route_split_ps      200
+set eco_route_buffer        BUFx4f_ASAP7_75t_SL
+
 set fill_cells              {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # Layouts merged into the GDS beside the kit's cells. The fake SRAMs have

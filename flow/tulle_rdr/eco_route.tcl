@@ -1,0 +1,213 @@
+# ============================================================================
+# eco_route.tcl
+# Slew eco with routing: a buffer for the far loads of a net whose wire,
+# not its driver, sets the slew
+# ============================================================================
+
+# The eco stage's slew section moves a driver to SL, which mends a pin
+# just over the limit behind a weak driver. Run R21's sign-off read
+# 334.0 ps at FF (limit 320) at 16 loads of net15522, whose driver, a
+# BUFx6f already in SL, switches at 31 ps: 60 loads (29.6 to 53.9 fF of
+# pin capacitance) spread 20 um south of it on 15.4 fF of wire, and the
+# wire's resistance makes the slew. No swap mends that. This stage gives
+# the far loads of such a net a buffer of their own at their centroid,
+# legalizes it with every other cell locked, and routes the changed nets
+# again. A net whose pins all stand under eco_route_slew_ps leaves the
+# layout as routed, and the stage then only copies it.
+#
+# It works on the routed layout (ROUTED_DB), not on the eco stage's
+# database, which lost the router's patches to extraction; the eco's
+# swaps are applied for the judgement and taken back before writing, so
+# that the finish stage applies them as before. The eco's extraction of
+# the routed layout serves: its swaps change no wire.
+
+source flow/common/corners.tcl
+
+read_db $build/$::env(ROUTED_DB)
+set ::free_scan_enable 1
+set ::clock_tree_built 1
+read_sdc_strict $func_sdc
+
+source $kit/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing-$max_routing -clock $min_clock_routing-$max_routing
+
+set reports $build/reports
+set db      [ord::get_db]
+set block   [ord::get_db_block]
+
+set swaps {}
+set handle [open $build/6_eco_swaps.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  lassign [split $line " "] name old new
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+    fail "eco_route: eco swap $line does not match the routed database"
+  }
+  $inst swapMaster [$db findMaster $new]
+  lappend swaps $inst $old
+}
+close $handle
+
+read_spef -corner SS $build/6_eco_in.spef
+read_spef -corner FF $build/6_eco_in.spef
+
+# ----------------------------------------------------------------------------
+# Nets to split
+# ----------------------------------------------------------------------------
+
+# A net qualifies when one of its input pins reads over eco_route_slew_ps
+# at SS or FF, under sign-off's 320 ps by the difference seen between
+# this extraction and sign-off's. Its loads over eco_route_split_ps move
+# behind the new buffer.
+set splits [dict create]
+foreach pin [get_pins -quiet */*] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $eco_route_slew_ps} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [dict exists $splits [get_full_name $net]]} {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  set worst 0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set load_slew [get_property $load slew_max]
+    if {$load_slew ne "" && $load_slew > $eco_route_split_ps} {
+      lappend loads $load
+      set worst [expr {max($worst, $load_slew)}]
+    }
+  }
+  dict set splits [get_full_name $net] [list $db_net $loads $worst]
+}
+
+set handle [open $reports/eco_route.txt w]
+if {[dict size $splits] == 0} {
+  puts $handle "no input pin over $eco_route_slew_ps ps: the routed layout is copied"
+  close $handle
+  foreach {inst old} $swaps {
+    $inst swapMaster [$db findMaster $old]
+  }
+  write_db $build/6_eco_route.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Buffers
+# ----------------------------------------------------------------------------
+
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getPlacementStatus]
+}
+global_route -start_incremental
+set index 0
+dict for {name entry} $splits {
+  lassign $entry db_net loads worst
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_inst [$load instance]] getLocation] lx ly
+    set x [expr {$x + $lx}]
+    set y [expr {$y + $ly}]
+  }
+  set x [expr {$x / [llength $loads] / double([$block getDbUnitsPerMicron])}]
+  set y [expr {$y / [llength $loads] / double([$block getDbUnitsPerMicron])}]
+  set buffer_name eco_slew_buf_$index
+  set net_name    eco_slew_net_$index
+  insert_buffer -buffer_cell $eco_route_buffer -load_pins $loads \
+    -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
+  puts $handle [format "%-28s %3d loads, worst %.1f ps, %s at (%.2f, %.2f) um drives %s" $name \
+    [llength $loads] $worst $buffer_name $x $y $net_name]
+  incr index
+}
+
+# Only the new buffers move in legalization.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The split nets and the buffers' nets lose their wires and are routed
+# again from the incremental global route's guides.
+set rerouted 0
+dict for {name entry} $splits {
+  foreach net [list [lindex $entry 0] [$block findNet eco_slew_net_[expr {$rerouted}]]] {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr rerouted
+}
+global_route -end_incremental -allow_congestion
+
+foreach {inst old} $swaps {
+  $inst swapMaster [$db findMaster $old]
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# A route that stops with DRT-1231 (a pin without an access point) takes
+# the wires of every net on the named pin's instance away and runs again,
+# at most twice, as the tool's notes describe for an eco's route (see
+# route_repair.tcl); any other error stops the stage.
+set retries 0
+set freed 0
+while {[catch {tee -variable route_log {detailed_route -output_drc $reports/eco_route_drc.rpt \
+                 -droute_end_iter $route_iterations -verbose 1}} err]} {
+  if {$err ne "DRT-1231" || $retries >= 2
+      || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+    error $err
+  }
+  incr retries
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco_route.tcl: no instance for the pin $pin of DRT-1231"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "eco_route: DRT-1231 at $pin; wires of its instance's nets destroyed, route again ($retries of 2)"
+}
+
+set violations 0
+if {[file exists $reports/eco_route_drc.rpt]} {
+  set violations [regexp -all -line {^\s*violation type} [exec cat $reports/eco_route_drc.rpt]]
+}
+puts $handle [format "%-28s %d" "buffers inserted" [dict size $splits]]
+puts $handle [format "%-28s %d" "routes again for access" $retries]
+puts $handle [format "%-28s %d" "DRC violations" $violations]
+close $handle
+puts [exec cat $reports/eco_route.txt]
+if {$violations > 0} {
+  fail "eco_route: $violations DRC violations after the eco's detailed route"
+}
+
+write_db $build/6_eco_route.odb
