@@ -176,8 +176,10 @@ foreach {inst old} $swaps {
 # route_repair.tcl); any other error stops the stage.
 set retries 0
 set freed 0
-while {[catch {tee -variable route_log {detailed_route -output_drc $reports/eco_route_drc.rpt \
-                 -droute_end_iter $route_iterations -verbose 1}} err]} {
+# tee runs its command as given, without substitution, so the command is
+# built as a list.
+while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_route_drc.rpt \
+                 -droute_end_iter $route_iterations -verbose 1]} err]} {
   if {$err ne "DRT-1231" || $retries >= 2
       || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
     error $err

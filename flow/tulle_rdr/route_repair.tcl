@@ -146,8 +146,10 @@ global_route -end_incremental -allow_congestion
 set route_access_retries 2
 set retries 0
 set retried_nets {}
-while {[catch {tee -variable route_log {detailed_route -output_drc $reports/repair_drc.rpt \
-                 -droute_end_iter $route_iterations -verbose 1}} err]} {
+# tee runs its command as given, without substitution, so the command is
+# built as a list.
+while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/repair_drc.rpt \
+                 -droute_end_iter $route_iterations -verbose 1]} err]} {
   if {$err ne "DRT-1231" || $retries >= $route_access_retries
       || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
     error $err
