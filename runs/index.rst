@@ -29,6 +29,8 @@ from an empty build folder with the stream inputs held for flat
 timing's port reference, each with the sign-off command's slack. R20
 gives its third start, whose top sign-off failed the clocks group and
 was stopped there, with the flow's final report's slack for the top.
+R21 builds both levels from an empty build folder in one make command,
+with the sign-off command's slack.
 
 The runs are listed in the following table.
 
@@ -65,4 +67,6 @@ R19    rdr_tile   GDS, release        +3.3      0         +6.2       0         0
 R19    tulle_rdr  GDS, sign-off       +10.2     0         +2.9 FF    0         0       172,907 die   r19_release.rst
 R20    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r20_release.rst
 R20    tulle_rdr  GDS, sign-off FAIL  +10.6     0         +2.0 FF    0         0       172,907 die   r20_release.rst
+R21    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r21_release.rst
+R21    tulle_rdr  GDS, sign-off FAIL  +3.2      0         +2.1 FF    0         0       172,907 die   r21_release.rst
 =====  =========  ==================  ========  ========  =========  ========  ======  ============  ======================

@@ -22,7 +22,29 @@ something are recorded in [runs/](runs/index.rst).
 
 ## Status
 
-Run R19 (record [runs/r19_release.rst](runs/r19_release.rst)) rebuilt
+Run R21 (record [runs/r21_release.rst](runs/r21_release.rst)) rebuilt
+both levels from an empty build folder with `make -j5 signoff
+COPY_VIEWS=1 RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile` in one
+command on commit `e7b8d43`. The tile ended in SIGNOFF PASS with the
+release bars. The top ended in SIGNOFF FAIL: 30 groups passed (setup
++3.2 ps, hold +2.1 ps at FF, 156.39 mW, clocks, DRC, LVS and IR among
+them), and `electrical` failed with 334.0 ps of slew at FF against
+320 ps at 16 loads of one net whose wire, not its SL driver, sets the
+slew. Every own check passed, flat timing included (func SS setup
++3.2 ps, FF hold +2.1 ps). The eco route stage added after it (commits
+`6935425`, `9207f68`) buffers such a net's far loads and routes them
+again; on a copy of R21's build folder it routed clean, and sign-off's
+`electrical` and `parasitics` groups, run alone on its output, pass.
+No full sign-off has run on the flow with that stage, so the top is not
+signed off on the current commit; the item is on the pending list.
+R20 (record [runs/r20_release.rst](runs/r20_release.rst)) put the
+post-route repair in the chain and took it out again after two stops
+inside the tool, made the floorplan independent of memory addresses,
+and found a register on a branch net of the tree. The figures of
+`runs/signoff.csv` and the committed top timing models remain R19's,
+the last SIGNOFF PASS of the top; R21's hold buffers are 2,534.
+
+R19 (record [runs/r19_release.rst](runs/r19_release.rst)) rebuilt
 both levels from an empty build folder with `make -j5 signoff
 COPY_VIEWS=1 RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile` on commit
 `fc3fcff`, and the top again from its global-route stage on commit
@@ -170,8 +192,15 @@ Open:
   uncertainty on the clock pins of the registers behind tile outputs
   also pads their scan inputs (560.5). The target stays open with R19's
   figure (run records R18, section 2, and R19, section 2).
+- Top sign-off on the current flow: R21 failed `electrical` only
+  (pending list); the eco route stage that mends it has passed that
+  group alone, not the full sign-off.
 - Repair after routing: the post-route repair stage
-  (`make tulle_rdr-route_repair`) is not in the chain. Put in the chain
+  (`make tulle_rdr-route_repair`) is not in the chain. In R20 it stopped
+  inside the tool twice more (a segmentation fault in buffer removal,
+  then DRT-1231 in its detailed route), so it has stopped in three of
+  its five runs; it now retries a DRT-1231 once the named pin's nets lose
+  their wires, which has not run yet. Put in the chain
   in R18, its detailed route stood at 2.4 million violations after its
   first iteration and stopped with a segmentation fault: the stage
   extracted the layout in the session that then routed it, and
