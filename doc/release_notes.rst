@@ -152,3 +152,14 @@ included, and the pending list was emptied. The top's committed timing
 models and ``runs/signoff.csv`` are R19's. Its results and what stays
 open are in the README and in the run record of R19. The version stays
 1.0: no run has been made with ``--release`` at the top.
+
+Run R20 put the post-route repair in the chain and took it out again
+after it stopped inside the tool twice, and made the top's floorplan
+independent of the order of instance handles. Run R21 rebuilt both
+levels from an empty build folder in one make command: the tile ended
+in SIGNOFF PASS with the release bars, and the top in SIGNOFF FAIL on
+slew at the loads of one net whose wire sets the slew (pending list).
+The eco route stage added after it mends that slew in a run of sign-off's
+electrical group alone; no full sign-off has run on it. The committed
+top timing models and ``runs/signoff.csv`` stay R19's, and the version
+stays 1.0.
