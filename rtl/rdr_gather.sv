@@ -222,7 +222,11 @@ module rdr_gather
                   - {7'd0, crc_load}
                   - {7'd0, give_back};
       pass_room  <= room_pass;
-      resp_ready <= room_response & ~emitting_next & ~crc_wait;
+      // No response from the cycle that loads a strip's last pixel beat
+      // until the CRC beat is loaded, two cycles later (interface section
+      // 4.3: the CRC beat immediately follows the last PIXELS beat).
+      resp_ready <= room_response & ~emitting_next & ~crc_wait
+                  & ~(beat_load & beat_last & emit_final);
     end
   end
 

@@ -40,8 +40,12 @@ module rdr_grid_store
   logic [63:0] pending_data;
   logic        write_now;
 
+  // A pending word is written in the first cycle without a read, or in the
+  // first cycle of a reset, whatever the read then is: the readers are in
+  // reset too, and the word of a completed packet is kept through a reset
+  // (interface section 7). pending clears at the edge that writes it.
   assign load_ready = !pending;
-  assign write_now  = pending && !read;
+  assign write_now  = pending && (!read || !rst_n);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,7 +81,7 @@ module rdr_grid_store
     .clk        (clk),
     .enable     (read || write_even),
     .write      (write_even),
-    .address    (read ? even_address : pending_address),
+    .address    (write_even ? pending_address : even_address),
     .write_data (pending_data),
     .read_data  (even_data)
   );
@@ -86,7 +90,7 @@ module rdr_grid_store
     .clk        (clk),
     .enable     (read || write_odd),
     .write      (write_odd),
-    .address    (read ? odd_address : pending_address),
+    .address    (write_odd ? pending_address : odd_address),
     .write_data (pending_data),
     .read_data  (odd_data)
   );

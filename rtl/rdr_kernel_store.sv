@@ -39,8 +39,12 @@ module rdr_kernel_store
   logic [WORD_BITS-1:0] pending_data;
   logic                 write_now;
 
+  // A pending word is written in the first cycle without a read, or in the
+  // first cycle of a reset, whatever the read then is: the readers are in
+  // reset too, and the word of a completed packet is kept through a reset
+  // (interface section 7). pending clears at the edge that writes it.
   assign load_ready = !pending;
-  assign write_now  = pending && !read;
+  assign write_now  = pending && (!read || !rst_n);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,7 +73,7 @@ module rdr_kernel_store
     .clk        (clk),
     .enable     (read || write_now),
     .write      (write_now),
-    .address    (read ? read_address : pending_address),
+    .address    (write_now ? pending_address : read_address),
     .write_data ({{(64 - WORD_BITS){1'b0}}, pending_data}),
     .read_data  (read_data)
   );

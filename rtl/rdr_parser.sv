@@ -8,6 +8,7 @@ module rdr_parser
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        port_rst_n,
 
   // Mask stream
   input  logic [MASK_WIDTH-1:0]       msk_data,
@@ -214,6 +215,7 @@ module rdr_parser
   logic [QUEUE_DEPTH-1:0] entry_holds;
   logic                   hold_next;
   logic [2:0]             committed;
+  logic                   memory_wait;
 
   // A register write may change kernel_set at this edge, so every queued
   // KERNEL header holds ready for that one cycle.
@@ -240,11 +242,15 @@ module rdr_parser
     end
   end
 
+  // Ready falls at the first edge at which rst_n is sampled low, from the
+  // port's rst_n itself, so that the last transfer is at that edge, before
+  // the unit reset (one register later) reaches the logic behind the port.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       msk_ready <= 1'b0;
     end else begin
-      msk_ready <= awake && (committed < 3'(QUEUE_DEPTH)) && !hold_next && !buffer_full_next;
+      msk_ready <= awake && (committed < 3'(QUEUE_DEPTH)) && !hold_next && !buffer_full_next
+                   && !memory_wait;
     end
   end
 
@@ -453,6 +459,26 @@ module rdr_parser
       end
     endcase
   end
+
+  // --------------------------------------------------------------------------
+  // Memory word hold
+  // --------------------------------------------------------------------------
+  // A memory store takes a word only while its pending register is free,
+  // and while passes run the kernel store writes one word a pass. Ready is
+  // held while a KERNEL or GRID data word waits at the head for its store,
+  // and in a cycle that hands one over with a data beat queued behind it.
+  // So a data beat that waits in the queue keeps ready at 0, and once ready
+  // is 1 again every word transferred three edges before has reached its
+  // store, whose pending word is written through a reset (interface
+  // section 3.3).
+  logic memory_data;
+  logic memory_handover;
+
+  assign memory_data     = head_valid && !head_first
+                           && (state == KERNEL_DATA || state == GRID_DATA);
+  assign memory_handover = kernel_load_valid || grid_load_valid;
+  assign memory_wait     = (memory_data && !memory_handover)
+                           || (memory_handover && count_kept != 2'd0 && !entry_first[1]);
 
   // --------------------------------------------------------------------------
   // Loads

@@ -124,6 +124,7 @@ module tulle_rdr
   rdr_parser u_parser (
     .clk                 (clk),
     .rst_n               (unit_rst_n),
+    .port_rst_n          (rst_n),
     .msk_data            (msk_data),
     .msk_first           (msk_first),
     .msk_valid           (msk_valid),
