@@ -466,19 +466,23 @@ module rdr_parser
   // A memory store takes a word only while its pending register is free,
   // and while passes run the kernel store writes one word a pass. Ready is
   // held while a KERNEL or GRID data word waits at the head for its store,
-  // and in a cycle that hands one over with a data beat queued behind it.
-  // So a data beat that waits in the queue keeps ready at 0, and once ready
-  // is 1 again every word transferred three edges before has reached its
-  // store, whose pending word is written through a reset (interface
-  // section 3.3).
+  // the cycle after a barrier header included, and in a cycle that takes a
+  // KERNEL or GRID header or hands a word over with a data beat queued
+  // behind it. A data beat that waits in the queue therefore keeps ready
+  // at 0, and once ready is 1 again every word transferred three edges
+  // before has reached its store, whose pending word is written through a
+  // reset (interface section 3.3).
   logic memory_data;
   logic memory_handover;
+  logic memory_move;
 
-  assign memory_data     = head_valid && !head_first
+  assign memory_data     = (count != 2'd0) && !entry_first[0]
                            && (state == KERNEL_DATA || state == GRID_DATA);
   assign memory_handover = kernel_load_valid || grid_load_valid;
+  assign memory_move     = memory_handover
+                           || (take_header && (state_next == KERNEL_DATA || state_next == GRID_DATA));
   assign memory_wait     = (memory_data && !memory_handover)
-                           || (memory_handover && count_kept != 2'd0 && !entry_first[1]);
+                           || (memory_move && count_kept != 2'd0 && !entry_first[1]);
 
   // --------------------------------------------------------------------------
   // Loads
