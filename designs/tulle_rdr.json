@@ -60,7 +60,12 @@
       "+test=limits",
       "+test=malformed",
       "+test=vectors",
-      "+test=reset_pulse"
+      "+test=reset_pulse",
+      "+test=memory_reset",
+      "+test=grid_reset",
+      "+test=memory_reset_rule",
+      "+test=crc_order",
+      "+test=reset_ready"
     ],
     "timescale": "1ns/1ps"
   },

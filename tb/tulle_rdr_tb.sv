@@ -152,6 +152,21 @@ module tulle_rdr_tb;
   bit                      hold_pending;
   logic [RENDER_WIDTH+2:0] hold_beat;
 
+  int                      last_mask_cycle;
+
+  typedef struct {
+    int         edge_index;
+    bit         mask_taken;
+    bit         mask_ready;
+    logic [7:0] mask_address;
+    bit         render_taken;
+    logic [1:0] render_kind;
+    logic [7:0] render_address;
+  } port_sample_t;
+
+  bit                      port_log_on;
+  port_sample_t            port_log [$];
+
   bit                      vector_check;
   int                      vector_expected_index;
   logic [RENDER_WIDTH+3:0] vector_render [0:4095];
@@ -191,6 +206,10 @@ module tulle_rdr_tb;
       wanted = {wanted, " or response ", beat_text(model.floating_beats[0].kind,
                 model.floating_beats[0].last, model.floating_beats[0].data)};
 
+    if (fixed_at_end && model.fixed_beats.size() > 0 && model.fixed_beats[0].kind == KIND_CRC
+        && kind != KIND_CRC)
+      fail($sformatf("render beat %0d after reset: %s %s", fixed_seen, beat_text(kind, last, data),
+                     "between the last PIXELS beat of a strip and its CRC beat"));
     if (model.fixed_beats.size() == 0 || !same_beat(model.fixed_beats[0], kind, last, data))
       fail($sformatf("render beat %0d after reset: got %s, expected %s",
                      fixed_seen, beat_text(kind, last, data), wanted));
@@ -233,6 +252,11 @@ module tulle_rdr_tb;
   always @(posedge clk) begin
     if (cycle_limit > 0 && cycle > cycle_limit)
       fail("watchdog: run exceeded its cycle limit");
+
+    // Raw port activity, for runs that report it
+    if (port_log_on)
+      port_log.push_back('{cycle, msk_valid && msk_ready, msk_ready, msk_data[15:8],
+                           rnd_valid && rnd_ready, rnd_kind, rnd_data[39:32]});
 
     // Pass-through bus
     if (cycle >= 2) begin
@@ -299,16 +323,19 @@ module tulle_rdr_tb;
     // Mask stream
     if (!in_reset && msk_valid && msk_ready) begin
       mask_transfers++;
+      last_mask_cycle = cycle;
       model.beat(msk_data, msk_first);
       if (model.fault != "")
         fail(model.fault);
     end
 
-    // The reset takes effect one cycle after rst_n is first sampled low.
-    // Beats transferred up to that edge are checked and then lost with the
-    // rest of the state, and the emptied queue starts the scoreboard afresh.
+    // The reset takes effect one cycle after rst_n is first sampled low, and
+    // no mask beat may transfer at that edge. Render beats taken up to it
+    // are checked, and the emptied queue then starts the scoreboard afresh.
     if (!rst_n_sampled) begin
       if (!in_reset) begin
+        if (msk_valid && msk_ready && cycle >= 2)
+          fail("mask beat transferred at the first edge after rst_n was sampled low");
         reset_count++;
         reset_cycle = cycle - 1;
       end
@@ -1543,6 +1570,298 @@ module tulle_rdr_tb;
   endtask
 
   // ==========================================================================
+  // Run 13: memory words of a completed packet through a reset
+  // ==========================================================================
+
+  // rst_n is sampled low at the given edge, then for cycles - 1 more.
+  // Called at least one falling edge ahead of that edge.
+  task automatic reset_at(int edge_index, int cycles = 1);
+    if (cycle > edge_index)
+      fail($sformatf("reset wanted at edge %0d, already at %0d", edge_index, cycle));
+    while (cycle < edge_index)
+      @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Sends a row and pulses the reset offset edges after its last beat. With
+  // offset 0 the last beat and the first low rst_n meet at one edge.
+  task automatic send_row_then_reset(logic [8 * ROW_PIXELS - 1:0] pixels, int offset);
+    int last_edge;
+    int start;
+    send_beat(1'b1, 128'(OP_ROW));
+    for (int b = 0; b < ROW_BEATS - 1; b++)
+      send_beat(1'b0, pixels[128 * b +: 128]);
+    msk_first = 1'b0;
+    msk_data  = pixels[128 * (ROW_BEATS - 1) +: 128];
+    msk_valid = 1'b1;
+    start = mask_transfers;
+    while (!msk_ready)
+      @(negedge clk);
+    last_edge = cycle;
+    if (offset > 0) begin
+      @(negedge clk);
+      msk_valid = 1'b0;
+    end
+    reset_at(last_edge + offset);
+    msk_valid = 1'b0;
+    if (mask_transfers != start + 1)
+      fail("last row beat ahead of the reset was not taken");
+  endtask
+
+  // First edge from last_edge + 3 at which msk_ready is 1. msk_ready comes
+  // from a register, so its value at a falling edge is the one that the
+  // next rising edge samples.
+  task automatic wait_ready_after(int last_edge, output int ready_edge);
+    while (cycle < last_edge + 3 || !msk_ready)
+      @(negedge clk);
+    ready_edge = cycle;
+  endtask
+
+  // One pass from y0 = 100, which reads every word of the kernel set and
+  // the nodes of grid rows 1 and 2 under the strip
+  task automatic check_pass(int kernel_set, int strip_x, int shift = 22);
+    reg_write(REG_KERNEL_SET, kernel_set);
+    reg_write(REG_STRIP_X, strip_x);
+    reg_write(REG_SHIFT, shift);
+    strip_start(100, 1);
+    send_random_rows(KERNEL_SIZE);
+    drain(20);
+  endtask
+
+  task automatic run_memory_reset();
+    int word;
+
+    random_kernels(0);
+    random_kernels(1);
+    random_grid(12000, 8000);
+    load_memories();
+
+    // One kernel word to the inactive set while passes run back to back
+    for (int offset = 0; offset <= 12; offset++) begin
+      reg_write(REG_KERNEL_SET, 0);
+      reg_write(REG_STRIP_X, random_range(0, MAX_STRIP_X));
+      reg_write(REG_SHIFT, 26);
+      strip_start(100, 100);
+      send_random_rows(20);
+      idle(300);
+      word = random_range(0, TAPS - 1);
+      kernel_image[1][word] = random_word(2048);
+      send_kernel(1, word, 1);
+      send_random_rows(1);
+      port_log.delete();
+      port_log_on = 1;
+      send_row_then_reset(random_row(), offset);
+      @(negedge clk);
+      port_log_on = 0;
+      $display("memory_reset: kernel word %0d, reset %0d cycles after the last row beat, render taken at%s",
+               word, offset, render_near(reset_cycle));
+      check_pass(1, random_range(0, MAX_STRIP_X));
+    end
+  endtask
+
+  // One grid node, with the engine idle and behind running passes. GRID is
+  // a barrier, so behind the passes its data beat is taken while the header
+  // waits. The reset lands from the first edge at which the rule keeps the
+  // node, and the check pass uses SHIFT 26, where few pixels saturate.
+  task automatic run_grid_reset();
+    int node;
+    int gx;
+    int last_edge;
+    int ready_edge;
+
+    random_kernels(0);
+    random_kernels(1);
+    random_grid(12000, 8000);
+    load_memories();
+
+    for (int trial = 0; trial < 8; trial++) begin
+      reg_write(REG_KERNEL_SET, 0);
+      if (trial % 2 == 1) begin
+        reg_write(REG_SHIFT, 26);
+        strip_start(100, 100);
+        send_random_rows(20);
+        idle(100);
+      end
+      gx   = random_range(0, (1024 - W) / 64);
+      node = GRID_NODES + gx;
+      grid_image[node] = {16'(random_range(-8000, 8000)), 16'(random_range(-8000, 8000)),
+                          16'(random_range(-8000, 8000)), 16'(random_range(4000, 20000))};
+      send_grid(node, 1);
+      last_edge = last_mask_cycle;
+      wait_ready_after(last_edge, ready_edge);
+      reset_at(ready_edge + trial / 2);
+      $display("grid_reset: node %0d (%s), msk_ready from T + %0d, reset at T + %0d", node,
+               trial % 2 ? string'("passes running") : string'("engine idle"),
+               ready_edge - last_edge, ready_edge + trial / 2 - last_edge);
+      check_pass(0, 64 * gx, 26);
+    end
+  endtask
+
+  // A multi-word KERNEL packet to the inactive set backs up behind the
+  // passes, one word a pass. Every word must be kept by a reset at or after
+  // the first edge from T + 3 at which msk_ready is 1, with the stream idle
+  // up to the reset or with a row sent after the packet.
+  task automatic run_memory_reset_rule();
+    int delays [7] = '{0, 1, 2, 3, 41, 82, 123};
+    int first;
+    int count;
+    int last_edge;
+    int ready_edge;
+
+    random_kernels(0);
+    random_kernels(1);
+    random_grid(12000, 8000);
+    load_memories();
+
+    for (int trial = 0; trial < 20; trial++) begin
+      count = trial % 2 == 0 ? 8 : 5;
+      reg_write(REG_KERNEL_SET, 0);
+      reg_write(REG_STRIP_X, random_range(0, MAX_STRIP_X));
+      reg_write(REG_SHIFT, 26);
+      strip_start(100, 100);
+      send_random_rows(28);
+      first = random_range(0, TAPS - count);
+      for (int n = 0; n < count; n++)
+        kernel_image[1][first + n] = random_word(2048);
+      send_kernel(1, first, count);
+      last_edge = last_mask_cycle;
+      wait_ready_after(last_edge, ready_edge);
+      if (trial < 14) begin
+        reset_at(ready_edge + delays[trial / 2]);
+        @(negedge clk);
+        $display("memory_reset_rule: words %0d to %0d, msk_ready from T + %0d, reset at T + %0d",
+                 first, first + count - 1, ready_edge - last_edge, reset_cycle - last_edge);
+      end else begin
+        send_row_then_reset(random_row(), 2 * (trial - 14));
+        @(negedge clk);
+        $display("memory_reset_rule: words %0d to %0d, msk_ready from T + %0d, row sent, reset at T + %0d",
+                 first, first + count - 1, ready_edge - last_edge, reset_cycle - last_edge);
+      end
+      check_pass(1, random_range(0, MAX_STRIP_X));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run 14: response near the end of a strip
+  // ==========================================================================
+
+  // A bad opcode after the last row of a one-pass strip, swept across the
+  // pass so that its response is queued while the pass writes its beats.
+  // The render monitor fails a response between the last PIXELS beat of a
+  // strip and its CRC beat.
+  task automatic run_crc_order();
+    random_kernels(0);
+    random_kernels(1);
+    random_grid(12000, 8000);
+    load_memories();
+    reg_write(REG_SHIFT, 26);
+
+    for (int gap = 90; gap <= 140; gap++) begin
+      reg_write(REG_STRIP_X, random_range(0, MAX_STRIP_X));
+      strip_start(100, 1);
+      send_random_rows(KERNEL_SIZE);
+      idle(gap);
+      send_beat(1'b1, {112'd0, 8'h55, 4'd0, 4'd9});
+      drain(20);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run 15: mask stream ready at a reset
+  // ==========================================================================
+
+  function automatic string edge_text(int edge_index, int reset_edge);
+    int distance;
+    distance = edge_index - reset_edge;
+    if (distance == 0)
+      return "E";
+    if (distance > 0)
+      return $sformatf("E+%0d", distance);
+    return $sformatf("E-%0d", -distance);
+  endfunction
+
+  // Render beats taken at E and E + 1, from the port log
+  function automatic string render_near(int reset_edge);
+    string text;
+    text = "";
+    foreach (port_log[n])
+      if (port_log[n].render_taken && port_log[n].edge_index >= reset_edge
+          && port_log[n].edge_index <= reset_edge + 1)
+        text = {text, $sformatf(" %s (kind %0d)", edge_text(port_log[n].edge_index, reset_edge),
+                                port_log[n].render_kind)};
+    return text == "" ? " neither E nor E+1" : text;
+  endfunction
+
+  // Register reads back to back, with rst_n low for one to three cycles at
+  // several phases of the reads. msk_ready must be 0 from E + 1 until the
+  // engine leaves reset. Each trial reports the reads taken near E, which of
+  // them were answered, and the render beats taken at E and E + 1.
+  task automatic run_reset_ready();
+    bit          stop;
+    int          reset_edge;
+    int          release_edge;
+    int          taken;
+    int          answered;
+    string       headers;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int cycles = 1; cycles <= 3; cycles++) begin
+        for (int phase = 0; phase < 6; phase++) begin
+          stop = 0;
+          port_log.delete();
+          port_log_on = 1;
+          fork
+            begin
+              for (int n = 0; !stop; n++)
+                reg_read(variant == 0 ? REG_ID : 8'(n % 8));
+            end
+            begin
+              repeat (20 + phase) @(negedge clk);
+              reset_edge = cycle;
+              reset_at(reset_edge, cycles);
+              release_edge = reset_edge + cycles;
+              repeat (12) @(negedge clk);
+              stop = 1;
+            end
+          join
+          msk_valid = 1'b0;
+          drain(20);
+          port_log_on = 0;
+
+          // Ready from E + 1 up to the edge after rst_n is first sampled high
+          foreach (port_log[n])
+            if (port_log[n].edge_index > reset_edge && port_log[n].edge_index <= release_edge + 1
+                && port_log[n].mask_ready)
+              fail($sformatf("reset_ready: msk_ready is 1 at %s, rst_n low for %0d cycles",
+                             edge_text(port_log[n].edge_index, reset_edge), cycles));
+
+          // Reads answer in order, so the first answered ones got a READ beat
+          answered = 0;
+          foreach (port_log[n])
+            if (port_log[n].edge_index <= reset_edge + 1 && port_log[n].render_taken
+                && port_log[n].render_kind == KIND_READ)
+              answered++;
+          headers = "";
+          taken = 0;
+          foreach (port_log[n]) begin
+            if (port_log[n].edge_index > reset_edge + 1 || !port_log[n].mask_taken)
+              continue;
+            if (port_log[n].edge_index >= reset_edge - 5)
+              headers = {headers, " ", edge_text(port_log[n].edge_index, reset_edge),
+                         taken < answered ? string'(" answered") : string'(" lost")};
+            taken++;
+          end
+          $display("reset_ready: %s reads, rst_n low %0d, phase %0d: reads taken%s; render taken at%s",
+                   variant == 0 ? string'("ID") : string'("mixed"), cycles, phase, headers,
+                   render_near(reset_edge));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1576,6 +1895,8 @@ module tulle_rdr_tb;
     hold_beat         = '0;
     bus_checked       = 0;
     vector_check      = 1'b0;
+    last_mask_cycle   = 0;
+    port_log_on       = 1'b0;
     vector_expected_index = 0;
     bus_history[0]    = '0;
     bus_history[1]    = '0;
@@ -1610,6 +1931,11 @@ module tulle_rdr_tb;
       "vectors":      begin cycle_limit = 40000;  run_vectors();      end
       "reset_pulse":  begin cycle_limit = 20000;  run_reset_pulse();  end
       "stall":        begin cycle_limit = 60000;  run_stall();        end
+      "memory_reset":      begin cycle_limit = 40000; run_memory_reset();      end
+      "grid_reset":        begin cycle_limit = 30000; run_grid_reset();        end
+      "memory_reset_rule": begin cycle_limit = 40000; run_memory_reset_rule(); end
+      "crc_order":         begin cycle_limit = 30000; run_crc_order();         end
+      "reset_ready":       begin cycle_limit = 20000; run_reset_ready();       end
       default:        fail({"unknown test ", test_name});
     endcase
 
