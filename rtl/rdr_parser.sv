@@ -465,24 +465,30 @@ module rdr_parser
   // --------------------------------------------------------------------------
   // A memory store takes a word only while its pending register is free,
   // and while passes run the kernel store writes one word a pass. Ready is
-  // held while a KERNEL or GRID data word waits at the head for its store,
-  // the cycle after a barrier header included, and in a cycle that takes a
-  // KERNEL or GRID header or hands a word over with a data beat queued
-  // behind it. A data beat that waits in the queue therefore keeps ready
-  // at 0, and once ready is 1 again every word transferred three edges
-  // before has reached its store, whose pending word is written through a
-  // reset (interface section 3.3).
-  logic memory_data;
-  logic memory_handover;
-  logic memory_move;
+  // held while a KERNEL or GRID header is queued, while a data word of such
+  // a packet waits at the head (the settling cycle after a barrier header
+  // included), and in a cycle that hands a word over with a data beat
+  // queued behind it. A memory data beat therefore waits in the queue only
+  // while ready is 0, and once ready is 1 again every word transferred
+  // three edges before has reached its store, whose pending word is
+  // written through a reset (interface section 3.3).
+  logic                   memory_data;
+  logic                   memory_handover;
+  logic [QUEUE_DEPTH-1:0] memory_header;
+
+  always_comb begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      memory_header[k] = (count > 2'(k)) && entry_first[k]
+                         && (entry_data[k][3:0] == OP_KERNEL || entry_data[k][3:0] == OP_GRID);
+    end
+  end
 
   assign memory_data     = (count != 2'd0) && !entry_first[0]
                            && (state == KERNEL_DATA || state == GRID_DATA);
   assign memory_handover = kernel_load_valid || grid_load_valid;
-  assign memory_move     = memory_handover
-                           || (take_header && (state_next == KERNEL_DATA || state_next == GRID_DATA));
   assign memory_wait     = (memory_data && !memory_handover)
-                           || (memory_move && count_kept != 2'd0 && !entry_first[1]);
+                           || (memory_handover && count_kept != 2'd0 && !entry_first[1])
+                           || (|memory_header);
 
   // --------------------------------------------------------------------------
   // Loads
