@@ -1741,6 +1741,29 @@ module tulle_rdr_tb;
       end
       check_pass(1, random_range(0, MAX_STRIP_X));
     end
+
+    // Three one-word packets back to back, so that the later headers and
+    // words queue while the first word waits for its write slot
+    for (int trial = 0; trial < 8; trial++) begin
+      reg_write(REG_KERNEL_SET, 0);
+      reg_write(REG_STRIP_X, random_range(0, MAX_STRIP_X));
+      reg_write(REG_SHIFT, 26);
+      strip_start(100, 100);
+      send_random_rows(28);
+      first = random_range(0, TAPS - 3);
+      for (int n = 0; n < 3; n++)
+        kernel_image[1][first + n] = random_word(2048);
+      idle(11 * trial);
+      for (int n = 0; n < 3; n++)
+        send_kernel(1, first + n, 1);
+      last_edge = last_mask_cycle;
+      wait_ready_after(last_edge, ready_edge);
+      reset_at(ready_edge + delays[trial % 2]);
+      @(negedge clk);
+      $display("memory_reset_rule: words %0d to %0d in three packets, msk_ready from T + %0d, reset at T + %0d",
+               first, first + 2, ready_edge - last_edge, reset_cycle - last_edge);
+      check_pass(1, random_range(0, MAX_STRIP_X));
+    end
   endtask
 
   // ==========================================================================
