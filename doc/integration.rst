@@ -237,30 +237,34 @@ cycle during a pass. Counted from edge E, the first rising edge at which
 ``rst_n`` is sampled low, and edge F, the first at which it is sampled
 high again, the ports behave as in the following table.
 
-===========================================  ===========================================
-Event                                        Rising edge
-===========================================  ===========================================
-Top units, the gather included, enter reset  E + 1
-Tiles enter reset                            E + 2
-Last edge at which a beat can transfer       E + 1 (the beat is lost)
-Top units but the gather leave reset         F + 1
-Tiles and the gather leave reset             F + 2
-``msk_ready`` is driven to 1 again           F + 2 at the earliest
-===========================================  ===========================================
+===============================================  =============================================
+Event                                            Rising edge
+===============================================  =============================================
+Last edge at which a mask beat can transfer      E (the beat is lost)
+Last edge at which a render beat can transfer    E + 1 (the correct next beat of the stream)
+Top units, the gather included, enter reset      E + 1
+A kernel or grid word held for its memory        Written at E + 1 at the latest
+Tiles enter reset                                E + 2
+Top units but the gather leave reset             F + 1
+Tiles and the gather leave reset                 F + 2
+``msk_ready`` is driven to 1 again               F + 2 at the earliest
+===============================================  =============================================
 
-From E + 1 until the engine leaves reset, ``msk_ready`` and ``rnd_valid``
-are 0. A beat offered in the first cycle in which ``msk_ready`` is 1
-again is accepted. A reset ends the open strip, clears every register,
-empties the row buffer and the output queue, and keeps the kernel and
-grid memories. The host must repeat its register writes and send a new
+``msk_ready`` is 0 at every edge from E + 1, and ``rnd_valid`` from
+E + 2, until the engine leaves reset. A beat offered in the first cycle
+in which ``msk_ready`` is 1 again is accepted. A reset ends the open
+strip, clears every register, empties the row buffer and the output
+queue, and keeps the kernel and grid memories. The host must repeat its register writes and send a new
 STRIP_START before any row.
 
 After reset the parser expects a header, so it discards every beat until
 one arrives with ``msk_first`` = 1. A packet that the reset cut is never
 decoded from its middle, and the host must restart the mask stream at a
-packet boundary. At most the last four words of a KERNEL or GRID packet
-that was in flight at the reset can be lost, so such a packet is sent
-again (Tulle-RDR interface, section 3.3).
+packet boundary. Only a KERNEL or GRID packet that was in flight at the
+reset can lose words, so such a packet is sent again. With T the edge at
+which its last beat was transferred, a packet was in flight unless
+E >= T + 3 and ``msk_ready`` was 1 at some edge from T + 3 to E
+(Tulle-RDR interface, section 3.3).
 
 4.2 Pass-through bus
 --------------------
@@ -347,7 +351,9 @@ a mismatch.
   gates are open while it is 1.
 
 A reset must follow a scan test before functional traffic, because the
-chains leave every register in an arbitrary state.
+chains leave every register in an arbitrary state. The kernel and grid
+memories then hold arbitrary values too and must be loaded again,
+because scan shift does not hold the memories' enables.
 
 6. Power
 ========
@@ -357,10 +363,11 @@ chains leave every register in an arbitrary state.
 
 The supply pins are the M9 straps of the block's mesh. They are 1.6 um
 wide and run the full height of the die (y = 1.071 to 292.959 um). VDD
-straps stand at x = 9.18 + 10.8 n um (54 straps, up to 581.58 um) and
-VSS straps at x = 3.78 + 10.8 n um (55 straps, up to 586.98 um). The M8
-straps below them run east to west at the same pitches in y and are
-joined to the M9 straps wherever the nets meet. The block has no supply
+straps stand at x = 5.13 + 5.4 n um (108 straps, up to 582.93 um) and
+VSS straps at x = 2.43 + 5.4 n um (109 straps, up to 585.63 um). The M8
+straps below them run east to west at the same pitch, VDD at
+y = 5.13 + 5.4 n um and VSS at y = 2.43 + 5.4 n um (54 straps each),
+and are joined to the M9 straps wherever the nets meet. The block has no supply
 pin on its edges, and its IR figures assume that it is fed only at the
 bumps of section 6.2, never from the ends of its straps.
 
@@ -380,13 +387,13 @@ Array                          11 columns by 6 rows
 Bump centres                   x = 22.68 + 54 i um, y = 11.88 + 54 j um
 Nets                           VDD where i + j is even, VSS otherwise
 Bumps                          33 VDD and 33 VSS
-Feed points                    4 a bump, 132 a net
+Feed points                    12 a bump, 396 a net
 =============================  ==============================================
 
 Each pad centre lies midway between a VDD and a VSS strap in both
-directions, so every pad covers two M9 straps and two M8 straps of its
-own net. The feed points are the crossings of those straps under the
-pad.
+directions, so every pad covers three M9 straps and four M8 straps of
+its own net. The feed points are the 12 crossings of those straps under
+the pad.
 
 6.3 Static IR drop
 ------------------

@@ -125,7 +125,8 @@ A packet is handled as follows when it does not follow section 3.1.
 * A beat with ``msk_first`` = 0 that arrives while a header is expected is
   discarded without a response and counted in register ERRORS. The data
   beats that follow a rejected header are discarded without being
-  counted.
+  counted. A register access answered with BAD_ADDRESS or BAD_RANGE is
+  complete and no rejected header, so a data beat after it is counted.
 
 An ERROR beat carries the opcode and header bits ``[15:8]`` of the packet
 that it answers, which for TRUNCATED is the packet that was cut short.
@@ -142,12 +143,17 @@ rules where they meet on one resource.
 
 * A ROW packet is accepted while a strip is open and fewer than ``H`` + 8
   rows of that strip have arrived (section 6). Otherwise it is answered
-  with error ROW_UNEXPECTED and dropped. The row buffer holds 64 rows.
+  with error ROW_UNEXPECTED and dropped. Such a ROW is a rejected header
+  (section 3.2), so its data beats are discarded without being counted up
+  to the next header, and that header gives no TRUNCATED. The row buffer
+  holds 64 rows.
   While it is full, ``msk_ready`` stays low until a pass releases a row.
 * REG_WRITE, REG_READ, GRID and a KERNEL packet to the active kernel set
   are barriers. Before a barrier takes effect, every pass that the rows
   received ahead of it allow is rendered, and the pixel beats of those
-  passes are in the output queue. The barrier's response, if any,
+  passes are in the output queue, and so is the CRC beat of a strip that
+  those passes complete. A READ of STATUS right after a strip's last row
+  therefore sees the strip closed. The barrier's response, if any,
   follows those beats on the render stream. While a barrier waits,
   ``msk_ready`` is low, although the one beat that follows the barrier's
   header can still be accepted before it falls.
@@ -162,9 +168,15 @@ rules where they meet on one resource.
   among the passes still in flight depends on timing, so the host must
   not rely on it. An error response to a barrier follows the beats of
   the passes that the barrier waited for.
-* A kernel or grid word that was accepted but not yet written into its
-  memory when a reset takes effect is lost. At most the last four words
-  of a KERNEL or GRID packet can be lost in this way.
+* The words of a KERNEL or GRID packet are kept through a reset unless
+  the packet was in flight. With ``T`` the rising edge at which its last
+  beat was transferred and ``E`` the first rising edge at which
+  ``rst_n`` is sampled low (section 7), the packet was in flight unless
+  ``E`` >= ``T`` + 3 and ``msk_ready`` was 1 at some rising edge from
+  ``T`` + 3 to ``E``. The host sends a packet that was in flight again.
+  ``msk_ready`` is held at 0 while a KERNEL or GRID header is queued and
+  while a word of such a packet waits for its memory, which takes one
+  word a pass while passes run.
 * Because of these rules, each pass uses exactly the kernel set, grid,
   strip origin, row offset and shift that were written ahead of the last
   row that it needs, whatever the timing of the stream. A configuration
@@ -255,7 +267,7 @@ Addr     Name          Access  Reset    Fields
 0x03     SHIFT         RW      0        ``[5:0]`` output shift, 0 to 63
 0x04     KERNEL_SET    RW      0        ``[0]`` active kernel set
 0x05     STRIP_START   RW      0        ``[9:0]`` first output row ``y0``, ``[26:16]`` row count ``H``
-0x06     STATUS        RO      0        ``[10:0]`` rows received, ``[26:16]`` passes finished, ``[31]`` strip open
+0x06     STATUS        RO      0        ``[10:0]`` rows received (ROW packets accepted whole, not dropped or truncated ones), ``[26:16]`` passes finished, ``[31]`` strip open
 0x07     ERRORS        RO      0        ``[15:0]`` error responses, ``[31:16]`` discarded beats
 =======  ============  ======  =======  =====================================================
 
@@ -290,6 +302,9 @@ and ``K_k(i, j)`` tap (``i``, ``j``) of kernel ``k`` in the active set:
 
 * Accumulation: ``A_k = sum over i, j of K_k(i, j) x M(r + i, R + c + j)``,
   for ``i`` and ``j`` from 0 to 8. ``|A_k|`` < 2^26, held in 28 bits.
+  The sum is a correlation, with no flip of the kernel. A convolution
+  with a kernel ``G`` is rendered by loading tap (``i``, ``j``) =
+  ``G(8 - i, 8 - j)``.
 * Coefficient: with ``x`` = ``X`` + ``c``, ``y`` = ``y0`` + ``r``,
   ``gx`` = ``x`` / 64, ``fx`` = ``x`` mod 64, ``gy`` = ``y`` / 64,
   ``fy`` = ``y`` mod 64 and ``N_k(gx, gy)`` the grid nodes,
@@ -320,13 +335,16 @@ the pass-through bus flops. The
 reset is registered at the top and once more inside each tile, so it
 takes effect in the top's units one cycle after ``rst_n`` is first
 sampled low, and the engine leaves reset two cycles after ``rst_n`` is
-first sampled high. From the cycle in which the reset takes effect until
-every unit has left it, ``msk_ready`` and ``rnd_valid`` are 0, so neither
-stream transfers a beat into or out of logic that is in reset. Because
-both come from registers, a beat can still transfer on the first two
-rising edges at which ``rst_n`` is sampled low. Such a beat is lost with
-the rest of the engine's state. A beat presented in the
-first cycle in which ``msk_ready`` is 1 again is accepted as usual.
+first sampled high. With ``E`` the first rising edge at which ``rst_n``
+is sampled low, ``msk_ready`` is cleared by ``rst_n`` itself, so the
+last mask beat transfers at ``E``, before the logic behind the port is
+in reset. That beat is lost with the rest of the engine's state.
+``rnd_valid`` comes from the output queue's register, so a render beat
+can still transfer at ``E`` and ``E`` + 1, and it is the correct next
+beat of the stream. ``msk_ready`` is 0 at every rising edge from ``E`` +
+1, and ``rnd_valid`` from ``E`` + 2, until the engine has left reset. A
+beat presented in the first cycle in which ``msk_ready`` is 1 again is
+accepted as usual.
 
 A reset ends the open strip, clears every register to its reset value,
 empties the row buffer and the output queue, and makes the parser wait for
