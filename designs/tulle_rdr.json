@@ -61,11 +61,7 @@
       "+test=malformed",
       "+test=vectors",
       "+test=reset_pulse",
-      "+test=memory_reset",
-      "+test=grid_reset",
-      "+test=memory_reset_rule",
-      "+test=crc_order",
-      "+test=reset_ready"
+      "+test=stream_edges"
     ],
     "timescale": "1ns/1ps"
   },

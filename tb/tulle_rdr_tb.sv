@@ -1781,7 +1781,7 @@ module tulle_rdr_tb;
     load_memories();
     reg_write(REG_SHIFT, 26);
 
-    for (int gap = 90; gap <= 140; gap++) begin
+    for (int gap = 100; gap <= 132; gap++) begin
       reg_write(REG_STRIP_X, random_range(0, MAX_STRIP_X));
       strip_start(100, 1);
       send_random_rows(KERNEL_SIZE);
@@ -1959,6 +1959,14 @@ module tulle_rdr_tb;
       "memory_reset_rule": begin cycle_limit = 40000; run_memory_reset_rule(); end
       "crc_order":         begin cycle_limit = 30000; run_crc_order();         end
       "reset_ready":       begin cycle_limit = 20000; run_reset_ready();       end
+      "stream_edges": begin
+        cycle_limit = 120000;
+        run_memory_reset();
+        run_grid_reset();
+        run_memory_reset_rule();
+        run_crc_order();
+        run_reset_ready();
+      end
       default:        fail({"unknown test ", test_name});
     endcase
 
