@@ -1,7 +1,6 @@
 # ============================================================================
 # eco_route.tcl
-# Slew eco with routing: a buffer for the far loads of a net whose wire,
-# not its driver, sets the slew
+# Eco with routing: buffers for long wires on slew and setup
 # ============================================================================
 
 # The eco stage's slew section moves a driver to SL, which mends a pin
@@ -92,9 +91,56 @@ foreach pin [get_pins -quiet */*] {
   dict set splits [get_full_name $net] [list $db_net $loads $worst]
 }
 
+# ----------------------------------------------------------------------------
+# Long wires on failing setup paths
+# ----------------------------------------------------------------------------
+
+# A setup path that fails at SS with the eco's swaps, through an input pin
+# over eco_route_wire_slew_ps at eco_route_wire_um or more from its
+# driver, gets an eco_route_repeater halfway between the two for that
+# load. In run R22 the mask ready register stands mid-die beside the
+# parser and takes rst_n from the west pin, the last 108 um without a
+# buffer (135 ps of slew at an OA211 input, -25.5 ps after global
+# routing), which no swap mends. The settings stand here rather than in
+# the level's configuration, which every stage reads.
+set eco_route_wire_slew_ps 100
+set eco_route_wire_um      50
+set eco_route_repeater     BUFx6f_ASAP7_75t_SL
+
+set repeats [dict create]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+foreach end [find_timing_paths -path_delay max -scenes SS -group_path_count 200 \
+    -endpoint_path_count 1 -sort_by_slack -slack_max 0] {
+  set driver ""
+  foreach pin [lreverse [[$end path] pins]] {
+    if {[get_property $pin direction] ne "input"} {
+      set driver $pin
+      continue
+    }
+    if {$driver eq "" || [$driver is_top_level_port] || [$pin is_top_level_port]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set net  [get_nets -quiet -of_objects $pin]
+    if {$slew eq "" || $slew <= $eco_route_wire_slew_ps || $net eq ""
+        || [dict exists $splits [get_full_name $net]] || [dict exists $repeats [get_full_name $pin]]} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] dx dy
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] lx ly
+    set distance [expr {(abs($dx - $lx) + abs($dy - $ly)) / $units}]
+    if {$distance < $eco_route_wire_um || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set repeats [get_full_name $pin] [list $pin [sta::sta_to_db_net $net] $slew $distance \
+      [expr {($dx + $lx) / 2.0 / $units}] [expr {($dy + $ly) / 2.0 / $units}] \
+      [get_property $end slack]]
+  }
+}
+
 set handle [open $reports/eco_route.txt w]
-if {[dict size $splits] == 0} {
-  puts $handle "no input pin over $eco_route_slew_ps ps: the routed layout is copied"
+if {[dict size $splits] == 0 && [dict size $repeats] == 0} {
+  puts $handle "no input pin over $eco_route_slew_ps ps and no long wire on a failing setup path: the routed layout is copied"
   close $handle
   foreach {inst old} $swaps {
     $inst swapMaster [$db findMaster $old]
@@ -115,6 +161,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getPlacementStatus]
 }
 global_route -start_incremental
+set changed {}
 set index 0
 dict for {name entry} $splits {
   lassign $entry db_net loads worst
@@ -133,6 +180,19 @@ dict for {name entry} $splits {
     -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
   puts $handle [format "%-28s %3d loads, worst %.1f ps, %s at (%.2f, %.2f) um drives %s" $name \
     [llength $loads] $worst $buffer_name $x $y $net_name]
+  lappend changed $db_net $net_name
+  incr index
+}
+set index 0
+dict for {name entry} $repeats {
+  lassign $entry pin db_net slew distance x y slack
+  set buffer_name eco_wire_buf_$index
+  set net_name    eco_wire_net_$index
+  insert_buffer -buffer_cell $eco_route_repeater -load_pins [list $pin] \
+    -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
+  puts $handle [format "%-28s %.1f ps at %.1f um from its driver, path slack %.1f ps, %s at (%.2f, %.2f) um" \
+    $name $slew $distance $slack $buffer_name $x $y]
+  lappend changed $db_net $net_name
   incr index
 }
 
@@ -151,14 +211,12 @@ foreach inst [$block getInsts] {
 
 # The split nets and the buffers' nets lose their wires and are routed
 # again from the incremental global route's guides.
-set rerouted 0
-dict for {name entry} $splits {
-  foreach net [list [lindex $entry 0] [$block findNet eco_slew_net_[expr {$rerouted}]]] {
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+foreach {net net_name} $changed {
+  foreach db_net [list $net [$block findNet $net_name]] {
+    if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$db_net getWire]
     }
   }
-  incr rerouted
 }
 global_route -end_incremental -allow_congestion
 
@@ -204,6 +262,7 @@ if {[file exists $reports/eco_route_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type} [exec cat $reports/eco_route_drc.rpt]]
 }
 puts $handle [format "%-28s %d" "buffers inserted" [dict size $splits]]
+puts $handle [format "%-28s %d" "repeaters inserted" [dict size $repeats]]
 puts $handle [format "%-28s %d" "routes again for access" $retries]
 puts $handle [format "%-28s %d" "DRC violations" $violations]
 close $handle
