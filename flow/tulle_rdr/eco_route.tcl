@@ -138,9 +138,46 @@ foreach end [find_timing_paths -path_delay max -scenes SS -group_path_count 200 
   }
 }
 
+# ----------------------------------------------------------------------------
+# Hold at FF
+# ----------------------------------------------------------------------------
+
+# A register's input that still misses hold at FF with the eco's swaps,
+# on a path from another register, gets an eco_route_hold_cell in front
+# of it when its setup at SS has eco_route_hold_setup_ps to spare. The
+# eco's hold swaps stop where every cell is already in R: in run R22, six
+# scan inputs of the grid node registers, fed from bus stage 2, kept
+# -4.2 ps.
+set eco_route_hold_cell     HB1xp67_ASAP7_75t_R
+set eco_route_hold_setup_ps 60
+
+set holds [dict create]
+foreach end [find_timing_paths -path_delay min -scenes FF -group_path_count 200 \
+    -endpoint_path_count 1 -sort_by_slack -slack_max 0] {
+  set pin [[$end path] pin]
+  if {[[get_property $end startpoint] is_top_level_port] || [$pin is_top_level_port]} {
+    continue
+  }
+  dict set holds [get_full_name $pin] [list $pin [get_property $end slack]]
+}
+
+# A search's path ends last only until the next search, so setup is read
+# from the pins once the hold search is done.
+dict for {name entry} $holds {
+  lassign $entry pin slack
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < $eco_route_hold_setup_ps} {
+    dict unset holds $name
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  dict set holds $name [list $pin [sta::sta_to_db_net [get_nets -of_objects $pin]] $slack $setup \
+    [expr {$x / $units}] [expr {$y / $units}]]
+}
+
 set handle [open $reports/eco_route.txt w]
-if {[dict size $splits] == 0 && [dict size $repeats] == 0} {
-  puts $handle "no input pin over $eco_route_slew_ps ps and no long wire on a failing setup path: the routed layout is copied"
+if {[dict size $splits] == 0 && [dict size $repeats] == 0 && [dict size $holds] == 0} {
+  puts $handle "no input pin over $eco_route_slew_ps ps, no long wire on a failing setup path and no hold miss to mend: the routed layout is copied"
   close $handle
   foreach {inst old} $swaps {
     $inst swapMaster [$db findMaster $old]
@@ -192,6 +229,18 @@ dict for {name entry} $repeats {
     -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
   puts $handle [format "%-28s %.1f ps at %.1f um from its driver, path slack %.1f ps, %s at (%.2f, %.2f) um" \
     $name $slew $distance $slack $buffer_name $x $y]
+  lappend changed $db_net $net_name
+  incr index
+}
+set index 0
+dict for {name entry} $holds {
+  lassign $entry pin db_net slack setup x y
+  set buffer_name eco_hold_buf_$index
+  set net_name    eco_hold_net_$index
+  insert_buffer -buffer_cell $eco_route_hold_cell -load_pins [list $pin] \
+    -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
+  puts $handle [format "%-28s hold %.1f ps at FF, setup %.1f ps at SS, %s at (%.2f, %.2f) um" \
+    $name $slack $setup $buffer_name $x $y]
   lappend changed $db_net $net_name
   incr index
 }
@@ -263,6 +312,7 @@ if {[file exists $reports/eco_route_drc.rpt]} {
 }
 puts $handle [format "%-28s %d" "buffers inserted" [dict size $splits]]
 puts $handle [format "%-28s %d" "repeaters inserted" [dict size $repeats]]
+puts $handle [format "%-28s %d" "hold cells inserted" [dict size $holds]]
 puts $handle [format "%-28s %d" "routes again for access" $retries]
 puts $handle [format "%-28s %d" "DRC violations" $violations]
 close $handle
