@@ -44,6 +44,7 @@ help:
 	@echo "  rdr_tile-final    fill, extraction, GDS     build/rdr_tile/6_final.{odb,gds,v,spef}"
 	@echo "  rdr_tile-final_views  routed LEF, Liberty    build/rdr_tile/final_views/"
 	@echo "  tulle_rdr-handoff views of the routed top     build/tulle_rdr/handoff/"
+	@echo "  LEVEL-handoff-sdc resolved SDC of both modes  build/rdr_tile/final_views/, build/tulle_rdr/handoff/"
 	@echo "  handoff-views     copies LEF and Liberty of both levels into views/"
 	@echo "  tulle_rdr-bus     bus stage and pin order check, on the placed top and its bad case"
 	@echo "  check-cases       shows that the check catches each bad case"

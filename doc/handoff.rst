@@ -13,10 +13,11 @@ Tulle-RDR hand-off views
 The top ``tulle_rdr`` is delivered to chip integration as a hard block,
 which the chip places eight times side by side. Its views are written
 from the routed database of the top, and the tile ``rdr_tile`` comes
-with its own views, which the top was built on. The abstracts and timing
-models of both levels are committed under ``views/``. Netlists, layouts,
-DEF and parasitics are not committed, and make rebuilds them into
-``build/tulle_rdr/handoff/`` from the databases of the finish stage.
+with its own views, which the top was built on. The abstracts, timing
+models and constraints of both levels are committed under ``views/``.
+Netlists, layouts, DEF and parasitics are not committed, and make
+rebuilds them into ``build/tulle_rdr/handoff/`` from the databases of the
+finish stage.
 
 The views are listed in the following table.
 
@@ -29,6 +30,10 @@ File                     Folder                   Contents
 ``tulle_rdr_FF.lib``                              Timing model at FF
 ``rdr_tile.lef``         ``views/rdr_tile/``      Abstract of the tile, as the top reads it
 ``rdr_tile_SS.lib`` ...  ``views/rdr_tile/``      Timing models of the tile at SS, TT and FF
+``tulle_rdr.func.sdc``   ``views/tulle_rdr/``     Constraints of the top in functional mode (section 7)
+``tulle_rdr.shift.sdc``  ``views/tulle_rdr/``     Constraints of the top in scan shift mode
+``rdr_tile.func.sdc``    ``views/rdr_tile/``      Constraints of the tile in functional mode
+``rdr_tile.shift.sdc``   ``views/rdr_tile/``      Constraints of the tile in scan shift mode
 ``tulle_rdr.v``          ``build/.../handoff/``   Netlist of the top, the tile as a cell
 ``rdr_tile.v``           ``build/.../handoff/``   Netlist of the tile
 ``tulle_rdr.gds``        ``build/.../handoff/``   Layout of the top with the tile merged in
@@ -50,12 +55,18 @@ Target                       Result
 ===========================  ==================================================================
 ``tulle_rdr-handoff``        Every view of the top in ``build/tulle_rdr/handoff/``, three
                              sessions of ``flow/tulle_rdr/handoff.tcl`` and the copies
-``handoff-views``            Copies the abstracts and timing models of both levels into
-                             ``views/``, to be committed
+``rdr_tile-handoff-sdc``     Constraints of the tile in ``build/rdr_tile/final_views/``, one
+                             session of ``flow/common/handoff_sdc.tcl`` a mode
+``tulle_rdr-handoff-sdc``    Constraints of the top in ``build/tulle_rdr/handoff/``
+``handoff-views``            Copies the abstracts, timing models and constraints of both levels
+                             into ``views/``, to be committed
 ``check-liberty-view``       The top's timing models against the routed top (section 5)
 ``check-tile-array``         Tile instances, orientation, grid and parasitics (section 6)
-``check-liberty-view-case``  Bad cases of the two checks
+``check-handoff-sdc``        Slack on the written constraints against the committed ones, both
+                             levels (section 7)
+``check-liberty-view-case``  Bad cases of the three checks
 ``check-tile-array-case``
+``check-handoff-sdc-case``
 ===========================  ==================================================================
 
 Sign-off's ``rebuilt`` check compares each committed view with the one
@@ -280,3 +291,136 @@ one site (54 nm) east. The check fails on orientation and grid alone.
 The parasitics case runs flat timing at ``func`` SS with tile 12, which
 stands mirrored, reading a copy of the tile's SPEF whose capacitances are
 5% higher. The check fails on parasitics alone, at tile 12.
+
+7. Constraints
+==============
+
+The committed constraints (``constraints/LEVEL.MODE.sdc``) source the
+SDC helpers of the ``signoff`` installation and refer every port delay
+to the clock arrival at a register, which each timing session picks near
+the mean arrival at the registers. No other tool can read them as
+written. The hand-off SDC of each level and mode holds the same
+constraints with every value resolved, for timing of the routed netlist
+with its SPEF.
+
+``flow/common/handoff_sdc.tcl`` writes one mode in one openroad session
+on the routed database and its SPEF, with SS and FF loaded. It reads the
+committed SDC as sign-off's timing sessions do, with the clock tree
+built, ``scan_en`` held by case analysis and the plan's driving cell on
+every input (``free_scan_enable`` and ``ideal_input_drive`` unset). The
+clock is then propagated, and OpenSTA's ``write_sdc`` writes the file in
+ps and fF. Its header names the script, the committed SDC, the database
+and the reference register.
+
+The content of the written files is given in the following table.
+
+================  ============================================  ============================================
+Item              ``rdr_tile``                                  ``tulle_rdr``
+================  ============================================  ============================================
+Clock             ``clk``, 941 ps (``func``) or 10,000 ps       As the tile
+                  (``shift``), propagated, uncertainty 28 ps
+                  setup and 8 ps hold
+Input delays      450 ps (``func``) or 4,000 ps (``shift``)     ``func``: ``msk_*`` 423 ps, ``rnd_ready``
+                  max, 0 min, every input but ``clk``           376 ps, bus, reset and scan 470 ps.
+                                                                ``shift``: 4,000 ps. 0 min
+Output delays     As the inputs                                 ``func``: ``msk_ready`` 423 ps, ``rnd_*``
+                                                                376 ps, bus and scan 470 ps. ``shift``:
+                                                                4,000 ps. 0 min
+Reference         One register clock pin for every port delay   As the tile
+Derates           0.95 early and 1.05 late on cells and nets    As the tile, and 0.90 and 1.10 on the
+                                                                SRAM and register file cells
+Driving cell      ``BUFx4_ASAP7_75t_R`` on every input          As the tile
+Loads             10 fF on every output                         4 fF, 10 fF on ``bus_out_*``
+``func``          ``set_case_analysis 0`` on ``scan_en``        As the tile, and ``set_multicycle_path``
+exceptions                                                      10 (setup) and 9 (hold) from ``scan_in*``
+                                                                and to ``scan_out*``
+``shift``         ``set_case_analysis 1`` on ``scan_en``        As the tile
+exceptions
+================  ============================================  ============================================
+
+Sign-off times each corner in a session of its own, so its slow and fast
+sessions can refer the port delays to two different registers. OpenSTA
+keeps one reference pin a port for ``-min`` and ``-max`` alike and reads
+it at every corner. The written SDC therefore names the register whose
+early and late arrivals at SS and FF lie nearest to those of sign-off's
+two registers. The header gives that distance, the three registers and
+the mean arrival at SS and FF, which is the insertion delay that the
+level above must match. The distance is 0.41 ps on the routed tile and
+0.62 ps on the routed top. At both levels, the registers that the
+script finds as sign-off's are those in the SDC that sign-off's own
+sessions wrote.
+
+The written SDC holds no clock latency, because the clock is
+propagated. Settings that sign-off makes outside the SDC are not in it,
+and a reader must make them as well: on-chip variation analysis,
+recovery and removal checks, clock gating checks, and the kit's clock
+gate Liberty without the enable condition on the falling arc of
+``ICGx*`` cells. With that condition, ``scan_en`` at 1 disables the
+rising arc in shift mode, and every register behind a gate loses its
+clock. The reference register is chosen for SS and FF alone, so at TT
+the file can differ from sign-off by more, which is not checked. The
+flow's own form of the functional constraints (``scan_en`` free, ideal
+inputs) is not written.
+
+Sign-off's ``rebuilt`` check does not cover the SDC files. For that
+reason ``handoff-views`` copies an SDC only when it is newer than its
+level's ``6_final.odb``, and names any that it leaves out. The SDC files
+are not its prerequisites, so that the sign-off run that commits the
+views never waits on them. ``make LEVEL-handoff-sdc`` must run first.
+
+``scripts/check_handoff_sdc.sh`` times each level in both modes at SS
+and FF, in two sessions a mode and corner:
+
+- The committed side runs in openroad on ``6_final.odb`` and
+  ``6_final.spef``, with the committed SDC sourced from the project's
+  root as in sign-off's timing sessions.
+- The handoff side runs in ``sta`` with an empty home folder and a bare
+  environment, on ``6_final.v`` and ``6_final.spef``, and reads the
+  written SDC alone.
+
+Both sides read the clock gate Liberty without the enable condition and
+make the analysis settings above. The check compares the worst setup and
+hold slack and the setup and hold slack at every port, and fails on a
+difference over 1 ps. Port slacks are compared because a changed budget
+or exception seldom moves a worst path. It also fails on a missing file,
+on an SDC that names a path under ``/opt``, on any warning while the
+written SDC is read (a constraint that matches nothing among them), when
+sign-off's helpers are loaded in the handoff session, and on a session
+that ends without its last line. The two corners of a mode run side by
+side, one thread each.
+
+The results on the routed tile (built from commit 9298f60) and the
+routed top (commit 2ffebc6) are given in the following table, in ps.
+Sign-off's own run on that tile read 3.33 ps of setup slack and 6.21 ps
+of hold slack. The top's hold miss at FF belongs to that database and
+reads the same on both sides. Its setup differences at SS come from the
+distance of the reference register.
+
+===========  =======  ======  ==================  ==================  ================
+Level        Mode     Corner  Worst setup         Worst hold          Largest port
+                              committed, written  committed, written  difference
+===========  =======  ======  ==================  ==================  ================
+rdr_tile     func     SS      3.33, 3.33          19.11, 19.11        0.10
+rdr_tile     func     FF      325.87, 326.28      6.21, 6.21          0.42
+rdr_tile     shift    SS      5685.29, 5685.30    19.11, 19.11        0.10
+rdr_tile     shift    FF      5834.87, 5835.28    6.21, 6.21          0.42
+tulle_rdr    func     SS      4.49, 3.96          17.71, 17.71        0.59
+tulle_rdr    func     FF      146.30, 145.95      -4.16, -4.16        0.62
+tulle_rdr    shift    SS      5017.95, 5018.48    17.71, 17.71        0.59
+tulle_rdr    shift    FF      5370.82, 5371.17    -4.16, -4.16        0.62
+===========  =======  ======  ==================  ==================  ================
+
+The run times are given in the following table. The check runs two
+sessions at a time, one thread each, and a session takes at most 1.2 GB.
+
+===========  =====================  ==========  ==========
+Level        SDC sessions           Check       Bad case
+===========  =====================  ==========  ==========
+rdr_tile     34 s and 37 s          1 min 51 s  32 s
+tulle_rdr    55 s and 54 s          2 min 31 s  None
+===========  =====================  ==========  ==========
+
+The bad case raises the ``-max`` input delay of ``tap_valid`` in the
+tile's functional SDC by 20 ps. The check fails on that port's setup
+slack alone, 19.99 ps lower at SS and 19.59 ps at FF, while both worst
+slacks stay equal.

@@ -10,7 +10,8 @@ TILE_VIEWS    := $(BUILD)/rdr_tile/final_views
 VIEW_CORNERS  := SS TT FF
 
 .PHONY: tulle_rdr-handoff handoff-views check-liberty-view check-liberty-view-case \
-  check-tile-array check-tile-array-case
+  check-tile-array check-tile-array-case rdr_tile-handoff-sdc tulle_rdr-handoff-sdc \
+  check-handoff-sdc check-handoff-sdc-rdr_tile check-handoff-sdc-tulle_rdr check-handoff-sdc-case
 
 # ----------------------------------------------------------------------------
 # Views of the routed top
@@ -50,17 +51,101 @@ tulle_rdr-handoff: $(HANDOFF)/tulle_rdr.lef \
 	@ls -l $(HANDOFF)
 
 # ----------------------------------------------------------------------------
+# Constraints of both levels
+# ----------------------------------------------------------------------------
+
+# One session a mode, each with SS and FF loaded, writes the mode's SDC with
+# every value resolved. The sessions take two threads, so that they can run
+# beside a routing run. The top reads the tile models of the tile's
+# rebuild, as sign-off does.
+SDC_MODES   := func shift
+SDC_THREADS := 2
+SDC_CHECK_OUT := $(HANDOFF_OUT)/sdc
+rdr_tile_SDC_DIR  := $(TILE_VIEWS)
+tulle_rdr_SDC_DIR := $(HANDOFF)
+rdr_tile_SDC_MODELS  :=
+tulle_rdr_SDC_MODELS := $(foreach corner,SS FF,$(TILE_VIEWS)/rdr_tile_$(corner).lib)
+HANDOFF_SDC = $(foreach mode,$(SDC_MODES),$($(1)_SDC_DIR)/$(1).$(mode).sdc)
+
+# handoff_sdc LEVEL MODE
+define handoff_sdc
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(1): handoff_sdc_$(2)"
+	@start=$$(date +%s); \
+	  LEVEL=$(1) MODE=$(2) BUILD_DIR=$(BUILD)/$(1) CONFIG=flow/$(1)/config.tcl THREADS=$(SDC_THREADS) \
+	    SDC_OUT=$($(1)_SDC_DIR) TILE_VIEWS=$(TILE_VIEWS) \
+	    flock $(BUILD)/$(1)/logs/.lock $(TIMED) openroad -no_init -no_splash -threads $(SDC_THREADS) -exit \
+	    flow/common/handoff_sdc.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$(2).log 2>&1 \
+	    || { grep -E "FLOW-ERROR|ERROR|^Error" $(BUILD)/$(1)/logs/handoff_sdc_$(2).log | head -5; exit 1; }; \
+	  grep "^handoff sdc: " $(BUILD)/$(1)/logs/handoff_sdc_$(2).log; \
+	  echo "handoff_sdc_$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/reports/runtime.txt
+endef
+
+define handoff_sdc_rules
+$$($(1)_STAMPS)/handoff_sdc: FORCE $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef \
+  flow/common/handoff_sdc.tcl flow/$(1)/config.tcl $$(call sdc_files,$(1)) $$($(1)_SDC_MODELS)
+	$$(call hash_inputs,$(1),end)
+$$($(1)_SDC_DIR)/$(1).func.sdc: $$($(1)_STAMPS)/handoff_sdc
+	$$(call handoff_sdc,$(1),func)
+	$$(call handoff_sdc,$(1),shift)
+$$(filter-out %.func.sdc,$$(call HANDOFF_SDC,$(1))): $$($(1)_SDC_DIR)/$(1).func.sdc ;
+
+$(1)-handoff-sdc: $$($(1)_SDC_DIR)/$(1).func.sdc
+
+# Each written SDC against the committed one, at SS and FF
+check-handoff-sdc-$(1): $$(call HANDOFF_SDC,$(1)) $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef \
+  $$($(1)_SDC_MODELS)
+	BUILD=$(BUILD) SDC_LEVEL=$(1) SDC_VIEWS=$$($(1)_SDC_DIR) SDC_CHECK_OUT=$(SDC_CHECK_OUT)/$(1) \
+	  SDC_TILE_MODELS=$(TILE_VIEWS) scripts/check_handoff_sdc.sh
+endef
+
+$(foreach level,rdr_tile tulle_rdr,$(eval $(call handoff_sdc_rules,$(level))))
+
+check-handoff-sdc: check-handoff-sdc-rdr_tile check-handoff-sdc-tulle_rdr
+
+# The tile's functional SDC with the -max input delay of tap_valid raised
+# by 20 ps must fail on that port's setup slack at SS and FF alone, against
+# the committed figures of check-handoff-sdc-rdr_tile.
+SDC_CASE_OUT := $(SDC_CHECK_OUT)/cases/input_delay
+
+check-handoff-sdc-case: $(TILE_VIEWS)/rdr_tile.func.sdc
+	@test -s $(SDC_CHECK_OUT)/rdr_tile/committed_func_SS.txt -a -s $(SDC_CHECK_OUT)/rdr_tile/committed_func_FF.txt \
+	  || { echo "rdr_tile_sdc_input_delay: run make check-handoff-sdc-rdr_tile first"; exit 1; }
+	@mkdir -p $(SDC_CASE_OUT)/views
+	@cp $(SDC_CHECK_OUT)/rdr_tile/committed_func_SS.txt $(SDC_CHECK_OUT)/rdr_tile/committed_func_FF.txt $(SDC_CASE_OUT)/
+	@SDC_IN=$< SDC_OUT=$(SDC_CASE_OUT)/views/rdr_tile.func.sdc tclsh tests/cases/rdr_tile_sdc_input_delay.tcl
+	@BUILD=$(BUILD) SDC_LEVEL=rdr_tile SDC_VIEWS=$(SDC_CASE_OUT)/views SDC_CHECK_OUT=$(SDC_CASE_OUT) SDC_MODES=func \
+	  SDC_REUSE_COMMITTED=1 scripts/check_handoff_sdc.sh > $(SDC_CASE_OUT)/check.log 2>&1; \
+	  status=$$?; grep "^FAIL " $(SDC_CASE_OUT)/check.log; \
+	  if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL   port ' $(SDC_CASE_OUT)/check.log)" -eq 2 ] \
+	    && [ "$$(grep -c '^FAIL   port input tap_valid setup func' $(SDC_CASE_OUT)/check.log)" -eq 2 ] \
+	    && [ "$$(grep -c '^FAIL ' $(SDC_CASE_OUT)/check.log)" -eq 4 ]; then \
+	    echo "rdr_tile_sdc_input_delay: caught"; else echo "rdr_tile_sdc_input_delay: not caught"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
 
-# The abstracts and timing models of both levels are committed. Sign-off's
-# rebuilt check holds each copy to the file just built.
+# The abstracts, timing models and constraints of both levels are
+# committed. Sign-off's rebuilt check holds each abstract and model to the
+# file just built. The constraints are no prerequisite here, because the
+# sign-off run that commits its views (COPY_VIEWS=1) must not wait on them:
+# make LEVEL-handoff-sdc writes them first, and an SDC that is missing or
+# older than its level's database is not copied, with a note.
 handoff-views: $(HANDOFF)/tulle_rdr.lef $(TILE_VIEWS)/rdr_tile.lef
 	@mkdir -p $(VIEWS)/tulle_rdr $(VIEWS)/rdr_tile
 	cp $(HANDOFF)/tulle_rdr.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/tulle_rdr_$(corner).lib) \
 	  $(VIEWS)/tulle_rdr/
 	cp $(TILE_VIEWS)/rdr_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/rdr_tile_$(corner).lib) \
 	  $(VIEWS)/rdr_tile/
+	@for level in rdr_tile tulle_rdr; do \
+	  for mode in $(SDC_MODES); do \
+	    sdc=$$(case $$level in rdr_tile) echo $(TILE_VIEWS);; *) echo $(HANDOFF);; esac)/$$level.$$mode.sdc; \
+	    if [ -s "$$sdc" ] && [ "$$sdc" -nt $(BUILD)/$$level/6_final.odb ]; then \
+	      echo "cp $$sdc $(VIEWS)/$$level/"; cp "$$sdc" $(VIEWS)/$$level/; \
+	    else echo "$$sdc is missing or older than $(BUILD)/$$level/6_final.odb, not copied (make $$level-handoff-sdc)"; fi; \
+	  done; \
+	done
 
 # ----------------------------------------------------------------------------
 # Liberty view against the routed top
