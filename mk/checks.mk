@@ -6,7 +6,8 @@
 CHECKS_OUT := $(BUILD)/checks
 CASES_OUT  := $(CHECKS_OUT)/cases
 
-.PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-top check-scan-paths \
+.PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-top check-scan-shift-tile-place \
+  check-scan-shift-top-model check-scan-paths \
   check-scan-paths-tile check-scan-paths-top check-reset-x check-own-cases check-mutant-proofs \
   check-mutant-proof-case check-bus-slew check-bus-slew-case check-stall check-stall-case
 
@@ -14,14 +15,27 @@ CASES_OUT  := $(CHECKS_OUT)/cases
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 
+# Both levels are shifted on their final databases, because the clock tree,
+# the hold repair and the eco all edit scan paths after placement. The top
+# runs with the tile's hand-off netlist in each of its 16 tiles, which
+# takes about 20 minutes.
 check-scan-shift: check-scan-shift-tile check-scan-shift-top
 
-check-scan-shift-tile: $(BUILD)/rdr_tile/4_place.odb
+check-scan-shift-tile: $(BUILD)/rdr_tile/6_final.odb
 	BUILD=$(BUILD) scripts/scan_shift.sh rdr_tile
 
-# The top's tile chains run through a stand-in of the tile's chain lengths.
-check-scan-shift-top: $(BUILD)/tulle_rdr/4_place.odb $(BUILD)/rdr_tile/4_place.odb
+check-scan-shift-top: $(BUILD)/tulle_rdr/6_final.odb $(BUILD)/rdr_tile/final_views/rdr_tile.v
 	BUILD=$(BUILD) scripts/scan_shift.sh tulle_rdr
+
+# Short runs
+# The placed tile's run is the one for CI, whose flow stops at placement.
+# The top's model run puts a stand-in of the tile's chain lengths in each
+# tile, so that it checks the top's own chains in about a minute.
+check-scan-shift-tile-place: $(BUILD)/rdr_tile/4_place.odb
+	BUILD=$(BUILD) SCAN_ODB=$< SCAN_OUT=$(CHECKS_OUT)/scan_rdr_tile_place scripts/scan_shift.sh rdr_tile
+
+check-scan-shift-top-model: $(BUILD)/tulle_rdr/6_final.odb $(BUILD)/rdr_tile/4_place.odb
+	BUILD=$(BUILD) SCAN_TILES=model scripts/scan_shift.sh tulle_rdr
 
 # ----------------------------------------------------------------------------
 # Scan port paths
@@ -118,15 +132,18 @@ check-stall-case:
 # Bad cases
 # ----------------------------------------------------------------------------
 
-# Each case must fail its check for the planted reason and no other.
+# Each case must fail its check for the planted reason and no other. The
+# three scan shift cases run on the routed tile, as the check does.
+# rdr_tile_scan_skip leaves the first flop of chain 3 out of its chain.
 # scan_en_early changes scan_en five cycles before the first shift edge.
 # scan_in_early drives the first scan bits five cycles before it, and
-# rdr_tile_scan_enable moves the SE pin of chain 0's first flop to rst_n.
+# rdr_tile_scan_enable moves the SE pin of chain 0's first flop to rst_n
+# in the placed tile.
 SCAN_SKIP_ODB := $(CASES_OUT)/rdr_tile_scan_skip.odb
 
-check-own-cases: $(BUILD)/rdr_tile/4_place.odb
+check-own-cases: $(BUILD)/rdr_tile/6_final.odb $(BUILD)/rdr_tile/4_place.odb
 	@mkdir -p $(CASES_OUT)
-	@SCAN_BAD_IN=$< SCAN_BAD_OUT=$(SCAN_SKIP_ODB) openroad -no_init -no_splash -threads 1 -exit \
+	@SCAN_BAD_IN=$(BUILD)/rdr_tile/6_final.odb SCAN_BAD_OUT=$(SCAN_SKIP_ODB) openroad -no_init -no_splash -threads 1 -exit \
 	  tests/cases/rdr_tile_scan_skip.tcl > $(CASES_OUT)/scan_skip_edit.log 2>&1 \
 	  || { tail -3 $(CASES_OUT)/scan_skip_edit.log; exit 1; }
 	@BUILD=$(BUILD) SCAN_ODB=$(SCAN_SKIP_ODB) SCAN_OUT=$(CASES_OUT)/scan_skip \
@@ -147,7 +164,7 @@ check-own-cases: $(BUILD)/rdr_tile/4_place.odb
 	  if [ $$status -ne 0 ] && grep -q '^PROTOCOL scan_in changed' $(CASES_OUT)/scan_in_early.log \
 	    && ! grep -qE '^PROTOCOL (shift edge|scan_en)| FAIL first' $(CASES_OUT)/scan_in_early.log; then \
 	    echo "scan_in_early: caught"; else echo "scan_in_early: not caught"; exit 1; fi
-	@CHECK_ARGS='-placed $< -plant tests/cases/rdr_tile_scan_enable.tcl' $(OPENROAD) scripts/check_scan_paths.tcl \
+	@CHECK_ARGS='-placed $(BUILD)/rdr_tile/4_place.odb -plant tests/cases/rdr_tile_scan_enable.tcl' $(OPENROAD) scripts/check_scan_paths.tcl \
 	  > $(CASES_OUT)/scan_enable.log 2>&1; status=$$?; \
 	  grep -E "FAIL" $(CASES_OUT)/scan_enable.log; \
 	  if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL' $(CASES_OUT)/scan_enable.log)" -eq 1 ] \

@@ -50,6 +50,6 @@ test-flow:
 	$(MAKE) --no-print-directory rdr_tile-global check-cases check-lef-case
 	signoff run signoff/rdr_tile.toml --early $(BUILD)/rdr_tile/4_1_global.odb \
 	  --out $(CI_OUT)/rdr_tile.early
-	$(MAKE) --no-print-directory rdr_tile-place rdr_tile-check check-scan-shift-tile check-reset-x tulle_rdr-synth
+	$(MAKE) --no-print-directory rdr_tile-place rdr_tile-check check-scan-shift-tile-place check-reset-x tulle_rdr-synth
 	signoff run signoff/tulle_rdr.toml --early $(BUILD)/tulle_rdr/1_synth.v \
 	  --out $(CI_OUT)/tulle_rdr.early

@@ -1,24 +1,30 @@
 #!/usr/bin/env bash
 # ============================================================================
 # scan_shift.sh
-# Scan shift simulation of a placed level
+# Scan shift simulation of a routed level
 # ============================================================================
 
 set -euo pipefail
 
 level=${1:?"usage: scripts/scan_shift.sh rdr_tile|tulle_rdr"}
 build=${BUILD:-build}
-odb=${SCAN_ODB:-$build/$level/4_place.odb}
+odb=${SCAN_ODB:-$build/$level/6_final.odb}
 report=${SCAN_REPORT:-$build/$level/reports/scan_chains.txt}
-out=${SCAN_OUT:-$build/checks/scan_$level}
+tiles=${SCAN_TILES:-netlist}
 plusargs=${SCAN_PLUSARGS:-}
-time_limit=${SCAN_TIME_LIMIT:-1800}
+time_limit=${SCAN_TIME_LIMIT:-3600}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 fail() {
   echo "SCAN SHIFT FAIL: $*"
   exit 1
 }
+
+case $tiles in
+  netlist) out=${SCAN_OUT:-$build/checks/scan_$level} ;;
+  model)   out=${SCAN_OUT:-$build/checks/scan_${level}_model} ;;
+  *)       fail "SCAN_TILES is $tiles, not netlist or model" ;;
+esac
 
 # ----------------------------------------------------------------------------
 # Tools and inputs
@@ -48,6 +54,7 @@ done
 
 # The top's tile chains follow its own, seven a tile in tile order.
 sources=()
+tile_flops=0
 case $level in
   rdr_tile) ;;
   tulle_rdr)
@@ -56,10 +63,19 @@ case $level in
     tile_lengths=($(chain_lengths "$tile_report"))
     [ ${#tile_lengths[@]} -eq 7 ] || fail "$tile_report lists ${#tile_lengths[@]} chains, not 7"
     [[ " ${tile_lengths[*]} " != *" gap "* ]] || fail "$tile_report skips a chain"
+    for length in "${tile_lengths[@]}"; do
+      tile_flops=$((tile_flops + length))
+    done
     for tile in $(seq 0 15); do
       lengths+=("${tile_lengths[@]}")
     done
-    sources+=(rtl/rdr_pkg.sv scripts/sim/rdr_tile_scan_model.sv macros/*.v)
+    sources+=(macros/*.v)
+    if [ "$tiles" = model ]; then
+      sources+=(rtl/rdr_pkg.sv scripts/sim/rdr_tile_scan_model.sv)
+    else
+      tile_netlist=${SCAN_TILE_NETLIST:-$build/rdr_tile/final_views/rdr_tile.v}
+      [ -s "$tile_netlist" ] || fail "missing $tile_netlist"
+    fi
     ;;
   *) fail "unknown level $level" ;;
 esac
@@ -73,7 +89,7 @@ pack() {
 }
 
 # ----------------------------------------------------------------------------
-# Netlist
+# Netlists
 # ----------------------------------------------------------------------------
 
 start=$SECONDS
@@ -83,20 +99,62 @@ write_verilog $out/$level.v
 EOF
 
 # The kit models only the RVT flavour, whose cells are logically the same
-# as the LVT and SLVT ones. The tile macro becomes its scan stand-in.
-sed -e 's/_ASAP7_75t_S\?L\b/_ASAP7_75t_R/g' -e 's/^ rdr_tile / rdr_tile_scan_model /' \
-  "$out/$level.v" > "$out/${level}_sim.v"
+# as the LVT and SLVT ones.
+flavour='s/_ASAP7_75t_S\?L\b/_ASAP7_75t_R/g'
+if [ "$tiles" = model ]; then
+  sed -e "$flavour" -e 's/^ rdr_tile / rdr_tile_scan_model /' "$out/$level.v" > "$out/${level}_sim.v"
+else
+  sed -e "$flavour" "$out/$level.v" > "$out/${level}_sim.v"
+fi
+sources+=("$out/${level}_sim.v")
 
-flops=$(grep -c '^ SDFH' "$out/${level}_sim.v" || true)
-gates=$(grep -c '^ ICG' "$out/${level}_sim.v" || true)
-stray=$(grep -cE '^ (DFF|DHL|DLL|SDFL)' "$out/${level}_sim.v" || true)
-[ "$flops" -eq "$own_flops" ] || fail "netlist holds $flops scan flops, $report lists $own_flops"
-[ "$stray" -eq 0 ] || fail "netlist holds $stray flops or latches without scan"
-for port in scan_in scan_out; do
-  msb=$(sed -nE "s/^ *(input|output) *\[([0-9]+):0\] *$port;.*/\2/p" "$out/${level}_sim.v")
-  [ "${msb:--1}" -eq $((${#lengths[@]} - 1)) ] || fail "$port has $((${msb:--1} + 1)) bits for ${#lengths[@]} chains"
+# Scan flops, stray flops and scan port width of one netlist against its
+# chain report. Leaves the netlist's clock gate count in found_gates.
+check_netlist() {
+  local netlist=$1 chains=$2 flops=$3 found stray port msb
+  found=$(grep -c '^ SDFH' "$netlist" || true)
+  stray=$(grep -cE '^ (DFF|DHL|DLL|SDFL)' "$netlist" || true)
+  [ "$found" -eq "$flops" ] || fail "$netlist holds $found scan flops, its chain report lists $flops"
+  [ "$stray" -eq 0 ] || fail "$netlist holds $stray flops or latches without scan"
+  for port in scan_in scan_out; do
+    msb=$(sed -nE "s/^ *(input|output) *\[([0-9]+):0\] *$port;.*/\2/p" "$netlist")
+    [ "${msb:--1}" -eq $((chains - 1)) ] || fail "$netlist: $port has $((${msb:--1} + 1)) bits for $chains chains"
+  done
+  found_gates=$(grep -c '^ ICG' "$netlist" || true)
+}
+
+check_netlist "$out/${level}_sim.v" ${#lengths[@]} $own_flops
+gates=$found_gates
+flops=$own_flops
+
+if [ "$level" = tulle_rdr ]; then
+  placed=$(grep -c '^ rdr_tile\(_scan_model\)\? ' "$out/${level}_sim.v" || true)
+  [ "$placed" -eq 16 ] || fail "$odb places $placed tiles, not 16"
+  if [ "$tiles" = netlist ]; then
+    [ "$(grep -c '^module ' "$tile_netlist")" -eq 1 ] && grep -q '^module rdr_tile ' "$tile_netlist" \
+      || fail "$tile_netlist does not hold the module rdr_tile alone"
+    sed -e "$flavour" "$tile_netlist" > "$out/rdr_tile_sim.v"
+    sources+=("$out/rdr_tile_sim.v")
+    check_netlist "$out/rdr_tile_sim.v" ${#tile_lengths[@]} $tile_flops
+    gates=$((gates + 16 * found_gates))
+    flops=$((own_flops + 16 * tile_flops))
+  fi
+fi
+
+total=0
+for length in "${lengths[@]}"; do
+  total=$((total + length))
 done
-echo "netlist: $flops scan flops, $gates clock gates, $((SECONDS - start)) s"
+case $level/$tiles in
+  rdr_tile/*)
+    held="$flops scan flops" ;;
+  tulle_rdr/netlist)
+    [ "$flops" -eq "$total" ] || fail "the netlists hold $flops scan flops, the chains $total"
+    held="$flops scan flops ($own_flops in the top, 16 x $tile_flops in the tiles)" ;;
+  tulle_rdr/model)
+    held="$flops scan flops in the top, 16 tile stand-ins" ;;
+esac
+echo "netlist: $held, $gates clock gates, $((SECONDS - start)) s"
 
 # ----------------------------------------------------------------------------
 # Compile and run
@@ -112,11 +170,16 @@ if [ "$level" = tulle_rdr ]; then
   echo "\`define TILE_SCAN_LENGTHS $(pack "${tile_lengths[@]}")" >> "$out/defines.vh"
 fi
 
+# The top with its 16 tiles takes about 20 minutes in Icarus. Verilator
+# spent longer than that converting it, before compiling any C++.
 start=$SECONDS
-iverilog -g2012 -o "$out/sim.vvp" -s scan_shift_tb "$out/defines.vh" scripts/sim/scan_shift_tb.sv \
-  "${sources[@]}" "$out/${level}_sim.v" "$cells"/asap7sc7p5t_*.v "$cells/empty.v" \
-  > "$out/compile.log" 2>&1 || { grep -v sorry "$out/compile.log" | head -5; fail "compile failed"; }
+status=0
+timeout "$time_limit" iverilog -g2012 -o "$out/sim.vvp" -s scan_shift_tb "$out/defines.vh" \
+  scripts/sim/scan_shift_tb.sv "${sources[@]}" "$cells"/asap7sc7p5t_*.v "$cells/empty.v" \
+  > "$out/compile.log" 2>&1 || status=$?
 echo "compile: $((SECONDS - start)) s"
+[ $status -ne 124 ] || fail "compile passed the limit of $time_limit s"
+[ $status -eq 0 ] || { grep -v sorry "$out/compile.log" | head -5; fail "compile failed"; }
 
 start=$SECONDS
 status=0

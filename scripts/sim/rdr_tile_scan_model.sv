@@ -1,6 +1,6 @@
 // ============================================================================
 // rdr_tile_scan_model.sv
-// Scan-only stand-in for the placed tile
+// Scan-only stand-in for the tile
 // ============================================================================
 
 // Each chain is a row of inverting stages of the tile's own chain length.

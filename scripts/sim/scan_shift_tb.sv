@@ -1,6 +1,6 @@
 // ============================================================================
 // scan_shift_tb.sv
-// Scan shift testbench for a placed netlist
+// Scan shift testbench for a routed netlist
 // ============================================================================
 
 `timescale 1ns/10ps
@@ -102,6 +102,7 @@ module scan_shift_tb;
   int   lead;
   int   seed;
   int   longest;
+  int   flops;
   int   cycles;
   int   failed;
   logic expected;
@@ -119,7 +120,9 @@ module scan_shift_tb;
     end
 
     longest = 0;
+    flops   = 0;
     for (int k = 0; k < CHAINS; k++) begin
+      flops += chain_length(k);
       if (chain_length(k) > longest) begin
         longest = chain_length(k);
       end
@@ -205,7 +208,7 @@ module scan_shift_tb;
                settle);
     end
     if (failed == 0 && violations == 0) begin
-      $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles", CHAINS, cycles);
+      $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d shift cycles", CHAINS, flops, cycles);
     end else begin
       $display("SCAN SHIFT FAIL: %0d chains wrong, %0d protocol violations", failed, violations);
     end

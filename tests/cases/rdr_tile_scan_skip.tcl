@@ -3,14 +3,14 @@
 # Chain fault that scan_shift.sh must catch
 # ============================================================================
 
-# Reads SCAN_BAD_IN (a placed tile) and writes SCAN_BAD_OUT with the first
+# Reads SCAN_BAD_IN (a routed tile) and writes SCAN_BAD_OUT with the first
 # flop of chain 3 left out: the second flop takes its SI from scan_in[3],
 # so the chain is one flop shorter than the chain report says.
 
 read_db $::env(SCAN_BAD_IN)
 set block [ord::get_db_block]
 
-# First scan input on a net, through any buffers that placement added
+# First scan input on a net, through buffers and hold buffers
 proc first_scan_input {net} {
   while {$net ne "NULL"} {
     set next "NULL"
@@ -22,7 +22,7 @@ proc first_scan_input {net} {
       if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
         return $iterm
       }
-      if {[string match BUF* [$master getName]]} {
+      if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
