@@ -10,7 +10,7 @@ OWN_CHECKS   := rdr_tile-final-check tulle_rdr-final-check tulle_rdr-bus check-c
   check-mutant-proof-case flat-timing check-flat-timing-case check-tile-array check-tile-array-case \
   check-liberty-view check-liberty-view-case check-tile-interface check-tile-interface-case \
   check-ir-split check-ir-split-case check-bus-slew \
-  check-bus-slew-case \
+  check-bus-slew-case check-scan-shift-top-model rdr_tile-handoff-sdc tulle_rdr-handoff-sdc \
   check-handoff-sdc check-handoff-sdc-case
 
 .PHONY: signoff signoff-rdr_tile signoff-tulle_rdr own-checks
@@ -77,8 +77,8 @@ OWN_LANE_A := check-mutant-proofs check-mutant-proof-case rdr_tile-final-check t
 OWN_LANE_B := flat-timing check-flat-timing-case check-tile-array check-tile-array-case
 OWN_LANE_C := check-tile-interface check-tile-interface-case check-bus-slew check-bus-slew-case \
   check-liberty-view check-liberty-view-case
-OWN_LANE_D := check-ir-split check-ir-split-case rdr_tile-handoff-sdc tulle_rdr-handoff-sdc \
-  check-handoff-sdc check-handoff-sdc-case
+OWN_LANE_D := check-ir-split check-ir-split-case check-scan-shift-top-model rdr_tile-handoff-sdc \
+  tulle_rdr-handoff-sdc check-handoff-sdc check-handoff-sdc-case
 OWN_LANES  := A B C D
 ifneq ($(sort $(OWN_CHECKS)),$(sort $(foreach lane,$(OWN_LANES),$(OWN_LANE_$(lane)))))
 $(error the own check lanes do not hold every own check once)
