@@ -163,3 +163,15 @@ The eco route stage added after it mends that slew in a run of sign-off's
 electrical group alone; no full sign-off has run on it. The committed
 top timing models and ``runs/signoff.csv`` stay R19's, and the version
 stays 1.0.
+
+Run R22 carries three RTL repairs: memory words of completed KERNEL and
+GRID packets are written through a reset, by a rule that the host can
+apply at the ports (interface, section 3.3), no response lands between
+a strip's last PIXELS beat and its CRC beat, and ``msk_ready`` falls at
+the first edge that samples ``rst_n`` low. The interface's reset section
+and the integration notes' reset table changed with them. The scan shift
+simulation runs on the final netlists of both levels, and the hand-off
+holds SDC of both modes for both levels. Both levels ended in SIGNOFF
+PASS, the tile with ``--record`` and the top with ``--record``, and
+flat timing misses 1.0 ps of setup at one endpoint (pending list). The committed views
+and ``runs/signoff.csv`` are R22's, and the version stays 1.0.

@@ -30,7 +30,9 @@ timing's port reference, each with the sign-off command's slack. R20
 gives its third start, whose top sign-off failed the clocks group and
 was stopped there, with the flow's final report's slack for the top.
 R21 builds both levels from an empty build folder in one make command,
-with the sign-off command's slack.
+with the sign-off command's slack. R22 rebuilds the top from synthesis
+on the repaired RTL and signs the tile off again with ``--record``, with
+the sign-off command's slack.
 
 The runs are listed in the following table.
 
@@ -69,4 +71,6 @@ R20    rdr_tile   GDS, release        +3.3      0         +6.2       0         0
 R20    tulle_rdr  GDS, sign-off FAIL  +10.6     0         +2.0 FF    0         0       172,907 die   r20_release.rst
 R21    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r21_release.rst
 R21    tulle_rdr  GDS, sign-off FAIL  +3.2      0         +2.1 FF    0         0       172,907 die   r21_release.rst
+R22    rdr_tile   GDS, record         +3.3      0         +6.2       0         0       5,816 die     r22_release.rst
+R22    tulle_rdr  GDS, sign-off       +4.5      0         +2.1 FF    0         0       172,907 die   r22_release.rst
 =====  =========  ==================  ========  ========  =========  ========  ======  ============  ======================

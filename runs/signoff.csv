@@ -7,22 +7,22 @@ rdr_tile,excepted_endpoints,0
 rdr_tile,exceptions,2
 rdr_tile,hold_slack_ns,0.006205
 rdr_tile,period_ns,0.941
-rdr_tile,power_mw,5.65699
+rdr_tile,power_mw,7.16651
 rdr_tile,setup_slack_ns,0.00333
 rdr_tile,synth_cells,23828
 rdr_tile,timed_endpoints,10346
 rdr_tile,wire_length_um,104560
 tulle_rdr,bench_pixels_per_kcycle,585.4
-tulle_rdr,cell_area_um2,6455.72
+tulle_rdr,cell_area_um2,6412.02
 tulle_rdr,core_area_um2,171007
 tulle_rdr,die_area_um2,172907
 tulle_rdr,excepted_endpoints,516
 tulle_rdr,exceptions,6
-tulle_rdr,hold_slack_ns,0.002901
+tulle_rdr,hold_slack_ns,0.002063
 tulle_rdr,multicycles,19
 tulle_rdr,period_ns,0.941
-tulle_rdr,power_mw,156.377
-tulle_rdr,setup_slack_ns,0.010164
-tulle_rdr,synth_cells,30734
+tulle_rdr,power_mw,180.271
+tulle_rdr,setup_slack_ns,0.004513
+tulle_rdr,synth_cells,30878
 tulle_rdr,timed_endpoints,35680
-tulle_rdr,wire_length_um,979873
+tulle_rdr,wire_length_um,977721

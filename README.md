@@ -11,7 +11,7 @@ CRC-32 strip signature on a 96-bit render stream. One hardened tile
 top (`tulle_rdr`), which also holds eight SRAM macros and carries a
 512-bit pass-through bus. The target is ASAP7 at 1.0625 GHz.
 
-![Routed top level, run R19](runs/images/tulle_rdr_routed.png)
+![Routed top level, run R22](runs/images/tulle_rdr_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the chip integration notes in
@@ -22,104 +22,100 @@ something are recorded in [runs/](runs/index.rst).
 
 ## Status
 
-Run R21 (record [runs/r21_release.rst](runs/r21_release.rst)) rebuilt
-both levels from an empty build folder with `make -j5 signoff
-COPY_VIEWS=1 RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile` in one
-command on commit `e7b8d43`. The tile ended in SIGNOFF PASS with the
-release bars. The top ended in SIGNOFF FAIL: 30 groups passed (setup
-+3.2 ps, hold +2.1 ps at FF, 156.39 mW, clocks, DRC, LVS and IR among
-them), and `electrical` failed with 334.0 ps of slew at FF against
-320 ps at 16 loads of one net whose wire, not its SL driver, sets the
-slew. Every own check passed, flat timing included (func SS setup
-+3.2 ps, FF hold +2.1 ps). The eco route stage added after it (commits
-`6935425`, `9207f68`) buffers such a net's far loads and routes them
-again; on a copy of R21's build folder it routed clean, and sign-off's
-`electrical` and `parasitics` groups, run alone on its output, pass.
-No full sign-off has run on the flow with that stage, so the top is not
-signed off on the current commit; the item is on the pending list.
-R20 (record [runs/r20_release.rst](runs/r20_release.rst)) put the
-post-route repair in the chain and took it out again after two stops
-inside the tool, made the floorplan independent of memory addresses,
-and found a register on a branch net of the tree. The figures of
-`runs/signoff.csv` and the committed top timing models remain R19's,
-the last SIGNOFF PASS of the top; R21's hold buffers are 2,534.
+Run R22 (record [runs/r22_release.rst](runs/r22_release.rst)) repaired
+three RTL defects: a kernel or grid word of a completed packet lost at a
+reset, an error response written between a strip's last pixel beat and
+its CRC beat, and a mask beat taken into logic already in reset. Five new
+testbench tests (run `stream_edges`) fail on the RTL before the repair
+and pass after it. The run started from an empty build folder with `make
+-j5 signoff COPY_VIEWS=1 RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile`
+and was started again in the same folder on later commits: the top from
+synthesis on commit `6d501bb` (the final RTL), its eco route stage on
+`899dd27`. The tile's layout did not change. Its sign-off with the release
+bars failed `record` alone, because the workload's power moved with the
+top's RTL, and it was signed off again with `--record`: SIGNOFF PASS.
+The top ended in SIGNOFF PASS with `--record`: 31 groups, setup
++4.5 ps, hold +2.1 ps at FF, 180.27 mW (each tile counted at its
+recorded 7.17 mW). Among the own checks, flat timing fails by 1.0 ps of
+setup at func SS at the input of the mask ready register (pending list);
+every other own check passes. The scan
+shift simulation now runs through every chain of the final netlists of
+both levels, and the hand-off holds SDC of both modes for both levels,
+read back and compared without the sign-off installation. Those two and
+the hand-off SDC ran on R22's build folder from commits `311dfbf` and
+`d86f3e2`, after the make command; no make has run from an empty build
+folder on the final commit. The figures of `runs/signoff.csv` and the
+committed views are R22's.
 
-R19 (record [runs/r19_release.rst](runs/r19_release.rst)) rebuilt
-both levels from an empty build folder with `make -j5 signoff
-COPY_VIEWS=1 RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile` on commit
-`fc3fcff`, and the top again from its global-route stage on commit
-`fca1d8c` (placement and tree stage kept). That flow counts the mask
-inputs and `rnd_ready` 22 ps early in its hold repairs and speeds
-their paths in the eco against a later reference, so that flat timing,
-whose port reference is the register nearest the mean of all the
-block's registers, the tiles' included, passes as sign-off does; and
-its global-route stage repairs slew and capacitance again after its
-timing repairs. The top's sign-off ends in SIGNOFF PASS with `--record`
-(setup +10.2 ps, hold +2.9 ps at FF) and the tile's with the release
-bars, its views equal to the committed ones. Every own check passes,
-flat timing included (func SS setup +5.2 ps, FF hold +2.9 ps), and the
-pending list is empty. The figures of `runs/signoff.csv` and the
-committed views are R19's.
-
-R18 (record [runs/r18_release.rst](runs/r18_release.rst)) passed
-sign-off at both levels on the same placement, with flat timing missing
--5.0 ps of hold at FF on 9 input paths. R17 (record [runs/r17_release.rst](runs/r17_release.rst)) was the
-first run to end in SIGNOFF PASS at both levels from one make command on
-an empty build folder, with every own check passing (top setup +3.3 ps,
-hold +2.2 ps). Earlier runs are listed in [runs/index.rst](runs/index.rst).
+R21 (record [runs/r21_release.rst](runs/r21_release.rst)) failed the
+top's `electrical` group at one wire-limited net, which the eco route
+stage now mends. R20 (record [runs/r20_release.rst](runs/r20_release.rst))
+took the post-route repair out of the chain. R19 (record
+[runs/r19_release.rst](runs/r19_release.rst)) passed sign-off at both
+levels with every own check passing. R17 (record
+[runs/r17_release.rst](runs/r17_release.rst)) was the first run to end in
+SIGNOFF PASS at both levels from one make command on an empty build
+folder. Earlier runs are listed in [runs/index.rst](runs/index.rst).
 Release 1.0 (`VERSION`, [doc/release_notes.rst](doc/release_notes.rst))
 was marked on R12 with open items. RTL freeze is declared at commit
-`f58fde9`.
+`f58fde9`; the RTL changes since have each a failing test as their
+reason.
 
 The targets and the measured results are given in the following table.
-R19's figures come from commit `fca1d8c` (the top from its global-route
-stage on; its placement, its tree stage and the tile from `fc3fcff`; the
-placement equals R18's).
+R22's figures come from commit `899dd27` (the top's eco route stage on;
+its earlier stages from `6d501bb`, the tile's sign-off from `6d501bb`'s
+checkout), and the scan shift and hand-off SDC figures from `311dfbf`
+and `d86f3e2` on the same build folder.
 A row that names an earlier run gives that run's figure. The tile's
 layout is that of run R08 (commit `a273cad`), rebuilt unchanged by R12
 and every full run since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS, release bars | PASS, 29 checks, `--release`, rebuilt from an empty build folder to the committed views | R17, R18, R19 |
-| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08 to R19 |
-| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08 to R19 |
+| Tile sign-off | SIGNOFF PASS, release bars | PASS, 28 groups, `--record` (the release bars failed `record` alone: the workload's power moved with the top's RTL); R19 to R21 PASS with the release bars | R22 |
+| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08 to R22 |
+| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08 to R22 |
 | Tile static IR drop | 1.0% | 0.31% (fed over its M5 pins) | R08 |
-| Tile power on the workload | -- | 5.66 mW | R08, R14 |
-| Top sign-off | SIGNOFF PASS | PASS, 31 groups, `--record` (R17, R18: PASS) | R19 |
-| Top setup, sign-off | met in every mode and corner | met: +10.2 ps at SS (R18: +9.3 ps) | R19 |
-| Top hold, sign-off | met in every mode and corner | met: +2.9 ps at FF (R18: +2.3 ps) | R19 |
-| Top slew | Liberty 320 ps, tile pins 100 ps | met at every pin, corner and mode (electrical group passes; R19's first start read 344.2 ps at 22 pins, mended by the second slew repair after global routing's timing repairs) | R19 |
-| Top clock slew | 60 ps at TT | met at every register clock pin (clocks group passes) | R19 |
-| Top detailed routing | no violation | 0 after 6 iterations, 30.1 minutes at 12 threads, 28.4 GB | R19 |
-| Top hold buffers | hundreds | missed: 3,006 (R18: 2,710): bus stage 1 1,024, gather scan inputs 560.5, mask stream 317 (R18: 248), tile inputs 307 (R18: 11), gather data inputs 209 (R18: 302), SRAM inputs 164.5, staging registers 163.0 | R19 |
-| Top DRC | clean | clean on the deck's 354 windows (markers in rules that stock blocks break too are not judged) | R19 |
-| Top LVS | clean | passes (metal trace to the cells' pins) | R19 |
-| Top static IR drop | 2.0% | ir group passes; own IR split check 0.58% VDD, 0.57% VSS for the top's own cells | R19 |
-| Top power on the workload | -- | 156.38 mW at TT (R18: 156.41 mW) | R19 |
-| Bus slew (review item R10) | 320 ps | 148.6 ps worst; `make check-bus-slew` passes | R19 |
-| Flat timing, both netlists and every tile's SPEF | met | met in both modes at every corner: setup +5.2 ps (func SS), hold +2.9 ps (FF); hold inside the tiles +6.2 ps (R18: hold -5.0 ps at FF on 9 input paths) | R19 |
-| Tile views against flat timing | no optimism beyond 5 ps (40 ps for the outputs' other check) | none beyond the limits at SS and FF; `check-tile-interface` passes (R19's first start: one tile input at 100.3 ps flat, over the views' 100 ps) | R19 |
-| Top timing models against the routed top | within 2 ps, with derates | within 0.8 ps on every judged figure at SS and FF; `check-liberty-view` passes | R19 |
+| Tile power on the workload | -- | 7.17 mW (R08 to R21: 5.66 mW; the workload's random data follow the mask ready pattern) | R22 |
+| Top sign-off | SIGNOFF PASS | PASS, 31 groups, `--record` (R21: FAIL on `electrical`, R19: PASS) | R22 |
+| Top setup, sign-off | met in every mode and corner | met: +4.5 ps at SS (R19: +10.2 ps) | R22 |
+| Top hold, sign-off | met in every mode and corner | met: +2.1 ps at FF, after the eco route stage's six delay cells (-4.2 ps without them) | R22 |
+| Top slew | Liberty 320 ps, tile pins 100 ps | met at every pin, corner and mode (electrical group passes) | R22 |
+| Top clock slew | 60 ps at TT | met at every register clock pin (clocks group passes) | R22 |
+| Top detailed routing | no violation | 0 after 7 iterations, 31.1 minutes at 12 threads, 28.5 GB; the eco route stage's reroute 0 | R22 |
+| Top hold buffers | hundreds | missed: 2,522 (R21: 2,534, R19: 3,006): bus stage 1 1,025, gather scan inputs 542.5, mask stream 315, gather data inputs 215, tile inputs 68 | R22 |
+| Top DRC | clean | clean on the deck's 354 windows (markers in rules that stock blocks break too are not judged) | R22 |
+| Top LVS | clean | passes (metal trace to the cells' pins) | R22 |
+| Top static IR drop | 2.0% | ir group passes; own IR split check 0.57% VDD, 0.57% VSS for the top's own cells | R22 |
+| Top power on the workload | -- | 180.27 mW at TT, each tile at its 7.17 mW (R19: 156.38 mW, tiles at 5.66 mW) | R22 |
+| Bus slew (review item R10) | 320 ps | 137.9 ps worst; `make check-bus-slew` passes | R22 |
+| Flat timing, both netlists and every tile's SPEF | met | missed: setup -1.0 ps at func SS at `msk_ready$_SDFF_PP0_/D` (1 endpoint); every other mode and corner met, hold +2.1 ps (FF), inside the tiles setup +6.3 ps, hold +6.2 ps (R19: met) | R22 |
+| Tile views against flat timing | no optimism beyond 5 ps (40 ps for the outputs' other check) | none beyond the limits at SS and FF; `check-tile-interface` passes | R22 |
+| Top timing models against the routed top | within 2 ps, with derates | `check-liberty-view` passes at SS, TT and FF | R22 |
 | Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | sign-off bench |
 | Tile size | about 24,000 cells | 23,828 synthesized, 29,465 routed | R01, R08 |
-| Top size (own cells) | limit 34,000 at synthesis | 30,734 synthesized | R17 to R19 |
+| Top size (own cells) | limit 34,000 at synthesis | 30,878 synthesized | R22 |
 | Tile outline | 46.224 x 125.820 um (locked goal 5,816 um2) | 5,815.9 um2, 57.8% | R02, R14 |
 | Top outline | 588.06 x 294.03 um (locked goal 172,908 um2) | 588.06 x 294.03 um | R12 |
-| SLVT share | at most 28% per level | tile 9.9%, top 0.2% (R13: 108 of 46,694 cells) | R08, R13 |
-| Scan chains | at most 450 flops | tile 7 of 365 or 366, top 17 of 358 or 359 | R08, R12 |
+| SLVT share | at most 28% per level | tile 9.9%, top 0.4% (168 of 46,656 cells) | R22 |
+| Scan chains | at most 450 flops | tile 7 of 365 or 366, top 17 of 358 or 359; shifted through the final netlists of both levels | R08, R12, R22 |
 | Plain channels | at most 12 um | 4.32 um, 12 of them | R07 |
 | Clock latency at SS, top registers | -- | 598.2 - 723.7 ps, mean 660.0 ps (R18: 680.0 ps); tile registers 604.4 - 681.4 ps (integration notes, section 3.1) | R19 |
 | Clock gating in a stalled pass | plan: leakage and tree only | 71.3% of tile register clock cycles gated; engine 155.1 -> 89.6 mW at TT | R12 layout |
 
 Closed:
 - RTL of every unit at full size, `PIXELS` = 3 (run R01). RTL freeze is
-  declared at commit `f58fde9`: no run since has called for an RTL
-  change. From here on, an RTL change needs a reason from a report, a
-  review finding or a failing test, written in its commit.
-- Self-checking testbench of eleven runs from the specification, passing
+  declared at commit `f58fde9`. An RTL change since needs a reason from a
+  report, a review finding or a failing test, written in its commit. R22
+  repaired three defects that way: memory words of completed packets are
+  written through a reset (interface, section 3.3, gives the host's
+  rule), no response lands between a strip's last pixel beat and its CRC
+  beat, and `msk_ready` falls at the first edge that samples `rst_n` low.
+- Self-checking testbench of twelve runs from the specification, passing
   on the RTL and the netlists in sign-off, with the Python reference
-  model's vectors replayed, and a twelfth run, `stall`, that holds the
+  model's vectors replayed. The twelfth, `stream_edges`, holds the tests
+  of R22's repairs, each seen to fail on the RTL before them. A
+  thirteenth run, `stall`, holds the
   render stream back over a strip. Its checks of the stalled window (the
   held beat, the closed mask stream and every tile clock gate closed)
   are each seen to fail on an RTL patch (`make check-stall-case`, in
@@ -171,11 +167,23 @@ Closed:
   registers, which differs from sign-off's (Tulle-RDR flat timing,
   section 5).
 - Hand-off views of both levels, committed under `views/`, equal to the
-  build of R19 (sign-off's rebuilt check), and `make
+  build of R22 (sign-off's rebuilt check), and `make
   tulle_rdr-handoff` for GDS, DEF and SPEF.
+- Hand-off SDC of both modes at both levels (`make LEVEL-handoff-sdc`,
+  committed under `views/`), with every value resolved and readable
+  without the sign-off installation. `make check-handoff-sdc` reads them
+  back in a bare OpenSTA session and agrees with the committed
+  constraints within 0.63 ps at every port, SS and FF, in both modes on
+  R22's routed levels; its bad case is caught (hand-off notes, section 7).
+- Scan shift simulation through every chain of the final netlists of
+  both levels, the top with the routed tile netlist in its 16 tiles
+  (129 chains, 47,056 flops, 22 minutes in Icarus), passing on R22;
+  `check-scan-shift-top-model` keeps the short run with a stand-in of
+  the tile.
 
 Open:
-- Hold buffers: 3,006 in R19's routed netlist (R18: 2,710, R17:
+- Hold buffers: 2,522 in R22's routed netlist (R21: 2,534), 3,006 in
+  R19's (R18: 2,710, R17:
   3,169, R16: 3,137, R14: 3,402, R12: 6,976 `BUFx2`), against the target
   of hundreds. Four attempts have each cut them (R11 the designed tree,
   R13 delay cells, R15 views with the tile's early clock arrival, R18
@@ -192,9 +200,20 @@ Open:
   uncertainty on the clock pins of the registers behind tile outputs
   also pads their scan inputs (560.5). The target stays open with R19's
   figure (run records R18, section 2, and R19, section 2).
-- Top sign-off on the current flow: R21 failed `electrical` only
-  (pending list); the eco route stage that mends it has passed that
-  group alone, not the full sign-off.
+- Flat timing (own check): R22 misses 1.0 ps of setup at func SS at
+  `msk_ready$_SDFF_PP0_/D`, whose path from `rst_n` the port's reset now
+  drives. The eco route stage's repeater on that path took the eco's
+  -3.7 ps to a worst of +4.2 ps in the finish stage, and sign-off passes
+  at +4.5 ps worst. Flat
+  timing refers port delays to the register nearest the mean arrival of
+  all registers, the tiles' included, and sign-off to the top's own. The
+  eco gives the stream inputs margin for that difference, but not
+  `rst_n`. The flat report names the endpoint, not its start, which was
+  not read. Pending list.
+- No make has run from an empty build folder on the final commit: R22's
+  layout comes from a build folder started on `9298f60` and continued on
+  later commits, and the scan shift and hand-off SDC targets ran on it
+  after the make command.
 - Repair after routing: the post-route repair stage
   (`make tulle_rdr-route_repair`) is not in the chain. In R20 it stopped
   inside the tool twice more (a segmentation fault in buffer removal,
@@ -227,7 +246,8 @@ rebuilt when the content of its inputs changes.
 | `make tulle_rdr-final` | Top through routing and GDS on the routed tile |
 | `make tulle_rdr-check` | Floorplan and scan targets on the placed top |
 | `make tulle_rdr-handoff` | Hand-off views of the routed top (LEF, Liberty at SS, TT and FF, netlists, GDS, DEF, SPEF) in `build/tulle_rdr/handoff/` |
-| `make handoff-views` | Copies the abstracts and timing models of both levels into `views/`, which is committed |
+| `make rdr_tile-handoff-sdc tulle_rdr-handoff-sdc` | Hand-off SDC of both modes, every value resolved, in `build/rdr_tile/final_views/` and `build/tulle_rdr/handoff/` |
+| `make handoff-views` | Copies the abstracts, timing models and (once written) hand-off SDC of both levels into `views/`, which is committed |
 | `make -j5 signoff` | Both levels from a clean checkout to GDS, `signoff run` at both (eight jobs, `SIGNOFF_JOBS`), and the own checks in four lanes beside the top's run |
 | `make -j5 signoff RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile` | The same, with `--record` at the top and `--release` at the tile (the command takes one of the two in a run) |
 | `make -j5 signoff COPY_VIEWS=1 ...` | The same, with the built views of both levels copied into `views/` before the top's sign-off, for a run whose views are to be committed |
@@ -241,18 +261,20 @@ The test command is `make test`. It runs the model's unit tests,
 `signoff run --only lock,design,bench,coverage,mutants,faults` at
 the top (the goals group is left to the full run, because the die area
 goal needs the layout) and `lock,design,bench,mutants` at the tile, the tile flow
-through placement with its floorplan check and the bad cases of that
+through placement with its floorplan check, a scan shift of the placed
+tile and the bad cases of that
 check and of the abstract's pin opening, and `signoff run --early` on
 the placed tile and the synthesized top.
 
 `make own-checks` runs the project's own checks on the routed levels
-(floorplan and scan targets, scan shift and scan paths, four-state
-reset, the mutant proofs, flat timing, the tile array, the top's timing
-models against the routed top, the bus checks on the placed and the
-routed top, the IR split and the tile views against flat timing), each
-with its bad case, in four lanes that `make -j` runs side by side. The
-hand-off
-views and their checks are described in
+(floorplan and scan targets, the scan shift simulation through every
+chain of both final netlists and its short run with a tile stand-in,
+scan paths, four-state reset, the mutant proofs, flat timing, the tile
+array, the top's timing models against the routed top, the bus checks
+on the placed and the routed top, the IR split, the tile views against
+flat timing, and the hand-off SDC against the committed constraints),
+each with its bad case, in four lanes that `make -j` runs side by side.
+The hand-off views and their checks are described in
 [doc/handoff.rst](doc/handoff.rst).
 
 ## Tools
