@@ -63,7 +63,11 @@ Supply               ``VDD``, ``VSS``                            inout   2      
 Every output comes straight from a register. Every input is registered
 next to its pin, except ``rnd_ready``, which enables the render output
 registers directly, and the scan ports, which reach only the scan
-multiplexers and clock gate test enables (section 5).
+multiplexers and clock gate test enables (section 5). ``rst_n`` reaches
+19 registers, all in the west column beside its pin: the units' and the
+gather's reset registers, the 16 tile reset registers and the
+``msk_ready`` register, which it reaches through six gates that stand
+beside that register.
 
 2.2 Pin order
 -------------

@@ -242,10 +242,13 @@ extracted parasitics.
 in each tile. The gather's own reset register in ``rdr_reset`` holds it in
 reset one cycle longer than the other top units, until the tiles leave
 reset, because it must not take the results that a tile still shows
-before its reset. The 18 registers that take ``rst_n`` (the units', the
-gather's and the 16 tiles') are fixed in the west column beside the pin,
-so that the port's input budget covers only a short wire and the long
-wires lie in register-to-register paths. Every control flop is reset
+before its reset. The 19 registers that ``rst_n`` reaches (the units', the
+gather's, the 16 tiles' and the mask ready register, which takes the pin's
+``rst_n`` through six gates so that ``msk_ready`` falls at the first edge
+at which ``rst_n`` is sampled low) are fixed in the west column beside the
+pin with the gates between the pin and them, so that the port's input
+budget covers only a short wire and the long wires lie in
+register-to-register paths. Every control flop is reset
 synchronously. The bus stages
 have no reset, so they repeat the bus through a reset, and neither have
 the wide data registers whose contents are never used before they are

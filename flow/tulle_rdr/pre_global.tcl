@@ -332,33 +332,60 @@ foreach pin [$block getBTerms] {
 # The units' and the gather's reset registers take rst_n too, and go into
 # the same column: run R11 left the gather's in the centre column, 290 um
 # from the pin, and read -4.4 ps of setup at SS on its input path.
+#
+# Every register that rst_n reaches, directly or through gates, goes into
+# that column, with the gates between the pin and it. The mask ready
+# register takes rst_n through six gates (its reset from the pin itself,
+# so that the last mask beat transfers at the first edge at which rst_n is
+# sampled low). Left to the placer in run R22, it and its gates stood
+# mid-die beside the parser, about 300 um from the pin: sign-off read
+# +4.2 ps at SS on that input path and flat timing -1.0 ps. In the column,
+# the long wires are those from the parser into the gates, which are
+# register-to-register paths with the whole cycle.
 set reset_pin [$block findBTerm rst_n]
 if {$reset_pin eq "NULL"} {
   fail "no rst_n port"
 }
+# The cone of rst_n up to the registers, tiles excluded: the registers
+# reached on their data pins and the gates in between, by name.
+set reset_cone_limit 16
+set reset_gates [dict create]
+set reset_registers [dict create]
+set frontier [list [$reset_pin getNet]]
+while {[llength $frontier]} {
+  set frontier [lassign $frontier net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_register $inst]} {
+      if {[[$iterm getMTerm] getName] ne "D"} {
+        fail "rst_n reaches [$inst getName] on its [[$iterm getMTerm] getName] pin"
+      }
+      dict set reset_registers [$inst getName] $inst
+      continue
+    }
+    if {[dict exists $reset_gates [$inst getName]]} {
+      continue
+    }
+    dict set reset_gates [$inst getName] $inst
+    if {[dict size $reset_gates] > $reset_cone_limit} {
+      fail "the cone of rst_n holds more than $reset_cone_limit gates"
+    }
+    lappend frontier [output_net $inst]
+  }
+}
 set tile_resets {}
 set unit_resets {}
-foreach load [loads_through_repeaters [$reset_pin getNet]] {
-  set object [lindex $load 0]
-  if {![string match *dbITerm* $object]} {
-    continue
-  }
-  set flop [$object getInst]
-  # The gather's reset register takes rst_n through one gate (rst_n and
-  # the units' reset): follow the gate to the register.
-  if {![is_register $flop] && ![[$flop getMaster] isBlock]} {
-    foreach item [loads_through_repeaters [output_net $flop]] {
-      set sink [lindex $item 0]
-      if {[string match *dbITerm* $sink] && [[$sink getMTerm] getName] eq "D"
-          && [is_register [$sink getInst]]} {
-        lappend unit_resets [$sink getInst]
-      }
-    }
-    continue
-  }
-  if {[[$object getMTerm] getName] ne "D" || ![is_register $flop]} {
-    continue
-  }
+foreach name [lsort [dict keys $reset_registers]] {
+  set flop [dict get $reset_registers $name]
   set drives_tile 0
   foreach item [loads_through_repeaters [output_net $flop]] {
     set sink [lindex $item 0]
@@ -375,16 +402,21 @@ foreach load [loads_through_repeaters [$reset_pin getNet]] {
 if {[llength $tile_resets] != 16} {
   fail "rst_n reaches [llength $tile_resets] tile reset registers, not 16"
 }
-if {[llength $unit_resets] != 2} {
-  fail "rst_n reaches [llength $unit_resets] unit reset registers (units and gather), not 2"
+if {[llength $unit_resets] != 3} {
+  fail "rst_n reaches [llength $unit_resets] other registers (units' and gather's reset, mask ready), not 3"
 }
+set mask_ready_driver [lindex [driver_through_repeaters [[$block findBTerm msk_ready] getNet]] 0]
+if {![string match *dbITerm* $mask_ready_driver]
+    || [lsearch -exact $unit_resets [$mask_ready_driver getInst]] < 0} {
+  fail "msk_ready is not driven by a register that rst_n reaches"
+}
+set reset_gate_list [lmap name [lsort [dict keys $reset_gates]] {dict get $reset_gates $name}]
 set pin_y [pin_middle $reset_pin]
 set by_distance [lsort -integer -index 1 [lmap row $west_rows {
   list $row [expr {abs([[$row getBBox] yMin] + [[$row getBBox] dy] / 2 - $pin_y)}]
 }]]
 set reset_offset 0
-foreach flop [concat [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $unit_resets] \
-    [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tile_resets]] {
+foreach flop [concat $unit_resets $tile_resets $reset_gate_list] {
   set width [[$flop getMaster] getWidth]
   foreach candidate $by_distance {
     set row [lindex $candidate 0]
@@ -411,7 +443,7 @@ foreach flop [concat [lsort -command {apply {{a b} {string compare [$a getName] 
     break
   }
   if {[$flop getPlacementStatus] eq "NONE"} {
-    fail "reset register [$flop getName] finds no room in the west column"
+    fail "reset register or gate [$flop getName] finds no room in the west column"
   }
 }
 
@@ -421,5 +453,6 @@ puts [format "bus repeaters: %d %s fixed on %d rows of the spine band, at most %
   [llength $repeaters] $bus_repeater [llength $repeater_rows] $repeater_offset]
 puts [format "mask entry registers: %d fixed in the west column, at most %.3f um from their pin's row" \
   $entry_count [to_um $entry_offset]]
-puts [format "reset registers: %d of the tiles and %d of the units and gather fixed in the west column, at most %.3f um from the rst_n pin's row" \
-  [llength $tile_resets] [llength $unit_resets] [to_um $reset_offset]]
+puts [format "reset registers: %d of the tiles and %d others (%s) and %d gates between them and rst_n (%s) fixed in the west column, at most %.3f um from the rst_n pin's row" \
+  [llength $tile_resets] [llength $unit_resets] [join [lmap flop $unit_resets {$flop getName}] ", "] \
+  [llength $reset_gate_list] [join [lmap gate $reset_gate_list {$gate getName}] ", "] [to_um $reset_offset]]
