@@ -158,13 +158,49 @@ foreach end [find_timing_paths -path_delay min -scenes FF -group_path_count 200 
   if {[[get_property $end startpoint] is_top_level_port] || [$pin is_top_level_port]} {
     continue
   }
-  dict set holds [get_full_name $pin] [list $pin [get_property $end slack]]
+  dict set holds [get_full_name $pin] [list $pin [get_property $end slack] $eco_route_hold_cell]
+}
+
+# A register input on a path from a port of eco_route_port_hold_ports
+# whose hold at FF in this session lies under eco_route_port_hold_ps gets
+# an eco_route_port_hold_cell in front of it, with the same setup room.
+# Flat timing refers port delays to the register nearest the mean arrival
+# of every register, the tiles' included, which lies earlier at FF than
+# this session's and sign-off's references. In run R23's first start the
+# 17 registers that take rst_n straight from its pin (the 16 tile resets
+# and the units') read -6.6 ps in flat timing at FF, where the eco's
+# worst hold at FF read -1.6 ps in its session and +2.6 ps by sign-off's
+# reference. The limit stands above the eco's offset for flat timing's
+# reference at FF (12 ps, eco_stream_hold_offset_ps) by the eco's hold
+# target (2 ps); the cell's delay is about 18 to 20 ps at FF (library
+# table at small load and slew).
+set eco_route_port_hold_ports {rst_n}
+set eco_route_port_hold_ps    14
+set eco_route_port_hold_cell  HB2xp67_ASAP7_75t_R
+set port_hold_starts [dict create]
+foreach port [get_ports $eco_route_port_hold_ports] {
+  dict set port_hold_starts [get_full_name $port] 1
+}
+if {[dict size $port_hold_starts] != [llength $eco_route_port_hold_ports]} {
+  fail "eco_route: a port of eco_route_port_hold_ports ($eco_route_port_hold_ports) is missing"
+}
+foreach end [find_timing_paths -path_delay min -scenes FF -from [get_ports $eco_route_port_hold_ports] \
+    -group_path_count 200 -endpoint_path_count 1 -sort_by_slack \
+    -slack_max [sta::time_sta_ui [expr {$eco_route_port_hold_ps * 1e-12}]]] {
+  set pin [[$end path] pin]
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  if {![dict exists $holds $name]} {
+    dict set holds $name [list $pin [get_property $end slack] $eco_route_port_hold_cell]
+  }
 }
 
 # A search's path ends last only until the next search, so setup is read
 # from the pins once the hold search is done.
 dict for {name entry} $holds {
-  lassign $entry pin slack
+  lassign $entry pin slack cell
   set setup [get_property $pin slack_max]
   if {$setup eq "" || $setup < $eco_route_hold_setup_ps} {
     dict unset holds $name
@@ -172,7 +208,7 @@ dict for {name entry} $holds {
   }
   lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
   dict set holds $name [list $pin [sta::sta_to_db_net [get_nets -of_objects $pin]] $slack $setup \
-    [expr {$x / $units}] [expr {$y / $units}]]
+    [expr {$x / $units}] [expr {$y / $units}] $cell]
 }
 
 set handle [open $reports/eco_route.txt w]
@@ -234,13 +270,13 @@ dict for {name entry} $repeats {
 }
 set index 0
 dict for {name entry} $holds {
-  lassign $entry pin db_net slack setup x y
+  lassign $entry pin db_net slack setup x y cell
   set buffer_name eco_hold_buf_$index
   set net_name    eco_hold_net_$index
-  insert_buffer -buffer_cell $eco_route_hold_cell -load_pins [list $pin] \
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] \
     -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
-  puts $handle [format "%-28s hold %.1f ps at FF, setup %.1f ps at SS, %s at (%.2f, %.2f) um" \
-    $name $slack $setup $buffer_name $x $y]
+  puts $handle [format "%-28s hold %.1f ps at FF, setup %.1f ps at SS, %s %s at (%.2f, %.2f) um" \
+    $name $slack $setup $cell $buffer_name $x $y]
   lappend changed $db_net $net_name
   incr index
 }
