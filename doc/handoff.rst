@@ -346,7 +346,7 @@ early and late arrivals at SS and FF lie nearest to those of sign-off's
 two registers. The header gives that distance, the three registers and
 the mean arrival at SS and FF, which is the insertion delay that the
 level above must match. The distance is 0.41 ps on the routed tile and
-0.62 ps on the routed top (run R22). At both levels, the registers that the
+0.30 ps on the routed top (run R23). At both levels, the registers that the
 script finds as sign-off's are those in the SDC that sign-off's own
 sessions wrote.
 

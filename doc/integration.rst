@@ -341,7 +341,7 @@ The top holds 6,096 scan flops and each tile 2,560, so the block holds
 47,056, and the longest chain takes 366 shift cycles (3.66 us at 10 ns).
 The tester follows the protocol below, which the scan shift simulation
 (``make check-scan-shift``) ran through every chain of the final
-netlists of run R22, the top with the routed tile netlist in its 16
+netlists of run R23, the top with the routed tile netlist in its 16
 tiles, without a mismatch.
 
 * ``scan_en`` changes at least ten cycles after its previous change and
@@ -572,12 +572,11 @@ one at 976, which is three rounds of the eight engines.
 9. Known limitations and open items
 ===================================
 
-In run R22 the top's sign-off ends in SIGNOFF PASS, and the tile's in
-SIGNOFF PASS. Flat timing misses 1.0 ps of setup at ``func`` SS at the
-mask ready register, on the path from ``rst_n``, and ``signoff/pending``
-holds that row. The items that stay open concern the implementation,
-not the interface (that row, the number of hold buffers, the post-route
-repair stage); the README lists them.
+In run R23 the top's sign-off ends in SIGNOFF PASS, and the tile's in
+SIGNOFF PASS with the release bars, and every own check passes, flat
+timing included. The items that stay open concern the implementation,
+not the interface (the number of hold buffers, the post-route repair
+stage); the README lists them.
 
 The following limits hold beyond those items.
 
@@ -591,8 +590,9 @@ The following limits hold beyond those items.
   checked.
 * The mask inputs keep 13.1 ps of setup margin at SS and 19.1 ps of
   hold margin at FF, and ``rnd_ready`` 31.0 and 21.9 ps (run R19), so
-  their budgets cannot grow much. ``rst_n`` drives the mask ready
-  register mid-die (run R22), and its setup budget cannot grow either.
+  their budgets cannot grow much. ``rst_n`` reaches its 19 registers
+  beside its pin (section 2.1), and the hold of those paths at FF rests
+  on delay cells that the flow puts in front of the registers (run R23).
 * The top's clock insertion delay is about 660 ps at SS (run R19), set
   by the tile trunk's reach to the east tiles, and the chip's tree must
   match it.

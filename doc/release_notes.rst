@@ -175,3 +175,13 @@ holds SDC of both modes for both levels. Both levels ended in SIGNOFF
 PASS, the tile with ``--record`` and the top with ``--record``, and
 flat timing misses 1.0 ps of setup at one endpoint (pending list). The committed views
 and ``runs/signoff.csv`` are R22's, and the version stays 1.0.
+
+Run R23 puts every register that ``rst_n`` reaches, the mask ready
+register and its six gates among them, in the west column beside the
+pin, and gives the registers that take ``rst_n`` straight from the pin a
+delay cell in the eco route stage. One ``make signoff`` built both levels
+from an empty build folder on commit ``f9e2516``: the tile ended in
+SIGNOFF PASS with the release bars, the top in SIGNOFF PASS with
+``--record``, and every own check passed, flat timing included. The
+committed views and ``runs/signoff.csv`` are R23's, and the version
+stays 1.0.

@@ -32,6 +32,8 @@ was stopped there, with the flow's final report's slack for the top.
 R21 builds both levels from an empty build folder in one make command,
 with the sign-off command's slack. R22 rebuilds the top from synthesis
 on the repaired RTL and signs the tile off again with ``--record``, with
+the sign-off command's slack. R23 builds both levels from an empty build folder
+in one make command with ``rst_n``'s registers in the west column, with
 the sign-off command's slack.
 
 The runs are listed in the following table.
@@ -73,4 +75,6 @@ R21    rdr_tile   GDS, release        +3.3      0         +6.2       0         0
 R21    tulle_rdr  GDS, sign-off FAIL  +3.2      0         +2.1 FF    0         0       172,907 die   r21_release.rst
 R22    rdr_tile   GDS, record         +3.3      0         +6.2       0         0       5,816 die     r22_release.rst
 R22    tulle_rdr  GDS, sign-off       +4.5      0         +2.1 FF    0         0       172,907 die   r22_release.rst
+R23    rdr_tile   GDS, release        +3.3      0         +6.2       0         0       5,816 die     r23_release.rst
+R23    tulle_rdr  GDS, sign-off       +13.9     0         +4.0 FF    0         0       172,907 die   r23_release.rst
 =====  =========  ==================  ========  ========  =========  ========  ======  ============  ======================

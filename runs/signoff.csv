@@ -13,16 +13,16 @@ rdr_tile,synth_cells,23828
 rdr_tile,timed_endpoints,10346
 rdr_tile,wire_length_um,104560
 tulle_rdr,bench_pixels_per_kcycle,585.4
-tulle_rdr,cell_area_um2,6412.02
+tulle_rdr,cell_area_um2,6438.92
 tulle_rdr,core_area_um2,171007
 tulle_rdr,die_area_um2,172907
 tulle_rdr,excepted_endpoints,516
 tulle_rdr,exceptions,6
-tulle_rdr,hold_slack_ns,0.002063
+tulle_rdr,hold_slack_ns,0.003973
 tulle_rdr,multicycles,19
 tulle_rdr,period_ns,0.941
-tulle_rdr,power_mw,180.271
-tulle_rdr,setup_slack_ns,0.004513
+tulle_rdr,power_mw,180.351
+tulle_rdr,setup_slack_ns,0.013928
 tulle_rdr,synth_cells,30878
 tulle_rdr,timed_endpoints,35680
-tulle_rdr,wire_length_um,977721
+tulle_rdr,wire_length_um,979557

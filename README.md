@@ -11,7 +11,7 @@ CRC-32 strip signature on a 96-bit render stream. One hardened tile
 top (`tulle_rdr`), which also holds eight SRAM macros and carries a
 512-bit pass-through bus. The target is ASAP7 at 1.0625 GHz.
 
-![Routed top level, run R22](runs/images/tulle_rdr_routed.png)
+![Routed top level, run R23](runs/images/tulle_rdr_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the chip integration notes in
@@ -22,31 +22,29 @@ something are recorded in [runs/](runs/index.rst).
 
 ## Status
 
-Run R22 (record [runs/r22_release.rst](runs/r22_release.rst)) repaired
-three RTL defects: a kernel or grid word of a completed packet lost at a
-reset, an error response written between a strip's last pixel beat and
-its CRC beat, and a mask beat taken into logic already in reset. Five new
-testbench tests (run `stream_edges`) fail on the RTL before the repair
-and pass after it. The run started from an empty build folder with `make
--j5 signoff COPY_VIEWS=1 RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile`
-and was started again in the same folder on later commits: the top from
-synthesis on commit `6d501bb` (the final RTL), its eco route stage on
-`899dd27`. The tile's layout did not change. Its sign-off with the release
-bars failed `record` alone, because the workload's power moved with the
-top's RTL, and it was signed off again with `--record`: SIGNOFF PASS.
-The top ended in SIGNOFF PASS with `--record`: 31 groups, setup
-+4.5 ps, hold +2.1 ps at FF, 180.27 mW (each tile counted at its
-recorded 7.17 mW). Among the own checks, flat timing fails by 1.0 ps of
-setup at func SS at the input of the mask ready register (pending list);
-every other own check passes. The scan
-shift simulation now runs through every chain of the final netlists of
-both levels, and the hand-off holds SDC of both modes for both levels,
-read back and compared without the sign-off installation. Those two and
-the hand-off SDC ran on R22's build folder from commits `311dfbf` and
-`d86f3e2`, after the make command; no make has run from an empty build
-folder on the final commit. The figures of `runs/signoff.csv` and the
-committed views are R22's.
+Run R23 (record [runs/r23_release.rst](runs/r23_release.rst)) built both
+levels from an empty build folder in a fresh clone on commit `f9e2516`
+with one command, `make -j5 signoff COPY_VIEWS=1
+RECORD_LEVELS=tulle_rdr RELEASE_LEVELS=rdr_tile`, which also ran every
+own check. Every register that `rst_n` reaches (the 16 tile resets, the
+units' and the gather's reset registers and the mask ready register) now
+stands in the west column beside the pin, with the six gates between the
+pin and the mask ready register, and the eco route stage puts a delay
+cell in front of those whose hold at FF is short. The tile ended in
+SIGNOFF PASS with the release bars. The top ended in SIGNOFF PASS with `--record`:
+31 groups, setup +13.9 ps, hold +4.0 ps at FF, 180.35 mW. Every own
+check passed, flat timing included (setup +6.3 ps at func SS, hold
++4.0 ps at FF; R22 missed 1.0 ps of setup at the mask ready register).
+The figures of `runs/signoff.csv` and the committed views
+are R23's.
 
+R22 (record [runs/r22_release.rst](runs/r22_release.rst)) repaired three
+RTL defects: a kernel or grid word of a completed packet lost at a
+reset, an error response written between a strip's last pixel beat and
+its CRC beat, and a mask beat taken into logic already in reset. Five
+testbench tests (run `stream_edges`) fail on the RTL before the repair
+and pass after it. Its flat timing missed 1.0 ps of setup at the mask
+ready register, which then stood mid-die.
 R21 (record [runs/r21_release.rst](runs/r21_release.rst)) failed the
 top's `electrical` group at one wire-limited net, which the eco route
 stage now mends. R20 (record [runs/r20_release.rst](runs/r20_release.rst))
@@ -62,43 +60,41 @@ was marked on R12 with open items. RTL freeze is declared at commit
 reason.
 
 The targets and the measured results are given in the following table.
-R22's figures come from commit `899dd27` (the top's eco route stage on;
-its earlier stages from `6d501bb`, the tile's sign-off from `6d501bb`'s
-checkout), and the scan shift and hand-off SDC figures from `311dfbf`
-and `d86f3e2` on the same build folder.
+R23's figures come from commit `f9e2516`, the figures of every level and
+own check from the one make command.
 A row that names an earlier run gives that run's figure. The tile's
 layout is that of run R08 (commit `a273cad`), rebuilt unchanged by R12
 and every full run since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS, release bars | PASS, 28 groups, `--record` (the release bars failed `record` alone: the workload's power moved with the top's RTL); R19 to R21 PASS with the release bars | R22 |
-| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08 to R22 |
-| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08 to R22 |
+| Tile sign-off | SIGNOFF PASS, release bars | PASS, 29 groups, release bars (R22: PASS with `--record`) | R23 |
+| Tile setup and hold, sign-off | met in every mode and corner | +3.3 ps setup, +6.2 ps hold | R08 to R23 |
+| Tile routing, DRC, LVS | clean | clean (DRC on 36 of 65 windows, LVS by metal trace) | R08 to R23 |
 | Tile static IR drop | 1.0% | 0.31% (fed over its M5 pins) | R08 |
-| Tile power on the workload | -- | 7.17 mW (R08 to R21: 5.66 mW; the workload's random data follow the mask ready pattern) | R22 |
-| Top sign-off | SIGNOFF PASS | PASS, 31 groups, `--record` (R21: FAIL on `electrical`, R19: PASS) | R22 |
-| Top setup, sign-off | met in every mode and corner | met: +4.5 ps at SS (R19: +10.2 ps) | R22 |
-| Top hold, sign-off | met in every mode and corner | met: +2.1 ps at FF, after the eco route stage's six delay cells (-4.2 ps without them) | R22 |
-| Top slew | Liberty 320 ps, tile pins 100 ps | met at every pin, corner and mode (electrical group passes) | R22 |
-| Top clock slew | 60 ps at TT | met at every register clock pin (clocks group passes) | R22 |
-| Top detailed routing | no violation | 0 after 7 iterations, 31.1 minutes at 12 threads, 28.5 GB; the eco route stage's reroute 0 | R22 |
-| Top hold buffers | hundreds | missed: 2,522 (R21: 2,534, R19: 3,006): bus stage 1 1,025, gather scan inputs 542.5, mask stream 315, gather data inputs 215, tile inputs 68 | R22 |
-| Top DRC | clean | clean on the deck's 354 windows (markers in rules that stock blocks break too are not judged) | R22 |
-| Top LVS | clean | passes (metal trace to the cells' pins) | R22 |
-| Top static IR drop | 2.0% | ir group passes; own IR split check 0.57% VDD, 0.57% VSS for the top's own cells | R22 |
-| Top power on the workload | -- | 180.27 mW at TT, each tile at its 7.17 mW (R19: 156.38 mW, tiles at 5.66 mW) | R22 |
-| Bus slew (review item R10) | 320 ps | 137.9 ps worst; `make check-bus-slew` passes | R22 |
-| Flat timing, both netlists and every tile's SPEF | met | missed: setup -1.0 ps at func SS at `msk_ready$_SDFF_PP0_/D` (1 endpoint); every other mode and corner met, hold +2.1 ps (FF), inside the tiles setup +6.3 ps, hold +6.2 ps (R19: met) | R22 |
-| Tile views against flat timing | no optimism beyond 5 ps (40 ps for the outputs' other check) | none beyond the limits at SS and FF; `check-tile-interface` passes | R22 |
-| Top timing models against the routed top | within 2 ps, with derates | `check-liberty-view` passes at SS, TT and FF | R22 |
+| Tile power on the workload | -- | 7.17 mW (R08 to R21: 5.66 mW; the workload's random data follow the mask ready pattern) | R22, R23 |
+| Top sign-off | SIGNOFF PASS | PASS, 31 groups, `--record` (R22: PASS, R21: FAIL on `electrical`) | R23 |
+| Top setup, sign-off | met in every mode and corner | met: +13.9 ps at SS, `rnd_ready` to a render data register (R22: +4.5 ps) | R23 |
+| Top hold, sign-off | met in every mode and corner | met: +4.0 ps at FF, between two row buffer registers (R22: +2.1 ps) | R23 |
+| Top slew | Liberty 320 ps, tile pins 100 ps | met at every pin, corner and mode (electrical group passes) | R23 |
+| Top clock slew | 60 ps at TT | met at every register clock pin (clocks group passes) | R23 |
+| Top detailed routing | no violation | 0 after 4 iterations, 38.4 minutes at 12 threads, 28.6 GB; the eco route stage's reroute 0 after 3 (23.9 minutes, 31.1 GB) | R23 |
+| Top hold buffers | hundreds | missed: 2,542 (R22: 2,522, R19: 3,006), and the eco route stage's 17 delay cells on `rst_n`: bus stage 1 1,024, gather scan inputs 549, gather data inputs 363, mask stream 275 | R23 |
+| Top DRC | clean | clean on the deck's 354 windows (markers in rules that stock blocks break too are not judged) | R23 |
+| Top LVS | clean | passes (metal trace to the cells' pins) | R23 |
+| Top static IR drop | 2.0% | ir group passes; own IR split check 0.65% VDD, 0.63% VSS for the top's own cells | R23 |
+| Top power on the workload | -- | 180.35 mW at TT, each tile at its 7.17 mW (R22: 180.27 mW, R19: 156.38 mW with tiles at 5.66 mW) | R23 |
+| Bus slew (review item R10) | 320 ps | 125.6 ps worst; `make check-bus-slew` passes | R23 |
+| Flat timing, both netlists and every tile's SPEF | met | met in both modes at SS, TT and FF: setup +6.3 ps (func SS, inside a tile), hold +4.0 ps (FF), inside the tiles setup +6.3 ps, hold +6.2 ps (R22: setup -1.0 ps at the mask ready register) | R23 |
+| Tile views against flat timing | no optimism beyond 5 ps (40 ps for the outputs' other check) | none beyond the limits at SS and FF; `check-tile-interface` passes | R23 |
+| Top timing models against the routed top | within 2 ps, with derates | `check-liberty-view` passes at SS, TT and FF | R23 |
 | Throughput | 16 x 3 / 82 = 0.585 px/cycle | 585.4 px/kcycle | sign-off bench |
 | Tile size | about 24,000 cells | 23,828 synthesized, 29,465 routed | R01, R08 |
-| Top size (own cells) | limit 34,000 at synthesis | 30,878 synthesized | R22 |
+| Top size (own cells) | limit 34,000 at synthesis | 30,878 synthesized | R22, R23 |
 | Tile outline | 46.224 x 125.820 um (locked goal 5,816 um2) | 5,815.9 um2, 57.8% | R02, R14 |
 | Top outline | 588.06 x 294.03 um (locked goal 172,908 um2) | 588.06 x 294.03 um | R12 |
-| SLVT share | at most 28% per level | tile 9.9%, top 0.4% (168 of 46,656 cells) | R22 |
-| Scan chains | at most 450 flops | tile 7 of 365 or 366, top 17 of 358 or 359; shifted through the final netlists of both levels | R08, R12, R22 |
+| SLVT share | at most 28% per level | tile 9.9%, top 0.6% (289 of 46,903 cells) | R23 |
+| Scan chains | at most 450 flops | tile 7 of 365 or 366, top 17 of 358 or 359; shifted through the final netlists of both levels | R08, R12, R23 |
 | Plain channels | at most 12 um | 4.32 um, 12 of them | R07 |
 | Clock latency at SS, top registers | -- | 598.2 - 723.7 ps, mean 660.0 ps (R18: 680.0 ps); tile registers 604.4 - 681.4 ps (integration notes, section 3.1) | R19 |
 | Clock gating in a stalled pass | plan: leakage and tree only | 71.3% of tile register clock cycles gated; engine 155.1 -> 89.6 mW at TT | R12 layout |
@@ -162,27 +158,29 @@ Closed:
   6, on R12's layout): in a stalled window every tile gate stays closed,
   and a tile draws 1.67 mW against 5.77 mW with the gates open.
 - Flat timing across both levels passes at every corner in both modes
-  since R19 (own check): the stream inputs get margin on both sides for
-  its port reference, the register nearest the mean of all the block's
-  registers, which differs from sign-off's (Tulle-RDR flat timing,
-  section 5).
+  in R19 to R21 and R23 (own check): the stream inputs get margin on
+  both sides for its port reference, the register nearest the mean of
+  all the block's registers, which differs from sign-off's (Tulle-RDR
+  flat timing, section 5), and every register that `rst_n` reaches
+  stands beside its pin, the registers that take it straight from the
+  pin behind a delay cell of the eco route stage.
 - Hand-off views of both levels, committed under `views/`, equal to the
-  build of R22 (sign-off's rebuilt check), and `make
+  build of R23 (sign-off's rebuilt check), and `make
   tulle_rdr-handoff` for GDS, DEF and SPEF.
 - Hand-off SDC of both modes at both levels (`make LEVEL-handoff-sdc`,
   committed under `views/`), with every value resolved and readable
   without the sign-off installation. `make check-handoff-sdc` reads them
   back in a bare OpenSTA session and agrees with the committed
-  constraints within 0.63 ps at every port, SS and FF, in both modes on
-  R22's routed levels; its bad case is caught (hand-off notes, section 7).
+  constraints within 0.42 ps at every port, SS and FF, in both modes on
+  R23's routed levels; its bad case is caught (hand-off notes, section 7).
 - Scan shift simulation through every chain of the final netlists of
   both levels, the top with the routed tile netlist in its 16 tiles
-  (129 chains, 47,056 flops, 22 minutes in Icarus), passing on R22;
+  (129 chains, 47,056 flops), passing on R23;
   `check-scan-shift-top-model` keeps the short run with a stand-in of
   the tile.
 
 Open:
-- Hold buffers: 2,522 in R22's routed netlist (R21: 2,534), 3,006 in
+- Hold buffers: 2,542 in R23's routed netlist (R22: 2,522), 3,006 in
   R19's (R18: 2,710, R17:
   3,169, R16: 3,137, R14: 3,402, R12: 6,976 `BUFx2`), against the target
   of hundreds. Four attempts have each cut them (R11 the designed tree,
@@ -200,20 +198,6 @@ Open:
   uncertainty on the clock pins of the registers behind tile outputs
   also pads their scan inputs (560.5). The target stays open with R19's
   figure (run records R18, section 2, and R19, section 2).
-- Flat timing (own check): R22 misses 1.0 ps of setup at func SS at
-  `msk_ready$_SDFF_PP0_/D`, whose path from `rst_n` the port's reset now
-  drives. The eco route stage's repeater on that path took the eco's
-  -3.7 ps to a worst of +4.2 ps in the finish stage, and sign-off passes
-  at +4.5 ps worst. Flat
-  timing refers port delays to the register nearest the mean arrival of
-  all registers, the tiles' included, and sign-off to the top's own. The
-  eco gives the stream inputs margin for that difference, but not
-  `rst_n`. The flat report names the endpoint, not its start, which was
-  not read. Pending list.
-- No make has run from an empty build folder on the final commit: R22's
-  layout comes from a build folder started on `9298f60` and continued on
-  later commits, and the scan shift and hand-off SDC targets ran on it
-  after the make command.
 - Repair after routing: the post-route repair stage
   (`make tulle_rdr-route_repair`) is not in the chain. In R20 it stopped
   inside the tool twice more (a segmentation fault in buffer removal,
